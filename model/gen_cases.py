@@ -1,0 +1,479 @@
+#!/usr/bin/env python3
+import argparse
+import dataclasses
+import filecmp
+import shutil
+import sys
+import tempfile
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import dwina_mud_model as mud
+
+SCRIPT = "model/gen_cases.py"
+GAIN = 1.6
+LEVELS = {0: np.array([1]), 1: np.array([1, 3]), 2: np.array([1, 3, 5, 7])}
+POWER = {0: 2.0, 1: 10.0, 2: 42.0}
+PULSE = {-3: -0.191, -1: 0.629, 0: 1.0, 1: 0.629, 3: -0.191}
+
+
+# channel
+
+def channel_response(paths, rotation=0.0):
+    """16 taps at two samples per chip; paths are (delay in samples, gain, phase in degrees)"""
+    h = np.zeros(mud.CH_TAPS, dtype=complex)
+    for delay, gain, phase in paths:
+        for offset, value in PULSE.items():
+            if 0 <= delay + offset < mud.CH_TAPS:
+                h[delay + offset] += value * gain * np.exp(1j * np.radians(phase + rotation))
+    return h
+
+
+def equalizer(h, scale, chip_power, noise):
+    """unbiased LMMSE taps for chip n from samples 2n-16 .. 2n+15"""
+    matrix = np.zeros((mud.EQ_TAPS, 23), dtype=complex)
+    for k in range(mud.EQ_TAPS):
+        for j in range(8):
+            q = -8 + k // 2 - j
+            matrix[k, q + 15] = scale * h[2 * j + k % 2]
+    covariance = chip_power * matrix @ matrix.conj().T + noise * np.eye(mud.EQ_TAPS)
+    w = np.linalg.solve(covariance.T, chip_power * matrix[:, 15].conj())
+    return w / (w @ matrix[:, 15])
+
+
+def tap_set(h, scale, chip_power, noise, cfg, junk=None):
+    w = equalizer(h, scale, chip_power, noise) * GAIN * (1 << cfg.eq_shift)
+    g = h * scale * (1 << cfg.rg_shift) * (1 << cfg.chip_shift) / (GAIN * 32)
+    values = np.concatenate([w, g])
+    i = np.clip(np.round(values.real), -2048, 2047).astype(int)
+    q = np.clip(np.round(values.imag), -2048, 2047).astype(int)
+    words = [mud.pack_tap(a, b) for a, b in zip(i, q)]
+    if junk is not None:
+        words = [w ^ int(junk.integers(1, 16)) << 12 ^ int(junk.integers(1, 16)) << 28 for w in words]
+    return words
+
+
+# transmitter
+
+@dataclasses.dataclass
+class BlockPlan:
+    index: int
+    codes: list
+    power_db: list = None
+    kind: str = "full"
+    length: int = mud.CHIPS
+    overrun: int = 0
+    mark: bool = False
+    points: dict = dataclasses.field(default_factory=dict)
+
+
+def symbols(rng, plan):
+    s = np.zeros((mud.SYMBOLS, mud.CODES), dtype=complex)
+    for k, mod in enumerate(plan.codes):
+        if mod is None:
+            continue
+        levels = LEVELS[mod]
+        amplitude = np.sqrt(42.0 / POWER[mod])
+        if plan.power_db is not None:
+            amplitude *= 10 ** (plan.power_db[k] / 20)
+        re = rng.choice(levels, mud.SYMBOLS) * rng.choice([-1, 1], mud.SYMBOLS)
+        im = rng.choice(levels, mud.SYMBOLS) * rng.choice([-1, 1], mud.SYMBOLS)
+        s[:, k] = amplitude * (re + 1j * im)
+    for (m, k), value in plan.points.items():
+        s[m, k] = value
+    return s
+
+
+def chips(init, plan, s):
+    ci, cq = mud.block_code(init, plan.index)
+    u = (s @ mud.HADAMARD).reshape(mud.CHIPS)
+    return u * (ci + 1j * cq)
+
+
+@dataclasses.dataclass
+class Case:
+    name: str
+    scenario: str
+    cfg: mud.Config
+    writes: list
+    samples: list
+    taps: list
+    tap_start: list
+    clipped: int = 0
+    engine: object = None
+
+
+def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, snr_db=24.0,
+          rotation=20.0, trailing=0, junk_taps=False):
+    """blocks: BlockPlans in stream order; sets: (block index for the channel, kind, marked, tap_start)"""
+    cfg = mud.Config()
+    for address, data in writes:
+        cfg.write(address, data)
+    paths = paths or [(3, 0.8, 30.0), (6, 0.45, -70.0), (12, 0.3, 140.0)]
+    stream = []
+    flags = []
+    channel_of = []
+    for plan in blocks:
+        s = symbols(rng, plan)
+        y = chips(cfg.scramble_init, plan, s)
+        length = plan.length
+        if plan.kind == "long":
+            overrun = BlockPlan(plan.index + 1, plan.codes)
+            y = np.concatenate([y, chips(cfg.scramble_init, overrun, symbols(rng, overrun))[:plan.overrun]])
+            length = mud.CHIPS + plan.overrun
+        y = y[:length]
+        f = [[0, 0] for _ in range(length)]
+        f[0][1] = int(plan.mark)
+        if plan.kind != "partial":
+            f[-1][0] = 1
+        stream.append(y)
+        flags.extend(f)
+        channel_of.extend([plan.index] * length)
+    if trailing:
+        plan = BlockPlan(blocks[-1].index + 1, blocks[-1].codes)
+        stream.append(chips(cfg.scramble_init, plan, symbols(rng, plan))[:trailing])
+        flags.extend([[0, 0] for _ in range(trailing)])
+        channel_of.extend([plan.index] * trailing)
+    y = np.concatenate(stream)
+    channel_of = np.array(channel_of)
+
+    # received samples
+    chip_power = np.mean(np.abs(y) ** 2)
+    responses = {b: channel_response(paths, rotation * b) for b in set(channel_of.tolist()) | {s[0] for s in sets}}
+    x = np.zeros(2 * y.size + mud.CH_TAPS, dtype=complex)
+    for n in range(y.size):
+        x[2 * n:2 * n + mud.CH_TAPS] += scale * y[n] * responses[channel_of[n]]
+    x = x[:2 * y.size]
+    signal = np.mean(np.abs(x) ** 2)
+    noise = signal / 10 ** (snr_db / 10)
+    x += np.sqrt(noise / 2) * (rng.standard_normal(x.size) + 1j * rng.standard_normal(x.size))
+    xi = np.clip(np.round(x.real), -128, 127).astype(np.int64)
+    xq = np.clip(np.round(x.imag), -128, 127).astype(np.int64)
+    clipped = int((np.abs(np.round(x.real)) > 127).sum() + (np.abs(np.round(x.imag)) > 127).sum())
+    words = mud.pack_samples(xi, xq)
+    samples = [(int(w), f[0], f[1]) for w, f in zip(words, flags)]
+
+    # tap stream
+    junk = rng if junk_taps else None
+    taps = []
+    tap_start = []
+    for block, kind, marked, start in sets:
+        words = tap_set(responses[block], scale, chip_power, noise + 1 / 6, cfg, junk)
+        if kind == "short":
+            words = words[:30]
+        elif kind == "long":
+            words = words + words[:12]
+        group = [(w, 0, 0) for w in words]
+        group[0] = (group[0][0], 0, int(marked))
+        group[-1] = (group[-1][0], 1, group[-1][2])
+        taps.extend(group)
+        tap_start.append(start)
+
+    return Case(name, scenario, cfg, list(writes), samples, taps, tap_start, clipped)
+
+
+def run(case, processing=8840):
+    return mud.run_case(case.cfg, case.samples, case.taps, case.tap_start, processing)
+
+
+# cases
+
+def register(name, value):
+    return (mud.REGISTERS[name], value)
+
+
+def mixed_codes(rng, active):
+    codes = [None] * mud.CODES
+    for k in rng.choice(mud.CODES, active, replace=False):
+        codes[int(k)] = int(rng.integers(0, 3))
+    return codes
+
+
+def normal_sets(count):
+    return [(b, "normal", b == 0, 0 if b == 0 else mud.CHIPS * b + 100) for b in range(count)]
+
+
+def case_workload(rng):
+    init = mud.code_init(16 * 37)
+    blocks = []
+    for b in range(6):
+        codes = mixed_codes(rng, int(rng.integers(6, 15)))
+        blocks.append(BlockPlan(b, codes, list(rng.uniform(-2, 2, mud.CODES)), mark=(b == 0)))
+    writes = [register("SCRAMBLE_INIT", init)]
+    return build("workload",
+                 "Six blocks from a frame start on scrambling code 592, each with 6 to 14 active codes of mixed "
+                 "modulation at powers within 2 dB, the others inactive. Three-path channel with the last path "
+                 "six chips late, 24 dB signal to noise, taps rotating 20 degrees a block. The stream ends 32 chips "
+                 "into a seventh block, so every block after the first has both edges. Registers at their reset "
+                 "values except SCRAMBLE_INIT.",
+                 blocks, normal_sets(6), rng, writes, trailing=32)
+
+
+def case_r4(rng):
+    blocks = []
+    for b in range(4):
+        points = {}
+        if b == 1:
+            points = {(5, k): 7 + 7j for k in range(16)}
+        if b == 2:
+            points = {(31, k): -7 - 7j for k in range(16)}
+            points.update({(12, k): 7 - 7j for k in range(16)})
+        blocks.append(BlockPlan(b, [2] * 16, mark=(b == 0), points=points))
+    return build("r4_full_64qam",
+                 "Four blocks with all 16 codes 64QAM at equal power. Symbol 5 of block 1 is 7+7j on every code, "
+                 "symbols 12 and 31 of block 2 are 7-7j and -7-7j on every code, so chip 0 of those symbols "
+                 "carries the sum of all codes. The largest respread chip must stay below the 9-bit limit. "
+                 "Two-path channel, input at half scale to avoid clipping, 30 dB signal to noise.",
+                 blocks, normal_sets(4), rng, paths=[(3, 0.9, 10.0), (8, 0.25, -60.0)], scale=0.5, snr_db=30.0,
+                 trailing=32)
+
+
+def case_override(rng):
+    blocks = []
+    for b in range(3):
+        codes = [2, 1, 0, None, 2, 1, 0, None, 2, 2, 1, 1, 0, 0, None, 2]
+        blocks.append(BlockPlan(b, codes, mark=(b == 0)))
+    force_enable = 1 << 0 | 1 << 1 | 1 << 2 | 1 << 3 | 1 << 4 | 1 << 15
+    force_active = 1 << 0 | 1 << 1 | 1 << 2 | 1 << 3 | 1 << 15
+    force_mod = 0 << 0 | 2 << 2 | 1 << 4 | 1 << 6 | 3 << 30
+    writes = [register("FORCE_ENABLE", force_enable), register("FORCE_ACTIVE", force_active),
+              register("FORCE_MOD", force_mod)]
+    return build("override",
+                 "Three blocks with the same code plan (codes 3, 7 and 14 inactive). Codes 0 to 4 and 15 are "
+                 "forced: 64QAM code 0 as QPSK, 16QAM code 1 as 64QAM, QPSK code 2 as 16QAM, inactive code 3 "
+                 "active as 16QAM, 64QAM code 4 inactive, and code 15 active with FORCE_MOD 3, which acts as "
+                 "64QAM. Bits 15:12 and 31:28 of every tap word hold nonzero values, which must be ignored.",
+                 blocks, normal_sets(3), rng, writes=writes, trailing=32, junk_taps=True)
+
+
+def case_last_symbol(rng):
+    one = [None] * 16
+    one[9] = 1
+    blocks = [BlockPlan(0, one, mark=True), BlockPlan(1, [2, 1, 0, 2] * 4),
+              BlockPlan(2, [None] * 16), BlockPlan(3, [0] + [None] * 15), BlockPlan(4, [None] * 16)]
+    return build("last_symbol",
+                 "Five blocks with 1 active code (code 9, 16QAM), 16 active codes, no active code, 1 active code "
+                 "(code 0, QPSK) and again no active code, so the last symbol carries 1, 16 and 0 words. An empty "
+                 "block gives one word with modulation 3, code 0, data 0 and tlast.",
+                 blocks, normal_sets(5), rng, trailing=32)
+
+
+def standard_blocks(rng, count):
+    return [BlockPlan(b, mixed_codes(rng, 10), mark=(b == 0)) for b in range(count)]
+
+
+def case_taps_missing(rng):
+    return build("taps_missing",
+                 "Five blocks. The tap stream stops after the set of block 2, so blocks 3 and 4 reuse the set of "
+                 "block 2 and count one tap error each.",
+                 standard_blocks(rng, 5), normal_sets(3), rng, trailing=32)
+
+
+def case_taps_skipped(rng):
+    sets = [s for s in normal_sets(5) if s[0] != 2]
+    return build("taps_skipped",
+                 "Five blocks. The set of block 2 is never sent while the sets of blocks 3 and 4 come at their "
+                 "usual times. The tap stream counts its own index, so they take indices 2 and 3 and each "
+                 "completes after the block of that index has started: both are discarded. Blocks 2, 3 and 4 "
+                 "reuse the set of block 1. Three missing and two discarded sets give five tap errors.",
+                 standard_blocks(rng, 5), sets, rng, trailing=32)
+
+
+def case_taps_short(rng):
+    sets = [(b, "short" if b == 2 else "normal", m, t) for b, _, m, t in normal_sets(5)]
+    return build("taps_short",
+                 "Five blocks. The set sent for block 2 ends with tlast on word 29. It is discarded and counted, "
+                 "block 2 reuses the set of block 1 and counts a second tap error, and the next set takes index 3.",
+                 standard_blocks(rng, 5), sets, rng, trailing=32)
+
+
+def case_taps_long(rng):
+    sets = [(b, "long" if b == 2 else "normal", m, t) for b, _, m, t in normal_sets(5)]
+    return build("taps_long",
+                 "Five blocks. The set sent for block 2 has 60 words with tlast on the last. It is discarded and "
+                 "counted, words 48 to 59 are dropped, block 2 reuses the set of block 1 and counts a second tap "
+                 "error, and the next set takes index 3.",
+                 standard_blocks(rng, 5), sets, rng, trailing=32)
+
+
+def case_taps_late(rng):
+    sets = normal_sets(5)
+    sets[2] = (2, "normal", False, mud.CHIPS * 3 + 100)
+    sets[3] = (3, "normal", False, mud.CHIPS * 3 + 200)
+    return build("taps_late",
+                 "Five blocks. The set of block 2 starts 100 chips into block 3, after block 2 has started. "
+                 "Block 2 reuses the set of block 1 (one tap error) and the late set is discarded when it "
+                 "completes (a second tap error). The set of block 3 follows 100 chips later.",
+                 standard_blocks(rng, 5), sets, rng, trailing=32)
+
+
+def case_framing(rng):
+    blocks = [BlockPlan(0, mixed_codes(rng, 10), mark=True),
+              BlockPlan(1, mixed_codes(rng, 10), kind="short", length=400),
+              BlockPlan(2, mixed_codes(rng, 10)),
+              BlockPlan(3, mixed_codes(rng, 10), kind="long", overrun=100),
+              BlockPlan(4, mixed_codes(rng, 10)),
+              BlockPlan(5, mixed_codes(rng, 10), kind="partial", length=440),
+              BlockPlan(0, mixed_codes(rng, 10), mark=True),
+              BlockPlan(1, mixed_codes(rng, 10))]
+    position = 0
+    starts = []
+    for plan in blocks:
+        starts.append(position)
+        position += plan.length + plan.overrun
+    sets = [(0, "normal", True, 0), (1, "normal", False, starts[1] + 100), (2, "normal", False, starts[2] + 100),
+            (3, "normal", False, starts[3] + 100), (4, "normal", False, starts[4] + 100),
+            (0, "normal", True, starts[6] + 100), (1, "normal", False, starts[7] + 100)]
+    return build("framing",
+                 "Block 1 ends with tlast on chip 399 (short: discarded, one input error, index advances to 2). "
+                 "Its tap set, already stored, falls below the next block to start and is discarded (one tap error). "
+                 "Block 3 has no tlast on chip 511 and 100 more chips end with tlast (long: kept, one input error, "
+                 "the 100 chips dropped, so block 3 starts on the timeout with no next chips and block 4 has no "
+                 "previous edge). Block 5 is cut by a frame mark on its chip 440 (one input error), which starts "
+                 "block 0 of a new frame with its own marked tap set. The stream ends after block 1 of the new "
+                 "frame.",
+                 blocks, sets, rng)
+
+
+def case_last_block(rng):
+    return build("last_block",
+                 "Three blocks of continuous traffic, after which the stream stops. The last block has no successor, "
+                 "starts 1000 cycles after its last chip and uses zeros for the next block's chips.",
+                 standard_blocks(rng, 3), normal_sets(3), rng)
+
+
+CASES = [case_workload, case_r4, case_override, case_last_symbol, case_taps_missing, case_taps_skipped,
+         case_taps_short, case_taps_long, case_taps_late, case_framing, case_last_block]
+
+
+# files
+
+def write_case(case, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    engine = run(case)
+    (folder / "regs.hex").write_text("".join("%03x%08x\n" % (a, d) for a, d in case.writes))
+    (folder / "samples.hex").write_text("".join("%09x\n" % (u << 33 | l << 32 | d) for d, l, u in case.samples))
+    (folder / "taps.hex").write_text("".join("%09x\n" % (u << 33 | l << 32 | d) for d, l, u in case.taps))
+    (folder / "tap_start.hex").write_text("".join("%08x\n" % t for t in case.tap_start))
+    (folder / "expect.hex").write_text("".join("%010x\n" % (l << 38 | u << 32 | d) for d, u, l in engine.output))
+    meta = [len(case.samples), len(case.taps), len(case.tap_start), len(engine.output), len(case.writes),
+            engine.block_count, engine.input_errors, engine.tap_errors]
+    (folder / "meta.hex").write_text("".join("%08x\n" % v for v in meta))
+    return engine
+
+
+def readme(cases):
+    lines = ["Test cases", "==========", "",
+             "This file and every file in the folders below are generated by ``%s`` from the reference model "
+             "``model/dwina_mud_model.py`` and must not be edited by hand. They are written again with "
+             "``python3 %s --out tests/cases`` and compared with the committed copy by "
+             "``python3 %s --check tests/cases``, which fails on any difference." % (SCRIPT, SCRIPT, SCRIPT), "",
+             "The testbench sends one chip every 20 core cycles and holds ``m_axis_symbol_tready`` high unless its "
+             "run says otherwise. The expected output does not depend on the exact cycles, because the generator "
+             "keeps every timing decision at least 200 cycles away from its limit.", "",
+             "Files", "-----", "",
+             "Each folder holds six files of hexadecimal numbers, one number a line, for ``$readmemh``.", "",
+             ".. list-table::", "   :header-rows: 1", "   :widths: 16 10 74", "",
+             "   * - File", "     - Digits", "     - Line",
+             "   * - ``regs.hex``", "     - 11",
+             "     - one APB write {paddr[11:0], pwdata[31:0]}. All writes are done before any stream traffic, "
+             "and the file is empty when the case writes no register",
+             "   * - ``samples.hex``", "     - 9", "     - one chip {2'b0, tuser[0], tlast, tdata[31:0]}",
+             "   * - ``taps.hex``", "     - 9", "     - one tap word {2'b0, tuser[0], tlast, tdata[31:0]}",
+             "   * - ``tap_start.hex``", "     - 8",
+             "     - for each tap set (the words up to and including one with ``tlast``), the number of chip "
+             "handshakes after which the testbench starts sending it. Its words then follow back to back, once "
+             "the previous set has ended",
+             "   * - ``expect.hex``", "     - 10", "     - one output word {1'b0, tlast, tuser[5:0], tdata[31:0]}",
+             "   * - ``meta.hex``", "     - 8",
+             "     - eight lines, in order the chips, tap words, tap sets, expected words, register writes, and the final "
+             "BLOCK_COUNT, INPUT_ERROR_COUNT and TAP_ERROR_COUNT", "",
+             "Cases", "-----", "",
+             ".. list-table::", "   :header-rows: 1", "   :widths: 16 8 8 8 60", "",
+             "   * - Case", "     - Blocks out", "     - Input errors", "     - Tap errors", "     - Scenario"]
+    for case in cases:
+        engine = case.engine
+        lines += ["   * - ``%s``" % case.name, "     - %d" % engine.block_count, "     - %d" % engine.input_errors,
+                  "     - %d" % engine.tap_errors, "     - %s" % case.scenario]
+    return "\n".join(lines) + "\n"
+
+
+def generate(out, seed=2026, verbose=False):
+    out = Path(out)
+    rng = np.random.default_rng(seed)
+    cases = []
+    for maker in CASES:
+        case = maker(rng)
+        case.engine = write_case(case, out / case.name)
+        check_case(case, verbose)
+        cases.append(case)
+    (out / "README.rst").write_text(readme(cases))
+    return cases
+
+
+def check_case(case, verbose):
+    """outcome must not move with the engine's speed, and timing decisions need wide margins"""
+    engine = case.engine
+    other = run(case, processing=5920)
+    if other.output != engine.output or [other.block_count, other.input_errors, other.tap_errors] != \
+            [engine.block_count, engine.input_errors, engine.tap_errors]:
+        raise SystemExit("%s: outcome depends on the processing time" % case.name)
+    thin = engine.thin_margins()
+    if thin:
+        raise SystemExit("%s: thin timing margins %s" % (case.name, thin))
+    if verbose:
+        print("%s: %d chips, %d tap words, %d words out, blocks %d, errors %d/%d, clipped samples %d"
+              % (case.name, len(case.samples), len(case.taps), len(engine.output), engine.block_count,
+                 engine.input_errors, engine.tap_errors, case.clipped))
+        for time, text in engine.log:
+            print("  %8d  %s" % (time, text))
+        for block, set_index, prev_ok, result in engine.blocks_started:
+            print("  block %d: respread peak %d, equalizer saturations %d" % (block.index, result.respread_peak,
+                                                                             result.equalizer_saturated))
+
+
+def check(folder):
+    with tempfile.TemporaryDirectory() as scratch:
+        generate(scratch)
+        names = sorted(p.name for p in Path(scratch).iterdir())
+        committed = sorted(p.name for p in Path(folder).iterdir()) if Path(folder).is_dir() else []
+        differ = []
+        if names != committed:
+            differ.append("folder list: %s against %s" % (committed, names))
+        for name in names:
+            a, b = Path(scratch) / name, Path(folder) / name
+            if not b.exists():
+                continue
+            if a.is_dir():
+                compare = filecmp.dircmp(a, b)
+                _, mismatch, errors = filecmp.cmpfiles(a, b, compare.common_files, shallow=False)
+                differ += ["%s/%s" % (name, f) for f in mismatch + errors + compare.left_only + compare.right_only]
+            elif not filecmp.cmp(a, b, shallow=False):
+                differ.append(name)
+    for item in differ:
+        print("differs: %s" % item)
+    print("cases %s" % ("match the generator" if not differ else "DIFFER from the generator"))
+    return 1 if differ else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the test cases from the reference model")
+    group = parser.add_mutually_exclusive_group(required=True)
+    group.add_argument("--out", help="folder to write the cases into")
+    group.add_argument("--check", help="regenerate into a scratch folder and compare with this folder")
+    parser.add_argument("-v", "--verbose", action="store_true", help="print each case's block events")
+    args = parser.parse_args()
+    if args.check:
+        return check(args.check)
+    if Path(args.out).exists():
+        for old in Path(args.out).iterdir():
+            if old.is_dir():
+                shutil.rmtree(old)
+    generate(args.out, verbose=args.verbose)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
