@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each fault was shown by
+working a concrete case through the plan, and the plan was then fixed. Rows R15 to R17 were found later,
+also from the plan. A testbench run is named by its plusargs, and the flow stage or check that covers a
+row is named where no simulation does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - ``presetn`` is released and the configuration written before ``rst_n`` is released. The
+       crossing's reset to idle drops the request, so every block runs on reset values while APB reads
+       back the written ones. A core reset alone does the same.
+     - serious
+     - A send-pending flag in the ``pclk`` domain, which no core reset clears, is set by every
+       configuration write and by the release of either reset, and the whole set is sent again. No
+       block starts before the first transfer after the core's reset has landed.
+     - ``+test=resets`` (each reset alone in mid-traffic), ``+test=power_up`` (both orders)
+   * - R2
+     - The tap stream has no frame mark. A core reset released between tap set n and block n pairs
+       every later block with the following set, and the scrambler restarts from the frame-start state
+       in mid-frame.
+     - serious
+     - ``s_axis_tap_tuser[0]`` marks the set of a frame's first block, and sets pair with blocks by
+       index in the frame. Short, long and late sets are discarded and counted, and after a core reset
+       nothing is processed before a frame mark on each stream.
+     - ``+test=taps`` (missing, skipped, short, long and late sets), ``+test=resets`` (core reset in
+       mid-frame)
+   * - R3
+     - Phase D takes up to 256 cycles, the last word's cycle moves with the number of active codes in
+       the last symbol (1 to 16 words), and a block with no active code sends no ``tlast``.
+     - serious
+     - Phase D takes exactly 256 cycles and the last word leaves in a fixed slot. A block with no
+       active code sends one word with modulation 3 and ``tlast``.
+     - ``+test=workload`` (latency of every block), ``+test=last_symbol`` (1, 16 and no active codes)
+   * - R4
+     - Fifteen 64QAM codes at 7+7j on a chip where every code is +1 respread to 105+105j, and
+       scrambling takes that to 210, which a signed 8-bit lane operand cannot hold.
+     - serious
+     - The lane's sample operand is 9 bits, and respread chips are scaled to fit it. Eight 9-by-12
+       products fit 25 bits, and 32 products of 8-bit samples fit the 26-bit accumulator.
+     - ``+test=modulation``
+   * - R5
+     - The plan puts 14,800 cells (0.187 mm\ :sup:`2`) in 1.52 mm by 146 um east of the lanes, 84%
+       before taps, clock tree and repair, where 74% on met1 to met4 is recorded in the kit's notes as
+       not routing.
+     - serious
+     - A 30 um north band and a south band of about 173 um, with the compute spread along the whole
+       band and no stretch above 55% at the floorplan. The classifier can move to the north band.
+     - ``make floorplan`` (utilization by region), global route overflow
+   * - R6
+     - A window chain that only shifts has moved 32 samples after a group while the next group starts
+       2L samples later, so 2L - 1 samples must be reloaded. At L = 5 this adds about 2,060 cycles to
+       a block, 10,900 cycles against 10,240.
+     - serious
+     - A shadow chain loads the next group's L + 15 words during the current group and is copied at
+       the boundary. RG holds each group's chips for both sample phases.
+     - ``+test=workload`` (``block_cycles``), ``+test=fast_input`` (block period with the input
+       ahead)
+   * - R7
+     - With zeros taken outside the block, chips 0 to 7 and 504 to 511 are equalized from a
+       truncated window, and the previous block's channel tail is never subtracted. Symbols 0 and 31
+       of every code are degraded.
+     - serious
+     - P1 reads 16 edge chips on each side from the other half through its idle port 1. RG carries the
+       previous block's last 7 respread chips, and P2 keeps its last 16 residual words in registers. A
+       block waits for the next block's first 16 chips or 1,000 cycles.
+     - ``+test=workload`` (both edges), ``+test=edges`` (a last block with no successor)
+   * - R8
+     - The normalized fourth moment of 32 symbols is 1.32 for 16QAM and 1.38 for 64QAM, with a
+       standard deviation of about 0.09, so a midpoint threshold calls a clean 16QAM code 64QAM in
+       about a third of blocks.
+     - serious, no change
+     - The requirements fix the statistic. The thresholds are registers, software can force each
+       code's activity and modulation, and the specification states the measured misclassification
+       rate.
+     - rate measured on the model (Dwina-MUD specification, section Modulation misclassification),
+       ``+test=override``
+   * - R9
+     - ``addr1[7:4]`` lie on the macro's bottom edge and ``addr1[3:1]`` on its east side, so on the
+       mirrored IN0 to IN3 and TAP most read-address pins face the north band.
+     - minor
+     - The stage-2 address register is placed at those pins, and stage 1 carries the crossing through
+       the channel.
+     - ``mud_buffer`` unit bench (read latency), placed timing of the read paths
+   * - R10
+     - The plan's utilization leaves the macros out while the sign-off figure counts them (about 80%),
+       and blocked channels were counted as free area.
+     - minor
+     - Utilization is the standard-cell area, taps included, over the core area less the macros and
+       hard blockages, stated beside the sign-off figure.
+     - ``make floorplan``, ``make check``
+   * - R11
+     - The macro row's top edge lies 5.3 um above a multiple of 6.9 um, where offsets of 2.5 and
+       3.6 um overflowed in the kit's notes.
+     - minor
+     - Each macro's top edge lies 0.8 um above a multiple of 6.9 um.
+     - ``make check``
+   * - R12
+     - The SRAM Liberty limits input slew to 0.04 ns, which a ``buf_8`` driving 10.8 fF misses at ss.
+     - minor
+     - The run-time Liberty copy replaces the limit with 0.15 ns, which a driver in the band meets at
+       ss, because the timer takes no slew limit on macro pins from the SDC. The sign-off
+       configuration lists the pins with that reason.
+     - ``signoff`` electrical check
+   * - R13
+     - A held word that its own domain's reset clears inside the other side's capture window is taken
+       half old and half reset.
+     - minor
+     - The held set is loaded at each send and has no reset. Only the request and acknowledge flags
+       are reset.
+     - ``+test=reset_transfer`` (a reset of each domain in each cycle of a transfer)
+   * - R14
+     - Chains stitched by placement end at the west end, where the synchronizers stand, and a chain
+       that ends on a first stage fails the crossings check.
+     - minor
+     - The stitch keeps first stages away from chain ends.
+     - ``signoff`` crossings check, scan shift simulation
+   * - R15
+     - With one path delayed by four chips, chips 508 to 511 of a block land in the next block's chips
+       0 to 3. P2 equalizes the block's last chips over those raw words, which RG never cleaned, so
+       the last symbol of every block mixes cancelled and uncancelled samples.
+     - serious
+     - RG runs seven chips past the block with zeros entering. That tail is subtracted from the next
+       block's first chips and held in registers for P2 only, and the stored samples are not changed.
+     - ``+test=workload`` (last path six chips late), ``+test=edges``
+   * - R16
+     - After a core reset the rule "wait for a frame start on both streams" drops block 0 when its
+       marked set arrived before the sample mark. If the reset ends after the sample mark, the held
+       marked set waits a frame and pairs with the next frame's block 0.
+     - serious
+     - Each stream starts at its own mark. An unmarked set arriving before the sample mark discards the
+       held marked set. A first block whose marked set misses the 1,000-cycle limit is discarded, and
+       the search starts again.
+     - ``+test=resets`` and ``+test=power_up`` (each stream from its own mark). No run yet sends an
+       unmarked set before the sample mark or a first block whose set misses the limit.
+   * - R17
+     - A long symbol stall keeps the block in progress in its half, so the next block's successor
+       cannot be written. Its 1,000 cycles, counted from its last chip, run out, and it starts with
+       zeros for chips that the block itself refused.
+     - serious
+     - The 1,000 cycles count from the later of the block's last chip and the release of the other
+       half. The next block's chip 496 and later are refused until P1 has read the previous block's
+       edge from that half.
+     - ``+test=fast_input`` (input refused with both halves full), ``+test=backpressure``. No run yet
+       stalls the symbol stream for longer than 1,000 cycles.
