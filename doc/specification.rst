@@ -442,8 +442,9 @@ At the start the tap set is chosen:
 A stored set whose index is below the next block to start is discarded and counted at once, whether
 this follows from a block start, a discarded block or the completion of the set itself. A set therefore
 counts twice when it is late, once as missing and once when it is discarded. While the sample stream
-has not seen its frame mark, an unmarked set that completes while a marked set is held discards the
-marked set, and the tap stream searches for a mark again.
+searches for its frame mark, a complete unmarked set that arrives while a marked set is held is not
+kept, the marked set is discarded and counted as one tap error, and the tap stream searches for a mark
+again.
 
 Block edges
 ~~~~~~~~~~~
@@ -743,4 +744,6 @@ any difference. The cases are listed with their scenarios in *Test cases*.
 The model times a case at one chip every 20 cycles, with each tap set sent back to back after the
 number of chips given for it. A block's processing is taken as 5,920 and as 8,840 cycles, and the
 generator refuses a case whose outcome differs between the two or whose start decisions fall within
-200 cycles of a tap set's completion, of a next chip's arrival or of the 1,000-cycle limit.
+200 cycles of a tap set's completion, of a next chip's arrival or of the 1,000-cycle limit. It also
+refuses an unmarked set that completes within 200 cycles of the sample stream starting or ending its
+search, and a set that begins within 200 cycles of the discard of a held marked set.

@@ -396,6 +396,8 @@ class Engine:
         self.output = []
         self.log = []
         self.margins = []
+        self.search_changes = []
+        self.set_purges = []
 
         # sample side
         self.searching = True
@@ -443,6 +445,7 @@ class Engine:
             if not user:
                 return
             self.searching = False
+            self.search_changes.append(now)
             self.dropping = False
             self.index = 0
             self.follows_kept = False
@@ -521,6 +524,7 @@ class Engine:
                 self.held.remove(s)
                 self.tap_errors += 1
             self.tap_searching = True
+            self.set_purges.append(now)
             self.log.append((now, "unmarked set before the sample frame mark, held marked set discarded"))
             return
         self.held.append(TapSet(index, [w[0] for w in words], marked))
@@ -566,6 +570,7 @@ class Engine:
             self.tap_errors += 1
             self.log.append((now, "block %d has no tap set and none before it, discarded" % block.index))
             self.searching = True
+            self.search_changes.append(now)
             self.queue = []
             self.fill = []
             self.state = None
@@ -639,6 +644,17 @@ class Engine:
                 later = [t for t in self.stored if t >= block.start]
                 if later:
                     self.margins.append((block.index, "stored chip after a timeout start", later[0] - block.start))
+
+        # an unmarked set is judged against the sample stream's search state
+        for end, begin, words in events:
+            if words[0][2]:
+                continue
+            for change in self.search_changes:
+                self.margins.append((None, "unmarked set completion against the sample search", abs(end - change)))
+        for purge in self.set_purges:
+            later = [begin for end, begin, words in events if begin >= purge]
+            if later:
+                self.margins.append((None, "next set after a purge of held sets", later[0] - purge))
 
     def thin_margins(self):
         return [m for m in self.margins if m[2] < self.margin]

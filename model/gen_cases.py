@@ -65,6 +65,7 @@ class BlockPlan:
     kind: str = "full"
     length: int = mud.CHIPS
     overrun: int = 0
+    skip: int = 0
     mark: bool = False
     points: dict = dataclasses.field(default_factory=dict)
 
@@ -123,7 +124,8 @@ def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, s
             overrun = BlockPlan(plan.index + 1, plan.codes)
             y = np.concatenate([y, chips(cfg.scramble_init, overrun, symbols(rng, overrun))[:plan.overrun]])
             length = mud.CHIPS + plan.overrun
-        y = y[:length]
+        y = y[plan.skip:length]
+        length -= plan.skip
         f = [[0, 0] for _ in range(length)]
         f[0][1] = int(plan.mark)
         if plan.kind != "partial":
@@ -344,8 +346,26 @@ def case_last_block(rng):
                  standard_blocks(rng, 3), normal_sets(3), rng)
 
 
+def case_frame_search(rng):
+    missed = [BlockPlan(0, mixed_codes(rng, 10), skip=50), BlockPlan(1, mixed_codes(rng, 10)),
+              BlockPlan(2, mixed_codes(rng, 10))]
+    frame = standard_blocks(rng, 3)
+    first = sum(plan.length - plan.skip for plan in missed)
+    sets = [(0, "normal", True, 50), (1, "normal", False, 562), (2, "normal", False, 1074)]
+    sets += [(b, "normal", m, first + t) for b, _, m, t in normal_sets(3)]
+    sets[3] = (0, "normal", True, first + 100)
+    return build("frame_search",
+                 "The stream begins 50 chips into block 0 of a frame, so its frame mark is missed, and blocks 0 "
+                 "to 2 of that frame are dropped while the sample stream searches. The marked set of block 0 "
+                 "comes 100 chips into the block and is stored. The unmarked set of block 1 completes while that "
+                 "set is held and the sample stream still searches. Both sets are discarded (one tap error) and "
+                 "the tap stream searches again, which drops the unmarked set of block 2. A new frame then starts "
+                 "with a marked block and its own marked set, and its three blocks are processed as usual.",
+                 missed + frame, sets, rng, trailing=32)
+
+
 CASES = [case_workload, case_r4, case_override, case_last_symbol, case_taps_missing, case_taps_skipped,
-         case_taps_short, case_taps_long, case_taps_late, case_framing, case_last_block]
+         case_taps_short, case_taps_long, case_taps_late, case_framing, case_last_block, case_frame_search]
 
 
 # files
