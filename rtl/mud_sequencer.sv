@@ -1,0 +1,762 @@
+module mud_sequencer #(
+    parameter int LANES = 5
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // configuration, taken at each block start
+    input  logic        cfg_valid,
+    input  logic [17:0] cfg_scramble_init,
+    input  logic [3:0]  cfg_eq_shift,
+    input  logic [3:0]  cfg_chip_shift,
+    input  logic [3:0]  cfg_rg_shift,
+    input  logic [23:0] cfg_active_threshold,
+    input  logic [8:0]  cfg_mod_low,
+    input  logic [8:0]  cfg_mod_high,
+    input  logic [15:0] cfg_force_enable,
+    input  logic [15:0] cfg_force_active,
+    input  logic [31:0] cfg_force_mod,
+    output logic [17:0] scramble_init,
+    output logic [3:0]  eq_shift,
+    output logic [3:0]  chip_shift,
+    output logic [3:0]  rg_shift,
+    output logic [23:0] active_threshold,
+    output logic [8:0]  mod_low,
+    output logic [8:0]  mod_high,
+    output logic [15:0] force_enable,
+    output logic [15:0] force_active,
+    output logic [31:0] force_mod,
+
+    // input halves
+    input  logic [1:0]  half_full,
+    input  logic [9:0]  half_count0,
+    input  logic [9:0]  half_count1,
+    input  logic [6:0]  half_index0,
+    input  logic [6:0]  half_index1,
+    input  logic [1:0]  half_contiguous,
+    input  logic [6:0]  stream_index,
+    input  logic        searching,
+    output logic [1:0]  release_half,
+    output logic [1:0]  hold_tail,
+    output logic        search_mark,
+
+    // tap sets
+    input  logic [1:0]  set_full,
+    input  logic [6:0]  set_index0,
+    input  logic [6:0]  set_index1,
+    input  logic [1:0]  set_marked,
+    input  logic        tap_set_error,
+    output logic [1:0]  set_release,
+    output logic        tap_search_mark,
+
+    // scrambler
+    output logic        frame_load,
+    output logic        block_advance,
+    output logic        pass_start,
+
+    // phases
+    output logic        first_pass,
+    output logic        chip_mode,
+    output logic        second_pass,
+    output logic        engine_active,
+    output logic        classifier_clear,
+    output logic        decide,
+    output logic        previous_valid,
+    input  logic        first_pass_done,
+    input  logic        residual_done,
+    input  logic        block_finished,
+
+    // buffer reads
+    output logic        in_rd_en,
+    output logic [9:0]  in_rd_addr,
+    output logic        in_read_zero,
+    output logic        tap_rd_en,
+    output logic [7:0]  tap_rd_addr,
+    output logic        res_rd_en,
+    output logic [8:0]  res_rd_addr,
+
+    // window and lanes
+    output logic        push,
+    output logic [1:0]  push_source,
+    output logic        push_zero,
+    output logic [3:0]  edge_select,
+    output logic        chip_pop,
+    input  logic        chip_available,
+    output logic        window_load,
+    output logic        lane_first,
+    output logic        lane_last,
+    output logic        results_ready,
+    output logic        results_tag,
+    output logic [9:0]  results_chip,
+
+    // edge captures in the regenerator
+    output logic        capture_previous,
+    output logic [2:0]  previous_index,
+    output logic        capture_raw,
+
+    // output room in the second pass
+    input  logic [6:0]  committed,
+    input  logic        slot_issue,
+
+    // events
+    output logic        ev_tap_error
+);
+
+    localparam int GROUPS = (512 + LANES - 1) / LANES;
+    localparam int TAIL_GROUPS = (512 + 7 + LANES - 1) / LANES;
+    localparam int WINDOW_WORDS = LANES + 15;
+    localparam int TIMEOUT = 1000;
+    localparam int DECISION_CYCLES = 256;
+    localparam int READ_DELAY = 5;
+    localparam int LAUNCH_DEPTH = 40;
+    localparam int OUTPUT_ROOM = 32;
+
+    typedef enum logic [2:0] {
+        BLOCK_IDLE,
+        BLOCK_SCRAMBLER,
+        BLOCK_FIRST,
+        BLOCK_DECIDE,
+        BLOCK_REGEN,
+        BLOCK_SECOND
+    } block_state_t;
+
+    typedef enum logic [1:0] {
+        PASS_IDLE,
+        PASS_PROLOGUE,
+        PASS_GROUPS,
+        PASS_DRAIN
+    } pass_state_t;
+
+    block_state_t block_state;
+    pass_state_t  pass_state;
+
+    logic        head_half;
+    logic [9:0]  next_count;
+    logic [6:0]  head_index;
+    logic        head_contiguous;
+    logic        set_match0;
+    logic        set_match1;
+    logic        has_set;
+    logic        set_chosen;
+    logic        current_valid;
+    logic        current_set;
+    logic        previous_processed;
+    logic [10:0] wait_count;
+    logic        ready_to_start;
+    logic        start_block;
+    logic        discard_block;
+    logic [6:0]  block_index;
+    logic        block_half;
+    logic [4:0]  next_available;
+    logic [6:0]  scrambler_index;
+    logic        scrambler_loaded;
+    logic [8:0]  decide_count;
+    logic        scrambler_done;
+    logic        edge_read_done;
+
+    logic [6:0]  stale_target;
+    logic        target_valid;
+    logic        stale0;
+    logic        stale1;
+    logic [2:0]  tap_errors_now;
+    logic [4:0]  tap_error_pending;
+    logic        unmarked_rule;
+    logic        set_missing;
+    logic        unmarked_pair;
+
+    logic [1:0]  pass_kind;
+    logic [5:0]  prologue_count;
+    logic        prologue_reading;
+    logic [3:0]  prologue_pops;
+    logic [2:0]  prologue_wait;
+    logic [6:0]  group;
+    logic [5:0]  group_cycle;
+    logic        group_active;
+    logic [9:0]  group_chip;
+    logic        launch;
+    logic        launch_ready;
+    logic        cycle_now;
+    logic [5:0]  tap_word;
+    logic [5:0]  tap_cycle;
+    logic        completes_symbol;
+    logic [LAUNCH_DEPTH-1:0] launch_pipe;
+    logic [6:0]  reserved;
+    logic [9:0]  result_chip;
+
+    logic        window_reading;
+    logic signed [10:0] window_word;
+    logic [2:0]  raw_left;
+    logic [9:0]  raw_chip;
+    logic        pop_burst;
+    logic [2:0]  pop_left;
+    logic        pop_start;
+    logic        raw_start;
+    logic [9:0]  raw_base;
+    logic [2:0]  raw_index;
+
+    logic [READ_DELAY-1:0] push_pipe;
+    logic [1:0]  source_pipe [READ_DELAY];
+    logic [READ_DELAY-1:0] zero_pipe;
+    logic [3:0]  edge_pipe [READ_DELAY];
+    logic [READ_DELAY-1:0] in_zero_pipe;
+    logic [READ_DELAY-1:0] previous_pipe;
+    logic [2:0]  previous_index_pipe [READ_DELAY];
+    logic [READ_DELAY-1:0] raw_capture_pipe;
+
+    logic        read_now;
+    logic [1:0]  read_source;
+    logic        read_zero;
+    logic [3:0]  read_edge;
+    logic        read_in;
+    logic [9:0]  read_in_addr;
+    logic        read_in_zero;
+    logic        read_res;
+    logic [8:0]  read_res_addr;
+    logic        read_previous;
+    logic [2:0]  read_previous_index;
+    logic        read_raw;
+
+    localparam logic [1:0] SOURCE_INPUT = 2'd0;
+    localparam logic [1:0] SOURCE_RESIDUAL = 2'd1;
+    localparam logic [1:0] SOURCE_EDGE = 2'd2;
+    localparam logic [1:0] SOURCE_CHIP = 2'd3;
+
+    localparam logic [1:0] KIND_FIRST = 2'd0;
+    localparam logic [1:0] KIND_REGEN = 2'd1;
+    localparam logic [1:0] KIND_SECOND = 2'd2;
+
+    // block start rules
+    assign head_index = head_half ? half_index1 : half_index0;
+    assign head_contiguous = half_contiguous[head_half];
+    assign next_count = head_half ? half_count0 : half_count1;
+    assign set_match0 = set_full[0] & ~(current_valid & ~current_set) & (set_index0 == head_index);
+    assign set_match1 = set_full[1] & ~(current_valid & current_set) & (set_index1 == head_index);
+    assign has_set = set_match0 | set_match1;
+    assign set_chosen = ~set_match0;
+    assign ready_to_start = (block_state == BLOCK_IDLE) & cfg_valid & half_full[head_half];
+    assign start_block = ready_to_start & (((next_count >= 10'd16) & has_set) | (wait_count >= 11'(TIMEOUT)))
+                         & (has_set | current_valid);
+    assign discard_block = ready_to_start & (wait_count >= 11'(TIMEOUT)) & ~has_set & ~current_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wait_count <= '0;
+        end else if (ready_to_start & ~start_block & ~discard_block) begin
+            if (wait_count < 11'(TIMEOUT)) begin
+                wait_count <= wait_count + 11'd1;
+            end
+        end else begin
+            wait_count <= '0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_half <= 1'b0;
+            current_valid <= 1'b0;
+            current_set <= 1'b0;
+            previous_processed <= 1'b0;
+            block_index <= '0;
+            block_half <= 1'b0;
+            next_available <= '0;
+            previous_valid <= 1'b0;
+        end else begin
+            if (start_block) begin
+                block_index <= head_index;
+                block_half <= head_half;
+                next_available <= (next_count >= 10'd16) ? 5'd16 : next_count[4:0];
+                previous_valid <= head_contiguous & previous_processed;
+                if (has_set) begin
+                    current_valid <= 1'b1;
+                    current_set <= set_chosen;
+                end
+            end
+            if (discard_block) begin
+                head_half <= 1'b0;
+                previous_processed <= 1'b0;
+            end
+            if (block_finished & (block_state == BLOCK_SECOND)) begin
+                head_half <= ~block_half;
+                previous_processed <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start_block) begin
+            scramble_init <= cfg_scramble_init;
+            eq_shift <= cfg_eq_shift;
+            chip_shift <= cfg_chip_shift;
+            rg_shift <= cfg_rg_shift;
+            active_threshold <= cfg_active_threshold;
+            mod_low <= cfg_mod_low;
+            mod_high <= cfg_mod_high;
+            force_enable <= cfg_force_enable;
+            force_active <= cfg_force_active;
+            force_mod <= cfg_force_mod;
+        end
+    end
+
+    // stale and superseded sets; the set in use stays as the fallback
+    assign target_valid = (half_full[head_half] & (block_state == BLOCK_IDLE)) | ~searching
+                          | (half_full[~block_half] & (block_state != BLOCK_IDLE));
+    always_comb begin
+        if (block_state == BLOCK_IDLE) begin
+            stale_target = half_full[head_half] ? head_index : stream_index;
+        end else begin
+            stale_target = half_full[~block_half] ? (block_half ? half_index0 : half_index1) : stream_index;
+        end
+    end
+
+    assign stale0 = target_valid & set_full[0] & ~(current_valid & ~current_set) & (set_index0 < stale_target)
+                    & ~(start_block & set_match0);
+    assign stale1 = target_valid & set_full[1] & ~(current_valid & current_set) & (set_index1 < stale_target)
+                    & ~(start_block & set_match1);
+
+    // an unmarked set before the sample stream's frame mark throws out a held marked one
+    assign unmarked_pair = searching & set_full[0] & set_full[1] & (set_marked[0] ^ set_marked[1]) & ~current_valid;
+    assign unmarked_rule = unmarked_pair & ~stale0 & ~stale1;
+
+    always_comb begin
+        set_release = '0;
+        if (start_block & has_set & current_valid) begin
+            set_release[current_set] = 1'b1;
+        end
+        if (stale0) begin
+            set_release[0] = 1'b1;
+        end
+        if (stale1) begin
+            set_release[1] = 1'b1;
+        end
+        if (unmarked_rule) begin
+            set_release = 2'b11;
+        end
+    end
+
+    assign tap_search_mark = unmarked_rule;
+    assign set_missing = start_block & ~has_set;
+    assign tap_errors_now = 3'(stale0) + 3'(stale1) + 3'(unmarked_rule) + 3'(tap_set_error)
+                            + 3'(set_missing) + 3'(discard_block);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tap_error_pending <= '0;
+            ev_tap_error <= 1'b0;
+        end else begin
+            ev_tap_error <= (tap_error_pending != 5'd0) | (tap_errors_now != 3'd0);
+            tap_error_pending <= tap_error_pending + 5'(tap_errors_now)
+                                 - 5'((tap_error_pending != 5'd0) | (tap_errors_now != 3'd0));
+        end
+    end
+
+    assign search_mark = discard_block;
+
+    // input halves
+    always_comb begin
+        release_half = '0;
+        if (block_finished & (block_state == BLOCK_SECOND)) begin
+            release_half[block_half] = 1'b1;
+        end
+        if (discard_block) begin
+            release_half = 2'b11;
+        end
+    end
+
+    // the previous block's last words stay in the other half until the first pass has read them,
+    // also while a block waits for its start
+    assign hold_tail[0] = (block_state == BLOCK_IDLE) ? head_half : (block_half & ~edge_read_done);
+    assign hold_tail[1] = (block_state == BLOCK_IDLE) ? ~head_half : (~block_half & ~edge_read_done);
+
+    // block phases
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            block_state <= BLOCK_IDLE;
+            scrambler_index <= '0;
+            scrambler_loaded <= 1'b0;
+            decide_count <= '0;
+        end else begin
+            case (block_state)
+                BLOCK_IDLE: begin
+                    if (start_block) begin
+                        block_state <= BLOCK_SCRAMBLER;
+                    end
+                end
+                BLOCK_SCRAMBLER: begin
+                    scrambler_loaded <= 1'b1;
+                    scrambler_index <= frame_load ? 7'd0 : scrambler_index + 7'd1;
+                    if (scrambler_done) begin
+                        block_state <= BLOCK_FIRST;
+                    end
+                end
+                BLOCK_FIRST: begin
+                    if (first_pass_done) begin
+                        block_state <= BLOCK_DECIDE;
+                        decide_count <= '0;
+                    end
+                end
+                BLOCK_DECIDE: begin
+                    decide_count <= decide_count + 9'd1;
+                    if (decide_count == 9'(DECISION_CYCLES - 1)) begin
+                        block_state <= BLOCK_REGEN;
+                    end
+                end
+                BLOCK_REGEN: begin
+                    if (residual_done) begin
+                        block_state <= BLOCK_SECOND;
+                    end
+                end
+                BLOCK_SECOND: begin
+                    if (block_finished) begin
+                        block_state <= BLOCK_IDLE;
+                    end
+                end
+                default: begin
+                    block_state <= BLOCK_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // the scrambler's base state follows the block index, also across discarded blocks
+    assign frame_load = (block_state == BLOCK_SCRAMBLER)
+                        & (~scrambler_loaded | (block_index == 7'd0) | (block_index <= scrambler_index));
+    assign block_advance = (block_state == BLOCK_SCRAMBLER) & ~frame_load;
+    assign scrambler_done = frame_load ? (block_index == 7'd0) : (scrambler_index + 7'd1 == block_index);
+    assign decide = (block_state == BLOCK_DECIDE) & (decide_count == 9'd0);
+    assign classifier_clear = start_block;
+    assign first_pass = (block_state == BLOCK_FIRST);
+    assign chip_mode = (block_state == BLOCK_REGEN);
+    assign second_pass = (block_state == BLOCK_SECOND);
+
+    // passes: prologue fills the first window, then groups of 32 cycles (16 in the regeneration)
+    logic       pass_begin;
+    logic [6:0] pass_groups;
+    logic [5:0] group_length;
+
+    assign pass_begin = ((block_state == BLOCK_SCRAMBLER) & scrambler_done)
+                        | ((block_state == BLOCK_DECIDE) & (decide_count == 9'(DECISION_CYCLES - 1)))
+                        | ((block_state == BLOCK_REGEN) & residual_done);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_start <= 1'b0;
+        end else begin
+            pass_start <= pass_begin;
+        end
+    end
+
+    assign pass_groups = (pass_kind == KIND_REGEN) ? 7'(TAIL_GROUPS) : 7'(GROUPS);
+    assign group_length = (pass_kind == KIND_REGEN) ? 6'd16 : 6'd32;
+    assign engine_active = (block_state == BLOCK_FIRST) | (block_state == BLOCK_REGEN)
+                           | (block_state == BLOCK_SECOND) | (pass_state != PASS_IDLE);
+
+    // groups completing a symbol take output room in the second pass
+    assign completes_symbol = (((group_chip + 10'(LANES)) > 10'd512 ? 10'd512 : group_chip + 10'(LANES)) >> 4)
+                              != (group_chip >> 4);
+    assign launch_ready = (pass_kind != KIND_SECOND) | ~completes_symbol
+                          | ((7'(committed) + reserved) <= 7'(OUTPUT_ROOM));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_state <= PASS_IDLE;
+            pass_kind <= KIND_FIRST;
+            prologue_count <= '0;
+            prologue_reading <= 1'b0;
+            prologue_pops <= '0;
+            prologue_wait <= '0;
+            group <= '0;
+            group_cycle <= '0;
+            group_active <= 1'b0;
+            group_chip <= '0;
+            edge_read_done <= 1'b0;
+        end else begin
+            if (start_block) begin
+                edge_read_done <= 1'b0;
+            end
+            case (pass_state)
+                PASS_IDLE: begin
+                    if (pass_start) begin
+                        pass_state <= PASS_PROLOGUE;
+                        pass_kind <= chip_mode ? KIND_REGEN : (second_pass ? KIND_SECOND : KIND_FIRST);
+                        prologue_count <= '0;
+                        prologue_reading <= 1'b1;
+                        prologue_pops <= '0;
+                        prologue_wait <= '0;
+                        group <= '0;
+                        group_cycle <= '0;
+                        group_active <= 1'b0;
+                        group_chip <= '0;
+                    end
+                end
+                PASS_PROLOGUE: begin
+                    if (prologue_reading) begin
+                        prologue_count <= prologue_count + 6'd1;
+                        if (prologue_count == 6'd7) begin
+                            edge_read_done <= 1'b1;
+                        end
+                        if (pass_kind == KIND_REGEN) begin
+                            if (prologue_count == 6'd7) begin
+                                prologue_reading <= 1'b0;
+                            end
+                        end else if (prologue_count == 6'(WINDOW_WORDS - 1)) begin
+                            prologue_reading <= 1'b0;
+                        end
+                    end
+                    if (chip_pop) begin
+                        prologue_pops <= prologue_pops + 4'd1;
+                    end
+                    if (~prologue_reading & ((pass_kind != KIND_REGEN) | (prologue_pops == 4'(LANES + 7)))) begin
+                        prologue_wait <= prologue_wait + 3'd1;
+                        if (prologue_wait == 3'd1) begin
+                            pass_state <= PASS_GROUPS;
+                        end
+                    end
+                end
+                PASS_GROUPS: begin
+                    if (launch) begin
+                        group_active <= 1'b1;
+                        group_cycle <= 6'd1;
+                    end else if (group_active) begin
+                        if (group_cycle == group_length - 6'd1) begin
+                            group_active <= 1'b0;
+                            group <= group + 7'd1;
+                            group_chip <= group_chip + 10'(LANES);
+                            if (group == pass_groups - 7'd1) begin
+                                pass_state <= PASS_DRAIN;
+                            end
+                        end else begin
+                            group_cycle <= group_cycle + 6'd1;
+                        end
+                    end
+                end
+                PASS_DRAIN: begin
+                    if (first_pass_done | residual_done | block_finished) begin
+                        pass_state <= PASS_IDLE;
+                    end
+                end
+                default: begin
+                    pass_state <= PASS_IDLE;
+                end
+            endcase
+        end
+    end
+
+    assign launch = (pass_state == PASS_GROUPS) & ~group_active & launch_ready;
+
+    // the regeneration ends before its last launch has left the pipe, so a pass start clears it
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            launch_pipe <= '0;
+        end else if (pass_start) begin
+            launch_pipe <= '0;
+        end else begin
+            launch_pipe <= {launch_pipe[LAUNCH_DEPTH-2:0], launch};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reserved <= '0;
+        end else begin
+            reserved <= reserved + ((launch & (pass_kind == KIND_SECOND) & completes_symbol) ? 7'd16 : 7'd0)
+                        - 7'(slot_issue);
+        end
+    end
+
+    // lane timing, counted from the launch of a group
+    assign cycle_now = launch | group_active;
+
+    always_comb begin
+        if (pass_kind == KIND_REGEN) begin
+            window_load = launch_pipe[3] | launch_pipe[11];
+            lane_first = launch_pipe[4] | launch_pipe[12];
+            lane_last = launch_pipe[11] | launch_pipe[19];
+            results_ready = launch_pipe[15] | launch_pipe[23];
+            results_tag = launch_pipe[23];
+        end else begin
+            window_load = launch_pipe[3];
+            lane_first = launch_pipe[4];
+            lane_last = launch_pipe[35];
+            results_ready = launch_pipe[39];
+            results_tag = 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_chip <= '0;
+        end else if (pass_start) begin
+            result_chip <= '0;
+        end else if (results_ready & ((pass_kind != KIND_REGEN) | results_tag)) begin
+            result_chip <= result_chip + 10'(LANES);
+        end
+    end
+
+    assign results_chip = result_chip;
+
+    // tap reads: equalizer taps in order, channel taps by phase from the oldest chip
+    assign tap_cycle = launch ? 6'd0 : group_cycle;
+    assign tap_word = (pass_kind == KIND_REGEN) ? 6'd32 + {1'b0, ~tap_cycle[2:0], tap_cycle[3]} : tap_cycle;
+    assign tap_rd_en = cycle_now & (pass_state == PASS_GROUPS);
+    assign tap_rd_addr = {current_set, 1'b0, tap_word};
+
+    // window reads of the next group's words, or of group 0 in the prologue
+    always_comb begin
+        window_reading = 1'b0;
+        window_word = '0;
+        if ((pass_state == PASS_PROLOGUE) & prologue_reading & (pass_kind != KIND_REGEN)) begin
+            window_reading = 1'b1;
+            window_word = 11'(signed'({5'd0, prologue_count})) - 11'sd8;
+        end else if (tap_rd_en & (pass_kind != KIND_REGEN) & (tap_cycle < 6'(WINDOW_WORDS))
+                     & (group != pass_groups - 7'd1)) begin
+            window_reading = 1'b1;
+            window_word = 11'(signed'({1'b0, group_chip})) + 11'(LANES) - 11'sd8 + 11'(signed'({5'd0, tap_cycle}));
+        end
+    end
+
+    // regeneration: chips for the next group after the second load, stored samples before each result
+    assign pop_start = (pass_kind == KIND_REGEN) & launch_pipe[11] & (group != pass_groups - 7'd1);
+    assign raw_start = (pass_kind == KIND_REGEN) & (launch_pipe[13] | launch_pipe[21]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pop_left <= '0;
+            raw_left <= '0;
+            raw_index <= '0;
+            raw_base <= '0;
+        end else begin
+            if (pop_start) begin
+                pop_left <= 3'(LANES - 1);
+            end else if (pop_left != 3'd0) begin
+                pop_left <= pop_left - 3'd1;
+            end
+            if (raw_start) begin
+                raw_left <= 3'(LANES);
+                raw_index <= '0;
+                if (launch_pipe[13]) begin
+                    raw_base <= group_chip;
+                end
+            end else if (raw_left != 3'd0) begin
+                raw_left <= raw_left - 3'd1;
+                raw_index <= raw_index + 3'd1;
+            end
+        end
+    end
+
+    assign raw_chip = raw_base + 10'(raw_index);
+
+    assign pop_burst = pop_start | (pop_left != 3'd0);
+    assign chip_pop = (pass_state == PASS_PROLOGUE) & (pass_kind == KIND_REGEN)
+                      ? (chip_available & (prologue_pops != 4'(LANES + 7)))
+                      : (pop_burst & (pass_kind == KIND_REGEN));
+
+    // read requests and their sources
+    always_comb begin
+        read_now = 1'b0;
+        read_source = SOURCE_INPUT;
+        read_zero = 1'b0;
+        read_edge = '0;
+        read_in = 1'b0;
+        read_in_addr = '0;
+        read_in_zero = 1'b0;
+        read_res = 1'b0;
+        read_res_addr = '0;
+        read_previous = 1'b0;
+        read_previous_index = '0;
+        read_raw = 1'b0;
+
+        if (window_reading) begin
+            read_now = 1'b1;
+            if (pass_kind == KIND_FIRST) begin
+                read_source = SOURCE_INPUT;
+                read_in = 1'b1;
+                if (window_word < 0) begin
+                    read_in_addr = {~block_half, 9'(window_word + 11'sd512)};
+                    read_in_zero = ~previous_valid;
+                end else if (window_word < 11'sd512) begin
+                    read_in_addr = {block_half, window_word[8:0]};
+                end else begin
+                    read_in_addr = {~block_half, 9'(window_word - 11'sd512)};
+                    read_in_zero = (window_word - 11'sd512) >= 11'(signed'({1'b0, next_available}));
+                end
+            end else begin
+                if (window_word < 0) begin
+                    read_source = SOURCE_EDGE;
+                    read_edge = {1'b0, window_word[2:0]};
+                end else if (window_word < 11'sd512) begin
+                    read_source = SOURCE_RESIDUAL;
+                    read_res = 1'b1;
+                    read_res_addr = window_word[8:0];
+                end else if (window_word < 11'sd520) begin
+                    read_source = SOURCE_EDGE;
+                    read_edge = {1'b1, window_word[2:0]};
+                end else begin
+                    read_zero = 1'b1;
+                end
+            end
+        end
+
+        if ((pass_state == PASS_PROLOGUE) & prologue_reading & (pass_kind == KIND_REGEN)) begin
+            read_res = 1'b1;
+            read_res_addr = {1'b1, 5'b11111, prologue_count[2:0]};
+            read_previous = 1'b1;
+            read_previous_index = prologue_count[2:0];
+            if (prologue_count == 6'd0) begin
+                read_in = 1'b1;
+                read_in_addr = {~block_half, 9'd7};
+                read_in_zero = next_available <= 5'd7;
+                read_raw = 1'b1;
+            end
+        end
+
+        if (raw_left != 3'd0) begin
+            read_in = 1'b1;
+            if (raw_chip < 10'd512) begin
+                read_in_addr = {block_half, raw_chip[8:0]};
+            end else begin
+                read_in_addr = {~block_half, raw_chip[8:0]};
+                read_in_zero = ((raw_chip - 10'd512) >= 10'(next_available)) | (raw_chip >= 10'd519);
+            end
+        end
+    end
+
+    assign in_rd_en = read_in;
+    assign in_rd_addr = read_in_addr;
+    assign res_rd_en = read_res;
+    assign res_rd_addr = read_res_addr;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            push_pipe <= '0;
+            previous_pipe <= '0;
+            raw_capture_pipe <= '0;
+        end else begin
+            push_pipe <= {push_pipe[READ_DELAY-2:0], read_now};
+            previous_pipe <= {previous_pipe[READ_DELAY-2:0], read_previous};
+            raw_capture_pipe <= {raw_capture_pipe[READ_DELAY-2:0], read_raw};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        source_pipe[0] <= read_source;
+        edge_pipe[0] <= read_edge;
+        previous_index_pipe[0] <= read_previous_index;
+        zero_pipe <= {zero_pipe[READ_DELAY-2:0], read_zero};
+        in_zero_pipe <= {in_zero_pipe[READ_DELAY-2:0], read_in_zero};
+        for (int d = 1; d < READ_DELAY; d++) begin
+            source_pipe[d] <= source_pipe[d - 1];
+            edge_pipe[d] <= edge_pipe[d - 1];
+            previous_index_pipe[d] <= previous_index_pipe[d - 1];
+        end
+    end
+
+    assign push = push_pipe[READ_DELAY-1] | chip_pop;
+    assign push_source = chip_pop ? SOURCE_CHIP : source_pipe[READ_DELAY-1];
+    assign push_zero = zero_pipe[READ_DELAY-1];
+    assign edge_select = edge_pipe[READ_DELAY-2];
+    assign in_read_zero = in_zero_pipe[READ_DELAY-1];
+    assign capture_previous = previous_pipe[READ_DELAY-1];
+    assign previous_index = previous_index_pipe[READ_DELAY-1];
+    assign capture_raw = raw_capture_pipe[READ_DELAY-1];
+
+endmodule
