@@ -208,10 +208,14 @@ G = ceil(512 / LANES)) and are set from the RTL for the chosen value.
    =======  ====  ========  ================  ========================  ==========
    LANES    G     80 G      ``block_cycles``  ``block_latency_cycles``  Chosen
    =======  ====  ========  ================  ========================  ==========
-   5        103   8,240     pending           pending
-   6        86    6,880     pending           pending
-   7        74    5,920     pending           pending
+   5        103   8,240     8,705             9,025                     yes
+   6        86    6,880     7,349             7,669
+   7        74    5,920     6,391             6,711
    =======  ====  ========  ================  ========================  ==========
+
+The five-lane figures are the ones the testbench checks on every block (run ``+test=workload``). The
+six- and seven-lane figures were measured on the same RTL with ``LANES`` set in a simulation of the
+workload case outside the testbench, which never overrides the parameter.
 
 Registers
 ---------

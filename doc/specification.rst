@@ -355,7 +355,24 @@ completes the start condition. The two figures measured by the testbench are the
   block_latency_cycles = 320 + block_cycles
 
 with H fixed for a given L. Both must be at most 10,240 cycles, the time in which the next block
-arrives.
+arrives. RG runs seven chips past the block to produce the tail into the next block, so it takes
+16 ceil(519 / L) cycles rather than 16 G, and its bound below includes that.
+
+.. table:: Measured figures of the RTL
+
+   =====  ================  ========================  ==========================
+   L      ``block_cycles``  ``block_latency_cycles``  H (``block_cycles`` - 80 G)
+   =====  ================  ========================  ==========================
+   5      8,705             9,025                     465
+   6      7,349             7,669                     469
+   7      6,391             6,711                     471
+   =====  ================  ========================  ==========================
+
+The five-lane row is checked on every block by the testbench run ``+test=workload``. The six- and
+seven-lane rows were measured with the same RTL and case in a simulation with ``LANES`` set. The design
+is built with five lanes, because five gave the synthesized cell count nearest the planned 37,000
+(51,884 cells without buffers and ties, against 55,235 at six and 57,949 at seven lanes, in the run
+record of the lane count).
 
 .. list-table:: Cycle budget by lane count
    :header-rows: 1

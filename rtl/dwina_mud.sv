@@ -1,7 +1,7 @@
 module dwina_mud #(
     parameter int LANES = 5
 ) (
-    // north: streams, clock and reset
+    // north edge streams, clock and reset
     input  logic        clk,
     input  logic        rst_n,
     input  logic [31:0] s_axis_sample_tdata,
@@ -15,14 +15,14 @@ module dwina_mud #(
     input  logic        s_axis_tap_tlast,
     input  logic [0:0]  s_axis_tap_tuser,
 
-    // south: symbols
+    // south edge symbols
     output logic [31:0] m_axis_symbol_tdata,
     output logic        m_axis_symbol_tvalid,
     input  logic        m_axis_symbol_tready,
     output logic        m_axis_symbol_tlast,
     output logic [5:0]  m_axis_symbol_tuser,
 
-    // west: registers
+    // west end registers
     input  logic        pclk,
     input  logic        presetn,
     input  logic [11:0] paddr,
@@ -35,7 +35,7 @@ module dwina_mud #(
     output logic        pslverr,
     output logic        irq,
 
-    // west: scan
+    // west end scan
     input  logic        scan_en,
     input  logic        test_mode,
     // verilator lint_off UNUSEDSIGNAL
@@ -670,7 +670,7 @@ module dwina_mud #(
         .m_axis_symbol_tuser  (m_axis_symbol_tuser)
     );
 
-    // status: a block counts when its last word is taken
+    // a block counts when its last word is taken
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             output_taken <= 1'b0;

@@ -24,8 +24,7 @@ module mud_classifier (
 
     localparam int DRAIN = 9;
     localparam int SLOT = 12;
-    localparam int SLOTS = 17;
-    localparam int DECIDE_LATENCY = DRAIN + SLOTS * SLOT;
+    localparam int LAST_SLOT = 16;
 
     // sample path
     logic [7:1]         sample_stage;
@@ -33,22 +32,21 @@ module mud_classifier (
     logic signed [14:0] value_q;
     logic [14:0]        magnitude_i;
     logic [14:0]        magnitude_q;
-    logic [13:0]        square_i_high;
-    logic [14:0]        square_i_cross;
-    logic [15:0]        square_i_low;
-    logic [13:0]        square_q_high;
-    logic [14:0]        square_q_cross;
-    logic [15:0]        square_q_low;
+    logic [31:0]        square_i_sum;
+    logic [31:0]        square_i_carry;
+    logic [31:0]        square_q_sum;
+    logic [31:0]        square_q_carry;
     logic [15:0]        magnitude_sum_square;
-    // verilator lint_off UNUSEDSIGNAL
-    logic [29:0]        energy_full;
-    // verilator lint_on UNUSEDSIGNAL
+    logic [31:0]        energy_sum_row;
+    logic [31:0]        energy_carry_row;
     logic [15:0]        magnitude_sum_energy;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [31:0]        energy;
+    // verilator lint_on UNUSEDSIGNAL
     logic [15:0]        power;
     logic [15:0]        magnitude_sum_power;
-    logic [15:0]        power_high;
-    logic [15:0]        power_cross;
-    logic [15:0]        power_low;
+    logic [31:0]        power_sum_row;
+    logic [31:0]        power_carry_row;
     logic [15:0]        power_product;
     logic [15:0]        magnitude_sum_product;
     logic [31:0]        power_square;
@@ -65,7 +63,7 @@ module mud_classifier (
     logic               ring_enable;
     logic               accumulate;
     logic               rotate;
-    logic [4:0]         fresh_count;
+    logic [3:0]         fresh_count;
     logic               fresh;
     logic [20:0]        energy_base;
     logic [18:0]        moment_low_base;
@@ -75,46 +73,131 @@ module mud_classifier (
     logic [19:0]        moment_low_next;
 
     // decision sequence
-    logic               running;
-    logic [7:0]         decide_count;
+    logic [3:0]         drain_count;
+    logic               sequencing;
     logic [4:0]         slot;
     logic [3:0]         tick;
-    logic               in_slots;
-    logic               square_active;
-    logic               product_active;
-    logic [3:0]         product_code;
+    logic               square_load;
+    logic               square_step;
+    logic               high_load;
+    logic               high_step;
+    logic               result_load;
+    logic               result_write;
 
-    // E * E, radix 4, low bits first
+    // threshold multiples
+    logic [8:0]         high_single;
+    logic [10:0]        high_triple;
+    logic [8:0]         low_single;
+    logic [10:0]        low_triple;
+
+    // E * E, radix 4, low digits first
     logic [20:0]        square_energy;
     logic [22:0]        square_triple;
     logic [20:0]        square_multiplier;
     logic [23:0]        square_accumulator;
-    logic [21:0]        square_low;
     logic [22:0]        square_addend;
     logic [23:0]        square_sum;
+    logic [1:0]         square_digit;
 
-    // thresholds times E * E, radix 2, low bits first
-    logic [41:0]        product_square;
-    logic [8:0]         product_high_bits;
-    logic [8:0]         product_low_bits;
-    logic [42:0]        high_accumulator;
-    logic [8:0]         high_low;
-    logic [42:0]        low_accumulator;
-    logic [8:0]         low_low;
-    logic [42:0]        high_sum;
-    logic [42:0]        low_sum;
-    logic [50:0]        high_bound;
-    logic [50:0]        low_bound;
+    // MOD_HIGH and MOD_LOW times E * E, compared with F << 13 digit by digit, low digits first
+    logic [21:0]        low_moment;
+    logic [8:0]         low_high_carry;
+    logic [8:0]         low_low_carry;
+    logic               low_high_above;
+    logic               low_low_above;
+    logic [10:0]        low_high_scaled;
+    logic [10:0]        low_low_scaled;
+    logic [8:0]         low_high_source;
+    logic [8:0]         low_low_source;
+    logic               low_high_previous;
+    logic               low_low_previous;
 
-    logic [3:0]         compare_place;
-    logic [36:0]        compare_moment;
-    logic [14:0]        compare_mean;
-    logic               compare_active;
+    logic [3:0]         high_code;
+    logic               high_active;
+    logic [14:0]        high_mean;
+    logic [19:0]        high_square;
+    logic [27:0]        high_moment;
+    logic [8:0]         high_high_carry;
+    logic [8:0]         high_low_carry;
+    logic               high_high_above;
+    logic               high_low_above;
+    logic [10:0]        high_high_scaled;
+    logic [10:0]        high_low_scaled;
+    logic [8:0]         high_high_source;
+    logic [8:0]         high_low_source;
+    logic               high_high_previous;
+    logic               high_low_previous;
+
     logic               above_high;
     logic               above_low;
+    logic [1:0]         forced_mod;
     logic               final_active;
     logic [1:0]         final_mod;
-    logic [1:0]         forced_mod;
+    logic [3:0]         result_code;
+    logic               result_active;
+    logic [1:0]         result_mod;
+    logic [14:0]        result_mean;
+
+    // carry-save reduction to two rows
+    function automatic logic [63:0] reduce_rows(input logic [15:0][31:0] rows_in, input int rows_used);
+        logic [15:0][31:0] rows;
+        logic [15:0][31:0] next;
+        int count;
+        int fill;
+        rows = rows_in;
+        count = rows_used;
+        for (int level = 0; level < 6; level++) begin
+            next = '0;
+            fill = 0;
+            for (int i = 0; i < 16; i = i + 3) begin
+                if (i + 2 < count) begin
+                    next[fill] = rows[i] ^ rows[i + 1] ^ rows[i + 2];
+                    next[fill + 1] = ((rows[i] & rows[i + 1]) | (rows[i] & rows[i + 2]) | (rows[i + 1] & rows[i + 2])) << 1;
+                    fill = fill + 2;
+                end else begin
+                    if (i < count) begin
+                        next[fill] = rows[i];
+                        fill = fill + 1;
+                    end
+                    if (i + 1 < count) begin
+                        next[fill] = rows[i + 1];
+                        fill = fill + 1;
+                    end
+                end
+            end
+            rows = next;
+            count = fill;
+        end
+        reduce_rows = {rows[1], rows[0]};
+    endfunction
+
+    function automatic logic [63:0] square_rows(input logic [15:0] value, input int width);
+        logic [15:0][31:0] rows;
+        for (int j = 0; j < 16; j++) begin
+            rows[j] = value[j] ? (32'(value) << j) : 32'd0;
+        end
+        square_rows = reduce_rows(rows, width);
+    endfunction
+
+    function automatic logic [22:0] energy_multiple(input logic [1:0] digit, input logic [20:0] single,
+                                                    input logic [22:0] triple);
+        case (digit)
+            2'd0: energy_multiple = '0;
+            2'd1: energy_multiple = 23'(single);
+            2'd2: energy_multiple = {1'b0, single, 1'b0};
+            default: energy_multiple = triple;
+        endcase
+    endfunction
+
+    function automatic logic [10:0] threshold_multiple(input logic [1:0] digit, input logic [8:0] single,
+                                                       input logic [10:0] triple);
+        case (digit)
+            2'd0: threshold_multiple = '0;
+            2'd1: threshold_multiple = 11'(single);
+            2'd2: threshold_multiple = {1'b0, single, 1'b0};
+            default: threshold_multiple = triple;
+        endcase
+    endfunction
 
     // input and magnitudes
     always_ff @(posedge clk or negedge rst_n) begin
@@ -135,57 +218,53 @@ module mud_classifier (
         magnitude_q <= value_q[14] ? 15'(-value_q) : 15'(value_q);
     end
 
-    // squares from a 7-bit high and an 8-bit low part
+    // squares as carry-save pairs
     always_ff @(posedge clk) begin
-        square_i_high <= 14'(magnitude_i[14:8]) * 14'(magnitude_i[14:8]);
-        square_i_cross <= 15'(magnitude_i[14:8]) * 15'(magnitude_i[7:0]);
-        square_i_low <= 16'(magnitude_i[7:0]) * 16'(magnitude_i[7:0]);
-        square_q_high <= 14'(magnitude_q[14:8]) * 14'(magnitude_q[14:8]);
-        square_q_cross <= 15'(magnitude_q[14:8]) * 15'(magnitude_q[7:0]);
-        square_q_low <= 16'(magnitude_q[7:0]) * 16'(magnitude_q[7:0]);
+        {square_i_carry, square_i_sum} <= square_rows(16'(magnitude_i), 15);
+        {square_q_carry, square_q_sum} <= square_rows(16'(magnitude_q), 15);
         magnitude_sum_square <= 16'(magnitude_i) + 16'(magnitude_q);
     end
 
     always_ff @(posedge clk) begin
-        energy_full <= {square_i_high, 16'd0} + {6'd0, square_i_cross, 9'd0} + 30'(square_i_low)
-                     + {square_q_high, 16'd0} + {6'd0, square_q_cross, 9'd0} + 30'(square_q_low);
+        {energy_carry_row, energy_sum_row} <= reduce_rows({384'd0, square_q_carry, square_q_sum, square_i_carry, square_i_sum}, 4);
         magnitude_sum_energy <= magnitude_sum_square;
     end
 
     // p = min(energy >> 10, 65535)
+    assign energy = energy_sum_row + energy_carry_row;
+
     always_ff @(posedge clk) begin
-        power <= (energy_full[29:26] != 4'd0) ? 16'hFFFF : energy_full[25:10];
+        power <= (energy[29:26] != 4'd0) ? 16'hFFFF : energy[25:10];
         magnitude_sum_power <= magnitude_sum_energy;
     end
 
     always_ff @(posedge clk) begin
-        power_high <= 16'(power[15:8]) * 16'(power[15:8]);
-        power_cross <= 16'(power[15:8]) * 16'(power[7:0]);
-        power_low <= 16'(power[7:0]) * 16'(power[7:0]);
+        {power_carry_row, power_sum_row} <= square_rows(power, 16);
         power_product <= power;
         magnitude_sum_product <= magnitude_sum_power;
     end
 
     always_ff @(posedge clk) begin
-        power_square <= {power_high, 16'd0} + {7'd0, power_cross, 9'd0} + 32'(power_low);
+        power_square <= power_sum_row + power_carry_row;
         power_accumulate <= power_product;
         magnitude_sum_accumulate <= magnitude_sum_product;
     end
 
     // ring control; samples must come in code order 0 to 15 for each symbol, 512 in a block
     assign accumulate = sample_stage[7];
-    assign rotate = square_active & (tick == 4'd0);
     assign ring_enable = accumulate | rotate;
-    assign fresh = (fresh_count != 5'd16);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fresh_count <= '0;
+            fresh <= 1'b1;
         end else begin
             if (clear) begin
                 fresh_count <= '0;
+                fresh <= 1'b1;
             end else if (accumulate && fresh) begin
-                fresh_count <= fresh_count + 5'd1;
+                fresh_count <= fresh_count + 4'd1;
+                fresh <= (fresh_count != 4'd15);
             end
         end
     end
@@ -228,117 +307,149 @@ module mud_classifier (
         end
     end
 
-    // code s is squared in slot s, and its products and compare follow in slot s+1
+    // slot s squares code s, finishes code s - 1 and decides it at its last tick
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            running <= 1'b0;
-            decide_count <= '0;
+            drain_count <= '0;
+            sequencing <= 1'b0;
             slot <= '0;
             tick <= '0;
-            decided <= 1'b0;
-        end else begin
-            decided <= running && (decide_count == 8'(DECIDE_LATENCY - 1));
-            if (decide) begin
-                running <= 1'b1;
-                decide_count <= '0;
-                slot <= '0;
+        end else if (decide) begin
+            drain_count <= 4'(DRAIN);
+            sequencing <= 1'b0;
+            slot <= '0;
+            tick <= '0;
+        end else if (drain_count != 4'd0) begin
+            drain_count <= drain_count - 4'd1;
+            sequencing <= (drain_count == 4'd1);
+        end else if (sequencing) begin
+            if (tick == 4'(SLOT - 1)) begin
                 tick <= '0;
-            end else if (running) begin
-                decide_count <= decide_count + 8'd1;
-                if (decide_count == 8'(DECIDE_LATENCY - 1)) begin
-                    running <= 1'b0;
-                end
-                if (decide_count >= 8'(DRAIN)) begin
-                    if (tick == 4'(SLOT - 1)) begin
-                        tick <= '0;
-                        slot <= slot + 5'd1;
-                    end else begin
-                        tick <= tick + 4'd1;
-                    end
-                end
+                slot <= slot + 5'd1;
+                sequencing <= (slot != 5'(LAST_SLOT));
+            end else begin
+                tick <= tick + 4'd1;
             end
         end
     end
 
-    assign in_slots = running & (decide_count >= 8'(DRAIN)) & (slot < 5'(SLOTS));
-    assign square_active = in_slots & (slot < 5'd16);
-    assign product_active = in_slots & (slot != 5'd0);
-
-    // E * E over eleven ticks
-    always_comb begin
-        case (square_multiplier[1:0])
-            2'd0: square_addend = '0;
-            2'd1: square_addend = 23'(square_energy);
-            2'd2: square_addend = {1'b0, square_energy, 1'b0};
-            default: square_addend = square_triple;
-        endcase
-    end
-
-    assign square_sum = square_accumulator + 24'(square_addend);
+    assign square_load = sequencing & (tick == 4'd0) & (slot < 5'd16);
+    assign square_step = sequencing & (tick != 4'd0) & (slot < 5'd16);
+    assign high_load = sequencing & (tick == 4'd0) & (slot != 5'd0);
+    assign high_step = sequencing & (tick != 4'd0) & (tick != 4'(SLOT - 1)) & (slot != 5'd0);
+    assign result_load = sequencing & (tick == 4'(SLOT - 1)) & (slot != 5'd0);
+    assign rotate = square_load;
 
     always_ff @(posedge clk) begin
-        if (square_active && (tick == 4'd0)) begin
+        if (decide) begin
+            high_single <= mod_high;
+            high_triple <= 11'(mod_high) + {1'b0, mod_high, 1'b0};
+            low_single <= mod_low;
+            low_triple <= 11'(mod_low) + {1'b0, mod_low, 1'b0};
+        end
+    end
+
+    // E * E over eleven ticks, two bits of the square out each tick
+    assign square_addend = energy_multiple(square_multiplier[1:0], square_energy, square_triple);
+
+    assign square_sum = square_accumulator + 24'(square_addend);
+    assign square_digit = square_sum[1:0];
+
+    always_ff @(posedge clk) begin
+        if (square_load) begin
             square_energy <= energy_sum[0];
             square_triple <= 23'(energy_sum[0]) + {1'b0, energy_sum[0], 1'b0};
             square_multiplier <= energy_sum[0];
             square_accumulator <= '0;
-            square_low <= '0;
-        end else if (square_active) begin
+        end else if (square_step) begin
             square_multiplier <= square_multiplier >> 2;
             square_accumulator <= square_sum >> 2;
-            square_low <= {square_sum[1:0], square_low[21:2]};
         end
     end
 
-    // MOD_HIGH and MOD_LOW times E * E over nine ticks
-    assign high_sum = high_accumulator + (product_high_bits[0] ? 43'(product_square) : 43'd0);
-    assign low_sum = low_accumulator + (product_low_bits[0] ? 43'(product_square) : 43'd0);
+    // low half: square digits 0 to 10 as they leave the square
+    assign low_high_source = (tick == 4'd1) ? 9'd0 : low_high_carry;
+    assign low_low_source = (tick == 4'd1) ? 9'd0 : low_low_carry;
+    assign low_high_previous = (tick == 4'd1) | low_high_above;
+    assign low_low_previous = (tick == 4'd1) | low_low_above;
+    assign low_high_scaled = 11'(low_high_source) + threshold_multiple(square_digit, high_single, high_triple);
+    assign low_low_scaled = 11'(low_low_source) + threshold_multiple(square_digit, low_single, low_triple);
 
     always_ff @(posedge clk) begin
-        if (product_active && (tick == 4'd0)) begin
-            product_square <= {square_accumulator[19:0], square_low};
-            product_code <= 4'(slot - 5'd1);
-            product_high_bits <= mod_high;
-            product_low_bits <= mod_low;
-            high_accumulator <= '0;
-            high_low <= '0;
-            low_accumulator <= '0;
-            low_low <= '0;
-        end else if (product_active && (tick <= 4'd9)) begin
-            product_high_bits <= product_high_bits >> 1;
-            product_low_bits <= product_low_bits >> 1;
-            high_accumulator <= high_sum >> 1;
-            high_low <= {high_sum[0], high_low[8:1]};
-            low_accumulator <= low_sum >> 1;
-            low_low <= {low_sum[0], low_low[8:1]};
+        if (square_load) begin
+            low_moment <= {moment_low[0][8:0], 13'd0};
+        end else if (square_step) begin
+            low_moment <= low_moment >> 2;
+            low_high_carry <= low_high_scaled[10:2];
+            low_low_carry <= low_low_scaled[10:2];
+            low_high_above <= (low_moment[1:0] > low_high_scaled[1:0])
+                            | ((low_moment[1:0] == low_high_scaled[1:0]) & low_high_previous);
+            low_low_above <= (low_moment[1:0] > low_low_scaled[1:0])
+                           | ((low_moment[1:0] == low_low_scaled[1:0]) & low_low_previous);
         end
     end
 
-    assign high_bound = {high_accumulator[41:0], high_low};
-    assign low_bound = {low_accumulator[41:0], low_low};
-
-    // the code under products sits two places back in the ring, or one in the last slot, which does not turn it
-    assign compare_place = (slot == 5'd16) ? 4'd15 : 4'd14;
+    // high half: digits 11 to 20 in the next slot, carried on from the low half
+    assign high_high_source = (tick == 4'd1) ? low_high_carry : high_high_carry;
+    assign high_low_source = (tick == 4'd1) ? low_low_carry : high_low_carry;
+    assign high_high_previous = (tick == 4'd1) ? low_high_above : high_high_above;
+    assign high_low_previous = (tick == 4'd1) ? low_low_above : high_low_above;
+    assign high_high_scaled = 11'(high_high_source) + threshold_multiple(high_square[1:0], high_single, high_triple);
+    assign high_low_scaled = 11'(high_low_source) + threshold_multiple(high_square[1:0], low_single, low_triple);
 
     always_ff @(posedge clk) begin
-        if (product_active && (tick == 4'd10)) begin
-            compare_moment <= {moment_high[compare_place] + 18'(moment_carry[compare_place]), moment_low[compare_place]};
-            compare_mean <= amplitude_sum[compare_place][20:6];
-            compare_active <= 24'(energy_sum[compare_place]) >= active_threshold;
+        if (high_load) begin
+            high_code <= 4'(slot - 5'd1);
+            high_active <= 24'(energy_sum[15]) >= active_threshold;
+            high_mean <= amplitude_sum[15][20:6];
+            high_square <= square_accumulator[19:0];
+            high_moment <= {moment_high[15] + 18'(moment_carry[15]), moment_low[15][18:9]};
+        end else if (high_step) begin
+            high_square <= high_square >> 2;
+            high_moment <= high_moment >> 2;
+            high_high_carry <= high_high_scaled[10:2];
+            high_low_carry <= high_low_scaled[10:2];
+            high_high_above <= (high_moment[1:0] > high_high_scaled[1:0])
+                             | ((high_moment[1:0] == high_high_scaled[1:0]) & high_high_previous);
+            high_low_above <= (high_moment[1:0] > high_low_scaled[1:0])
+                            | ((high_moment[1:0] == high_low_scaled[1:0]) & high_low_previous);
         end
     end
 
-    assign above_high = 51'({compare_moment, 13'd0}) >= high_bound;
-    assign above_low = 51'({compare_moment, 13'd0}) >= low_bound;
-    assign forced_mod = force_mod[2*product_code +: 2];
+    // top bits: F[36:29] against the carry left over
+    assign above_high = ({1'b0, high_moment[7:0]} > high_high_carry)
+                      | (({1'b0, high_moment[7:0]} == high_high_carry) & high_high_above);
+    assign above_low = ({1'b0, high_moment[7:0]} > high_low_carry)
+                     | (({1'b0, high_moment[7:0]} == high_low_carry) & high_low_above);
+    assign forced_mod = force_mod[2*high_code +: 2];
 
     always_comb begin
-        if (force_enable[product_code]) begin
-            final_active = force_active[product_code];
+        if (force_enable[high_code]) begin
+            final_active = force_active[high_code];
             final_mod = (forced_mod == 2'd3) ? 2'd2 : forced_mod;
         end else begin
-            final_active = compare_active;
+            final_active = high_active;
             final_mod = above_high ? 2'd2 : (above_low ? 2'd1 : 2'd0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (result_load) begin
+            result_code <= high_code;
+            result_active <= final_active;
+            result_mod <= final_mod;
+            result_mean <= high_mean;
+        end
+    end
+
+    // outputs
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_write <= 1'b0;
+            decided <= 1'b0;
+        end else begin
+            result_write <= result_load;
+            decided <= result_write & (result_code == 4'd15);
         end
     end
 
@@ -347,10 +458,16 @@ module mud_classifier (
             active <= '0;
             modulation <= '0;
             spacing <= '0;
-        end else if (product_active && (tick == 4'd11)) begin
-            active[product_code] <= final_active;
-            modulation[2*product_code +: 2] <= final_mod;
-            spacing[15*product_code +: 15] <= compare_mean >> final_mod;
+        end else if (result_write) begin
+            // constant slices only, because Yosys writes a variable-offset slice write as a negative
+            // part-select, which Verilator reads as offset zero
+            for (int k = 0; k < 16; k++) begin
+                if (result_code == 4'(k)) begin
+                    active[k] <= result_active;
+                    modulation[2*k +: 2] <= result_mod;
+                    spacing[15*k +: 15] <= result_mean >> result_mod;
+                end
+            end
         end
     end
 

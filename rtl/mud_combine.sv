@@ -32,6 +32,8 @@ module mud_combine (
 
     logic        slot_active;
     logic        word_valid;
+    logic [22:0] word_sum_i;
+    logic [22:0] word_sum_q;
     logic [31:0] word_data;
     logic [5:0]  word_user;
     logic        held_valid;
@@ -44,23 +46,20 @@ module mud_combine (
     logic        empty_word;
     logic        slot_dropped;
 
-    function automatic logic [15:0] saturate(input logic [21:0] symbol, input logic [17:0] estimate);
-        logic signed [22:0] total;
-        total = 23'(signed'(symbol)) + 23'(signed'(estimate));
-        if (total > 23'sd32767) begin
+    function automatic logic [15:0] saturate(input logic [22:0] total);
+        if ($signed(total) > 23'sd32767) begin
             saturate = 16'h7fff;
-        end else if (total < -23'sd32768) begin
+        end else if ($signed(total) < -23'sd32768) begin
             saturate = 16'h8000;
         end else begin
             saturate = total[15:0];
         end
     endfunction
 
-    function automatic logic [1:0] user_modulation(input logic [1:0] value);
-        user_modulation = (value == 2'd3) ? 2'd2 : value;
-    endfunction
-
     assign slot_active = active[slice_code];
+
+    // the sum is saturated on its way into the holding register
+    assign word_data = {saturate(word_sum_q), saturate(word_sum_i)};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -71,8 +70,9 @@ module mud_combine (
     end
 
     always_ff @(posedge clk) begin
-        word_data <= {saturate(element_q, slice_q), saturate(element_i, slice_i)};
-        word_user <= {user_modulation(modulation[2 * slice_code +: 2]), slice_code};
+        word_sum_i <= 23'(signed'(element_i)) + 23'(signed'(slice_i));
+        word_sum_q <= 23'(signed'(element_q)) + 23'(signed'(slice_q));
+        word_user <= {modulation[2 * slice_code +: 2], slice_code};
     end
 
     // the block's last word is held back so that it leaves in a fixed slot
@@ -145,7 +145,7 @@ module mud_combine (
     assign empty_word = close_now & closing_empty;
     assign slot_dropped = slice_valid & second_pass & ~slot_active;
 
-    // credit: a slot takes one place when issued and gives it back if its code is inactive
+    // a slot takes one place when issued and gives it back if its code is inactive
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             committed <= '0;

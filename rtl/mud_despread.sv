@@ -37,7 +37,7 @@ module mud_despread #(
     output logic [21:0]          element_i,
     output logic [21:0]          element_q,
 
-    // first pass: symbol store and classifier
+    // symbol store and classifier in the first pass
     output logic                 store_en,
     output logic [8:0]           store_addr,
     output logic [31:0]          store_data,
@@ -61,6 +61,8 @@ module mud_despread #(
     logic [25:0]                select_q;
     logic                       serial_tag;
     logic [LANES-1:0]           lane_select;
+    logic [3:0]                 shift_setting;
+    logic [15:0]                round_half;
     logic                       select_tag;
     logic                       equalized_valid;
     logic [9:0]                 equalized_i;
@@ -87,11 +89,6 @@ module mud_despread #(
     logic                       store_last;
     logic [3:0]                 selected_element;
 
-    function automatic logic [26:0] add_half(input logic [25:0] value, input logic [3:0] shift);
-        logic [26:0] half;
-        half = (shift == 4'd0) ? 27'd0 : 27'd1 << (shift - 4'd1);
-        add_half = {value[25], value} + half;
-    endfunction
 
     function automatic logic [9:0] shift_saturate(input logic [26:0] value, input logic [3:0] shift);
         logic signed [26:0] shifted;
@@ -133,7 +130,7 @@ module mud_despread #(
         end
     end
 
-    // lane results are one-hot selected; equalizer chips past the block end are dropped
+    // one-hot lane select, equalizer chips past the block end dropped
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             select_valid <= 1'b0;
@@ -169,12 +166,14 @@ module mud_despread #(
     end
 
     always_ff @(posedge clk) begin
-        round_i <= add_half(select_i, round_shift);
-        round_q <= add_half(select_q, round_shift);
+        shift_setting <= round_shift;
+        round_half <= (shift_setting == 4'd0) ? 16'd0 : 16'd1 << (shift_setting - 4'd1);
+        round_i <= {select_i[25], select_i} + 27'(round_half);
+        round_q <= {select_q[25], select_q} + 27'(round_half);
         round_chip <= select_chip;
         round_tag <= select_tag;
-        equalized_i <= shift_saturate(round_i, round_shift);
-        equalized_q <= shift_saturate(round_q, round_shift);
+        equalized_i <= shift_saturate(round_i, shift_setting);
+        equalized_q <= shift_saturate(round_q, shift_setting);
     end
 
     assign chip_step = equalized_valid;
@@ -190,28 +189,17 @@ module mud_despread #(
                 collect_i[15] <= respread_i;
                 collect_q[15] <= respread_q;
             end else begin
-                collect_i[15] <= WIDTH'(descramble_i(equalized_i, equalized_q, code_i, code_q));
-                collect_q[15] <= WIDTH'(descramble_q(equalized_i, equalized_q, code_i, code_q));
+                collect_i[15] <= WIDTH'(signed'(signed_sum(equalized_i, code_i, equalized_q, code_q)));
+                collect_q[15] <= WIDTH'(signed'(signed_sum(equalized_q, code_i, equalized_i, ~code_q)));
             end
         end
     end
 
-    function automatic logic signed [10:0] descramble_i(input logic [9:0] value_i, input logic [9:0] value_q,
-                                                         input logic flip_i, input logic flip_q);
-        logic signed [10:0] part_i;
-        logic signed [10:0] part_q;
-        part_i = flip_i ? -11'(signed'(value_i)) : 11'(signed'(value_i));
-        part_q = flip_q ? -11'(signed'(value_q)) : 11'(signed'(value_q));
-        descramble_i = part_i + part_q;
-    endfunction
-
-    function automatic logic signed [10:0] descramble_q(input logic [9:0] value_i, input logic [9:0] value_q,
-                                                         input logic flip_i, input logic flip_q);
-        logic signed [10:0] part_i;
-        logic signed [10:0] part_q;
-        part_q = flip_i ? -11'(signed'(value_q)) : 11'(signed'(value_q));
-        part_i = flip_q ? -11'(signed'(value_i)) : 11'(signed'(value_i));
-        descramble_q = part_q - part_i;
+    // +/-a +/-b as one sum, the negations folded into inverted bits and carries
+    function automatic logic [10:0] signed_sum(input logic [9:0] a, input logic negate_a,
+                                               input logic [9:0] b, input logic negate_b);
+        signed_sum = (11'(signed'(a)) ^ {11{negate_a}}) + (11'(signed'(b)) ^ {11{negate_b}})
+                     + 11'(negate_a) + 11'(negate_b);
     endfunction
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -254,13 +242,13 @@ module mud_despread #(
 
     assign selected_element = first_pass ? write_code : element_select;
 
-    // element select; the other units pick outputs while the transform holds them
+    // element select, while the transform holds its outputs
     always_ff @(posedge clk) begin
         element_i <= transform_out_i[OUT_WIDTH * selected_element +: OUT_WIDTH];
         element_q <= transform_out_q[OUT_WIDTH * selected_element +: OUT_WIDTH];
     end
 
-    // first pass: store each code's symbol and feed the classifier
+    // each code's symbol to the store and the classifier in the first pass
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             symbol_count <= '0;

@@ -25,6 +25,23 @@ module mud_fht #(
     logic signed [OUT-1:0] butterfly [2][16];
     logic signed [OUT-1:0] result [2][16];
 
+    // prefix carry tree, because a carry rippled over OUT bits does not fit the cycle at the slow corner
+    function automatic logic [OUT-1:0] prefix_sum(input logic [OUT-1:0] a, input logic [OUT-1:0] b,
+                                                  input logic carry_in);
+        logic [OUT-1:0] carry_generate;
+        logic [OUT-1:0] carry_propagate;
+        carry_generate = a & b;
+        carry_propagate = a ^ b;
+        carry_generate[0] = carry_generate[0] | (carry_propagate[0] & carry_in);
+        for (int span = 1; span < OUT; span = span * 2) begin
+            for (int n = OUT - 1; n >= span; n--) begin
+                carry_generate[n] = carry_generate[n] | (carry_propagate[n] & carry_generate[n - span]);
+                carry_propagate[n] = carry_propagate[n] & carry_propagate[n - span];
+            end
+        end
+        prefix_sum = a ^ b ^ {carry_generate[OUT-2:0], carry_in};
+    endfunction
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step <= '0;
@@ -63,17 +80,21 @@ module mud_fht #(
         end
 
         for (genvar j = 0; j < 8; j++) begin : g_butterfly
-            assign butterfly[p][2*j] = source[p][j] + source[p][j+8];
-            assign butterfly[p][2*j+1] = source[p][j] - source[p][j+8];
+            assign butterfly[p][2*j] = prefix_sum(source[p][j], source[p][j+8], 1'b0);
+            assign butterfly[p][2*j+1] = prefix_sum(source[p][j], ~source[p][j+8], 1'b1);
         end
 
         always_ff @(posedge work_clk) begin
-            work[p] <= butterfly[p];
+            for (int n = 0; n < 16; n++) begin
+                work[p][n] <= butterfly[p][n];
+            end
         end
 
         // the fourth pass goes straight to the held result
         always_ff @(posedge result_clk) begin
-            result[p] <= butterfly[p];
+            for (int n = 0; n < 16; n++) begin
+                result[p][n] <= butterfly[p][n];
+            end
         end
     end
 

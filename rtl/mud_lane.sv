@@ -31,11 +31,11 @@ module mud_lane (
     row_t        real_carry;
     row_t        imag_sum;
     row_t        imag_carry;
-    logic        first_product;
     logic        last_product;
     row_t        accumulator_i;
     row_t        accumulator_q;
-    logic        last_accumulate;
+    row_t        sum_i;
+    row_t        sum_q;
 
     // radix-4 booth digit of the sample operand
     function automatic logic [2:0] booth_digit(input logic [8:0] value, input int index);
@@ -52,7 +52,7 @@ module mud_lane (
         booth_digit[2] = high;
     endfunction
 
-    // one partial product row {~sign, bits} placed at its weight; negate is folded in elsewhere
+    // one partial product row {~sign, bits} at its weight
     function automatic row_t booth_row(input logic [2:0] digit, input logic [11:0] multiplicand,
                                        input logic invert, input int index);
         logic [12:0] magnitude;
@@ -153,11 +153,8 @@ module mud_lane (
         prefix_add = half_sum ^ {generate_bits[WIDTH-2:0], 1'b0};
     endfunction
 
-    function automatic row_t accumulate(input row_t previous, input logic clear,
-                                        input row_t sum_row, input row_t carry_row);
-        row_t held;
-        held = clear ? '0 : previous;
-        accumulate = prefix_add(csa_sum(held, sum_row, carry_row), csa_carry(held, sum_row, carry_row));
+    function automatic row_t accumulate(input row_t previous, input row_t sum_row, input row_t carry_row);
+        accumulate = prefix_add(csa_sum(previous, sum_row, carry_row), csa_carry(previous, sum_row, carry_row));
     endfunction
 
     // control
@@ -165,15 +162,11 @@ module mud_lane (
         if (!rst_n) begin
             first_operand <= 1'b0;
             last_operand <= 1'b0;
-            first_product <= 1'b0;
             last_product <= 1'b0;
-            last_accumulate <= 1'b0;
         end else begin
             first_operand <= first;
             last_operand <= last;
-            first_product <= first_operand;
             last_product <= last_operand;
-            last_accumulate <= last_product;
         end
     end
 
@@ -192,15 +185,20 @@ module mud_lane (
     end
 
     // accumulate
+    assign sum_i = accumulate(accumulator_i, real_sum, real_carry);
+    assign sum_q = accumulate(accumulator_q, imag_sum, imag_carry);
+
+    // the register holds the sum already cleared for the next accumulation, which puts the clear at the
+    // end of the loop instead of in front of the adder, and the result is taken from the sum before it
     always_ff @(posedge clk) begin
-        accumulator_i <= accumulate(accumulator_i, first_product, real_sum, real_carry);
-        accumulator_q <= accumulate(accumulator_q, first_product, imag_sum, imag_carry);
+        accumulator_i <= first_operand ? '0 : sum_i;
+        accumulator_q <= first_operand ? '0 : sum_q;
     end
 
     always_ff @(posedge clk) begin
-        if (last_accumulate) begin
-            result_i <= accumulator_i;
-            result_q <= accumulator_q;
+        if (last_product) begin
+            result_i <= sum_i;
+            result_q <= sum_q;
         end
     end
 

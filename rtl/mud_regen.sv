@@ -66,7 +66,7 @@ module mud_regen #(
 );
 
     localparam int CARRY = 7;
-    localparam int DEPTH = 32;
+    localparam int DEPTH = 24;
     localparam int TAIL = 512 + CARRY;
     localparam int LAST_CHIP = ((TAIL + LANES - 1) / LANES) * LANES - 1;
 
@@ -90,16 +90,23 @@ module mud_regen #(
     logic [3:0]  decide_code;
     logic        decide_active;
     logic [1:0]  decide_modulation;
+    logic [14:0] early_spacing;
     logic [14:0] decide_spacing;
+    logic [17:0] decide_spacing3;
+    logic [17:0] decide_spacing5;
     logic [17:0] decide_spacing6;
+    logic [17:0] decide_spacing7;
     logic        magnitude_valid;
     logic [3:0]  magnitude_code;
-    logic [2:0]  magnitude_i;
-    logic [2:0]  magnitude_q;
+    logic [1:0]  magnitude_i;
+    logic [1:0]  magnitude_q;
     logic        negative_i;
     logic        negative_q;
     logic        magnitude_active;
     logic [14:0] magnitude_spacing;
+    logic [17:0] magnitude_spacing3;
+    logic [17:0] magnitude_spacing5;
+    logic [17:0] magnitude_spacing7;
 
     // chip conversion
     logic        transform_ready;
@@ -110,10 +117,17 @@ module mud_regen #(
     logic [4:0]  next_convert_symbol;
     logic        element_valid;
     logic [9:0]  element_chip;
+    logic        signed_valid;
+    logic [9:0]  signed_chip;
+    logic [22:0] signed_i;
+    logic [22:0] signed_q;
+    logic        signed_code_i;
+    logic        signed_code_q;
     logic        product_valid;
     logic [9:0]  product_chip;
     logic [22:0] product_i;
     logic [22:0] product_q;
+    logic [15:0] chip_half;
     logic        rounded_valid;
     logic [9:0]  rounded_chip;
     logic [23:0] rounded_i;
@@ -137,8 +151,9 @@ module mud_regen #(
     logic        shifted_valid;
     logic        shifted_tag;
     logic [9:0]  shifted_chip;
-    logic [26:0] shifted_i;
-    logic [26:0] shifted_q;
+    logic [9:0]  shifted_i;
+    logic [9:0]  shifted_q;
+    logic [31:0] raw_sample;
     logic        residual_valid;
     logic        residual_tag;
     logic [9:0]  residual_chip;
@@ -147,11 +162,6 @@ module mud_regen #(
     logic [31:0] previous_words [8];
     logic [31:0] next_words [8];
 
-    function automatic logic [23:0] add_half(input logic [22:0] value, input logic [3:0] shift);
-        logic [23:0] half;
-        half = (shift == 4'd0) ? 24'd0 : 24'd1 << (shift - 4'd1);
-        add_half = {value[22], value} + half;
-    endfunction
 
     function automatic logic [8:0] chip_saturate(input logic [23:0] value, input logic [3:0] shift);
         logic signed [23:0] shifted;
@@ -165,19 +175,38 @@ module mud_regen #(
         end
     endfunction
 
-    function automatic logic [7:0] sample_saturate(input logic [7:0] sample, input logic [26:0] estimate);
-        logic signed [27:0] difference;
-        difference = 28'(signed'(sample)) - 28'(signed'(estimate));
-        if (difference > 28'sd127) begin
+    // +/-a +/-b as one sum, the negations folded into inverted bits and carries
+    function automatic logic [22:0] signed_sum(input logic [22:0] a, input logic negate_a,
+                                               input logic [22:0] b, input logic negate_b);
+        signed_sum = (a ^ {23{negate_a}}) + (b ^ {23{negate_b}}) + 23'(negate_a) + 23'(negate_b);
+    endfunction
+
+    // an estimate beyond 10 bits saturates the residual either way, so it is clamped first
+    function automatic logic [9:0] estimate_clamp(input logic [26:0] value, input logic [3:0] shift);
+        logic signed [26:0] shifted;
+        shifted = $signed(value) >>> shift;
+        if (shifted > 27'sd511) begin
+            estimate_clamp = 10'h1ff;
+        end else if (shifted < -27'sd512) begin
+            estimate_clamp = 10'h200;
+        end else begin
+            estimate_clamp = shifted[9:0];
+        end
+    endfunction
+
+    function automatic logic [7:0] sample_saturate(input logic [7:0] sample, input logic [9:0] estimate);
+        logic signed [10:0] difference;
+        difference = 11'(signed'(sample)) - 11'(signed'(estimate));
+        if (difference > 11'sd127) begin
             sample_saturate = 8'h7f;
-        end else if (difference < -28'sd128) begin
+        end else if (difference < -11'sd128) begin
             sample_saturate = 8'h80;
         end else begin
             sample_saturate = difference[7:0];
         end
     endfunction
 
-    // regeneration reads: a symbol's reads start once the previous one is being converted
+    // a symbol's reads start once the previous symbol is being converted
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reader_busy <= 1'b0;
@@ -199,7 +228,7 @@ module mud_regen #(
         end
     end
 
-    // second pass reads: one slot a code, as the output has room
+    // second pass reads, one slot a code as the output has room
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_busy <= 1'b0;
@@ -251,12 +280,17 @@ module mud_regen #(
         decide_code <= code_delay[3];
         decide_active <= active[code_delay[3]];
         decide_modulation <= modulation[2 * code_delay[3] +: 2];
-        decide_spacing <= spacing[15 * code_delay[3] +: 15];
-        decide_spacing6 <= 18'(spacing[15 * code_delay[3] +: 15]) * 18'd6;
+        early_spacing <= spacing[15 * code_delay[2] +: 15];
+        decide_spacing <= early_spacing;
+        decide_spacing3 <= 18'(early_spacing) * 18'd3;
+        decide_spacing5 <= 18'(early_spacing) * 18'd5;
+        decide_spacing6 <= 18'(early_spacing) * 18'd6;
+        decide_spacing7 <= 18'(early_spacing) * 18'd7;
     end
 
     // slicer
-    function automatic logic [2:0] level(input logic [15:0] value, input logic [1:0] kind,
+    // amplitude level 1, 3, 5 or 7 as 0 to 3
+    function automatic logic [1:0] level(input logic [15:0] value, input logic [1:0] kind,
                                          input logic [14:0] step, input logic [17:0] step6);
         logic [15:0] size;
         logic [17:0] step2;
@@ -265,15 +299,15 @@ module mud_regen #(
         step2 = 18'(step) << 1;
         step4 = 18'(step) << 2;
         if (kind == 2'd0) begin
-            level = 3'd1;
+            level = 2'd0;
         end else if (18'(size) < step2) begin
-            level = 3'd1;
+            level = 2'd0;
         end else if (kind == 2'd1 || 18'(size) < step4) begin
-            level = 3'd3;
+            level = 2'd1;
         end else if (18'(size) < step6) begin
-            level = 3'd5;
+            level = 2'd2;
         end else begin
-            level = 3'd7;
+            level = 2'd3;
         end
     endfunction
 
@@ -281,16 +315,25 @@ module mud_regen #(
         magnitude_code <= decide_code;
         magnitude_active <= decide_active;
         magnitude_spacing <= decide_spacing;
+        magnitude_spacing3 <= decide_spacing3;
+        magnitude_spacing5 <= decide_spacing5;
+        magnitude_spacing7 <= decide_spacing7;
         magnitude_i <= level(symbol_rd_data[15:0], decide_modulation, decide_spacing, decide_spacing6);
         magnitude_q <= level(symbol_rd_data[31:16], decide_modulation, decide_spacing, decide_spacing6);
         negative_i <= symbol_rd_data[15];
         negative_q <= symbol_rd_data[31];
     end
 
-    function automatic logic [17:0] scaled(input logic [2:0] size, input logic negative,
-                                           input logic [14:0] step, input logic enable);
+    function automatic logic [17:0] scaled(input logic [1:0] size, input logic negative, input logic enable,
+                                           input logic [14:0] step, input logic [17:0] step3,
+                                           input logic [17:0] step5, input logic [17:0] step7);
         logic [17:0] product;
-        product = 18'(size) * 18'(step);
+        case (size)
+            2'd0: product = 18'(step);
+            2'd1: product = step3;
+            2'd2: product = step5;
+            default: product = step7;
+        endcase
         if (!enable) begin
             scaled = '0;
         end else if (negative) begin
@@ -302,8 +345,10 @@ module mud_regen #(
 
     always_ff @(posedge clk) begin
         slice_code <= magnitude_code;
-        slice_i <= scaled(magnitude_i, negative_i, magnitude_spacing, magnitude_active);
-        slice_q <= scaled(magnitude_q, negative_q, magnitude_spacing, magnitude_active);
+        slice_i <= scaled(magnitude_i, negative_i, magnitude_active, magnitude_spacing, magnitude_spacing3,
+                          magnitude_spacing5, magnitude_spacing7);
+        slice_q <= scaled(magnitude_q, negative_q, magnitude_active, magnitude_spacing, magnitude_spacing3,
+                          magnitude_spacing5, magnitude_spacing7);
     end
 
     // conversion of the respread symbol, started only with room for all 16 chips
@@ -349,12 +394,14 @@ module mud_regen #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             element_valid <= 1'b0;
+            signed_valid <= 1'b0;
             product_valid <= 1'b0;
             rounded_valid <= 1'b0;
             chip_ready <= 1'b0;
         end else begin
             element_valid <= converting;
-            product_valid <= element_valid;
+            signed_valid <= element_valid;
+            product_valid <= signed_valid;
             rounded_valid <= product_valid;
             chip_ready <= rounded_valid;
         end
@@ -362,23 +409,27 @@ module mud_regen #(
 
     assign chip_step = element_valid;
 
+    // the element and its code are registered first, so the scrambler output sees no adder
     always_ff @(posedge clk) begin
-        logic signed [22:0] part_i;
-        logic signed [22:0] part_q;
         element_chip <= {1'b0, convert_symbol, convert_index};
-        product_chip <= element_chip;
-        part_i = 23'(signed'(element_i));
-        part_q = 23'(signed'(element_q));
-        product_i <= (code_i ? -part_i : part_i) - (code_q ? -part_q : part_q);
-        product_q <= (code_q ? -part_i : part_i) + (code_i ? -part_q : part_q);
+        signed_chip <= element_chip;
+        signed_i <= 23'(signed'(element_i));
+        signed_q <= 23'(signed'(element_q));
+        signed_code_i <= code_i;
+        signed_code_q <= code_q;
+        product_chip <= signed_chip;
+        product_i <= signed_sum(signed_i, signed_code_i, signed_q, ~signed_code_q);
+        product_q <= signed_sum(signed_i, signed_code_q, signed_q, signed_code_i);
         rounded_chip <= product_chip;
-        rounded_i <= add_half(product_i, chip_shift);
-        rounded_q <= add_half(product_q, chip_shift);
+        chip_half <= (chip_shift == 4'd0) ? 16'd0 : 16'd1 << (chip_shift - 4'd1);
+        rounded_i <= {product_i[22], product_i} + 24'(chip_half);
+        rounded_q <= {product_q[22], product_q} + 24'(chip_half);
         ready_chip <= rounded_chip;
         ready_value <= {chip_saturate(rounded_q, chip_shift), chip_saturate(rounded_i, chip_shift)};
     end
 
-    // chip queue and the carried chips of the previous block; the count includes chips still in conversion
+    // chip queue and the carried chips of the previous block
+    // the queue count includes chips still in conversion
     assign pop_queue = chip_pop & (carry_left == 3'd0) & (pop_chip < 10'd512);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -387,6 +438,7 @@ module mud_regen #(
             queue_read <= '0;
             queue_count <= '0;
             queue_filled <= '0;
+            chip_available <= 1'b0;
             carry_left <= '0;
             pop_chip <= '0;
         end else if (pass_start) begin
@@ -394,17 +446,20 @@ module mud_regen #(
             queue_read <= '0;
             queue_count <= '0;
             queue_filled <= '0;
+            chip_available <= 1'b1;
             carry_left <= 3'(CARRY);
             pop_chip <= '0;
         end else begin
             if (chip_ready) begin
-                queue_write <= queue_write + 5'd1;
+                queue_write <= (queue_write == 5'(DEPTH - 1)) ? 5'd0 : queue_write + 5'd1;
             end
             if (pop_queue) begin
-                queue_read <= queue_read + 5'd1;
+                queue_read <= (queue_read == 5'(DEPTH - 1)) ? 5'd0 : queue_read + 5'd1;
             end
             queue_count <= queue_count + 6'(converting) - 6'(pop_queue);
             queue_filled <= queue_filled + 6'(chip_ready) - 6'(pop_queue);
+            chip_available <= (queue_filled + 6'(chip_ready) - 6'(pop_queue) != 6'd0)
+                              | (carry_left > 3'(chip_pop));
             if (chip_pop) begin
                 if (carry_left != 3'd0) begin
                     carry_left <= carry_left - 3'd1;
@@ -434,7 +489,6 @@ module mud_regen #(
         end
     end
 
-    assign chip_available = (carry_left != 3'd0) | (pop_chip >= 10'd512) | (queue_filled != 6'd0);
 
     always_comb begin
         if (carry_left != 3'd0) begin
@@ -446,7 +500,7 @@ module mud_regen #(
         end
     end
 
-    // residual: stored sample less the rounded estimate
+    // stored sample less the rounded estimate
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             shifted_valid <= 1'b0;
@@ -458,16 +512,17 @@ module mud_regen #(
     end
 
     always_ff @(posedge clk) begin
-        shifted_i <= $signed(round_i) >>> rg_shift;
-        shifted_q <= $signed(round_q) >>> rg_shift;
+        raw_sample <= raw_word;
+        shifted_i <= estimate_clamp(round_i, rg_shift);
+        shifted_q <= estimate_clamp(round_q, rg_shift);
         shifted_tag <= round_tag;
         shifted_chip <= round_chip;
         residual_tag <= shifted_tag;
         residual_chip <= shifted_chip;
         if (shifted_tag) begin
-            residual_sample <= {sample_saturate(raw_word[31:24], shifted_q), sample_saturate(raw_word[23:16], shifted_i)};
+            residual_sample <= {sample_saturate(raw_sample[31:24], shifted_q), sample_saturate(raw_sample[23:16], shifted_i)};
         end else begin
-            residual_sample <= {sample_saturate(raw_word[15:8], shifted_q), sample_saturate(raw_word[7:0], shifted_i)};
+            residual_sample <= {sample_saturate(raw_sample[15:8], shifted_q), sample_saturate(raw_sample[7:0], shifted_i)};
         end
     end
 
@@ -486,7 +541,7 @@ module mud_regen #(
     assign residual_wr_data = {residual_sample, early_sample[0]};
     assign residual_done = residual_valid & residual_tag & (residual_chip == 10'(LAST_CHIP));
 
-    // edge words: the previous block's last residual words and the tail into the next block
+    // previous block's last residual words, tail into the next block
     always_ff @(posedge clk) begin
         if (capture_previous) begin
             previous_words[previous_index] <= residual_word;
@@ -495,7 +550,7 @@ module mud_regen #(
             next_words[residual_chip[2:0]] <= {residual_sample, early_sample[0]};
         end
         if (capture_raw) begin
-            next_words[7] <= raw_word;
+            next_words[7] <= raw_sample;
         end
     end
 

@@ -108,7 +108,7 @@ module mud_sequencer #(
     localparam int TIMEOUT = 1000;
     localparam int DECISION_CYCLES = 256;
     localparam int READ_DELAY = 5;
-    localparam int LAUNCH_DEPTH = 40;
+    localparam int LAUNCH_DEPTH = 39;
     localparam int OUTPUT_ROOM = 32;
 
     typedef enum logic [2:0] {
@@ -159,11 +159,15 @@ module mud_sequencer #(
     logic        stale0;
     logic        stale1;
     logic [2:0]  tap_errors_now;
+    logic [2:0]  tap_errors_seen;
     logic [4:0]  tap_error_pending;
     logic        unmarked_rule;
     logic        set_missing;
     logic        unmarked_pair;
 
+    logic        pass_begin;
+    logic [6:0]  pass_groups;
+    logic [5:0]  group_length;
     logic [1:0]  pass_kind;
     logic [5:0]  prologue_count;
     logic        prologue_reading;
@@ -175,6 +179,7 @@ module mud_sequencer #(
     logic [9:0]  group_chip;
     logic        launch;
     logic        launch_ready;
+    logic        room_ready;
     logic        cycle_now;
     logic [5:0]  tap_word;
     logic [5:0]  tap_cycle;
@@ -242,9 +247,7 @@ module mud_sequencer #(
         if (!rst_n) begin
             wait_count <= '0;
         end else if (ready_to_start & ~start_block & ~discard_block) begin
-            if (wait_count < 11'(TIMEOUT)) begin
-                wait_count <= wait_count + 11'd1;
-            end
+            wait_count <= wait_count + 11'd1;
         end else begin
             wait_count <= '0;
         end
@@ -297,7 +300,7 @@ module mud_sequencer #(
         end
     end
 
-    // stale and superseded sets; the set in use stays as the fallback
+    // stale and superseded sets, the set in use kept as the fallback
     assign target_valid = (half_full[head_half] & (block_state == BLOCK_IDLE)) | ~searching
                           | (half_full[~block_half] & (block_state != BLOCK_IDLE));
     always_comb begin
@@ -341,11 +344,13 @@ module mud_sequencer #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tap_error_pending <= '0;
+            tap_errors_seen <= '0;
             ev_tap_error <= 1'b0;
         end else begin
-            ev_tap_error <= (tap_error_pending != 5'd0) | (tap_errors_now != 3'd0);
-            tap_error_pending <= tap_error_pending + 5'(tap_errors_now)
-                                 - 5'((tap_error_pending != 5'd0) | (tap_errors_now != 3'd0));
+            tap_errors_seen <= tap_errors_now;
+            ev_tap_error <= (tap_error_pending != 5'd0) | (tap_errors_seen != 3'd0);
+            tap_error_pending <= tap_error_pending + 5'(tap_errors_seen)
+                                 - 5'((tap_error_pending != 5'd0) | (tap_errors_seen != 3'd0));
         end
     end
 
@@ -424,15 +429,22 @@ module mud_sequencer #(
     assign scrambler_done = frame_load ? (block_index == 7'd0) : (scrambler_index + 7'd1 == block_index);
     assign decide = (block_state == BLOCK_DECIDE) & (decide_count == 9'd0);
     assign classifier_clear = start_block;
-    assign first_pass = (block_state == BLOCK_FIRST);
-    assign chip_mode = (block_state == BLOCK_REGEN);
-    assign second_pass = (block_state == BLOCK_SECOND);
 
-    // passes: prologue fills the first window, then groups of 32 cycles (16 in the regeneration)
-    logic       pass_begin;
-    logic [6:0] pass_groups;
-    logic [5:0] group_length;
+    // phase flags as flops, set and cleared with the state transitions, because they fan out widely
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_pass <= 1'b0;
+            chip_mode <= 1'b0;
+            second_pass <= 1'b0;
+        end else begin
+            first_pass <= ((block_state == BLOCK_SCRAMBLER) & scrambler_done) | (first_pass & ~first_pass_done);
+            chip_mode <= ((block_state == BLOCK_DECIDE) & (decide_count == 9'(DECISION_CYCLES - 1)))
+                         | (chip_mode & ~residual_done);
+            second_pass <= ((block_state == BLOCK_REGEN) & residual_done) | (second_pass & ~block_finished);
+        end
+    end
 
+    // the prologue fills the first window, then groups of 32 cycles follow (16 in the regeneration)
     assign pass_begin = ((block_state == BLOCK_SCRAMBLER) & scrambler_done)
                         | ((block_state == BLOCK_DECIDE) & (decide_count == 9'(DECISION_CYCLES - 1)))
                         | ((block_state == BLOCK_REGEN) & residual_done);
@@ -453,8 +465,16 @@ module mud_sequencer #(
     // groups completing a symbol take output room in the second pass
     assign completes_symbol = (((group_chip + 10'(LANES)) > 10'd512 ? 10'd512 : group_chip + 10'(LANES)) >> 4)
                               != (group_chip >> 4);
-    assign launch_ready = (pass_kind != KIND_SECOND) | ~completes_symbol
-                          | ((7'(committed) + reserved) <= 7'(OUTPUT_ROOM));
+    // the room check is a cycle old, which is safe because only a launch raises the reserved count
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            room_ready <= 1'b0;
+        end else begin
+            room_ready <= (7'(committed) + reserved) <= 7'(OUTPUT_ROOM);
+        end
+    end
+
+    assign launch_ready = (pass_kind != KIND_SECOND) | ~completes_symbol | room_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -519,6 +539,7 @@ module mud_sequencer #(
                     end else if (group_active) begin
                         if (group_cycle == group_length - 6'd1) begin
                             group_active <= 1'b0;
+                            group_cycle <= '0;
                             group <= group + 7'd1;
                             group_chip <= group_chip + 10'(LANES);
                             if (group == pass_groups - 7'd1) begin
@@ -533,9 +554,6 @@ module mud_sequencer #(
                     if (first_pass_done | residual_done | block_finished) begin
                         pass_state <= PASS_IDLE;
                     end
-                end
-                default: begin
-                    pass_state <= PASS_IDLE;
                 end
             endcase
         end
@@ -571,13 +589,13 @@ module mud_sequencer #(
             window_load = launch_pipe[3] | launch_pipe[11];
             lane_first = launch_pipe[4] | launch_pipe[12];
             lane_last = launch_pipe[11] | launch_pipe[19];
-            results_ready = launch_pipe[15] | launch_pipe[23];
-            results_tag = launch_pipe[23];
+            results_ready = launch_pipe[14] | launch_pipe[22];
+            results_tag = launch_pipe[22];
         end else begin
             window_load = launch_pipe[3];
             lane_first = launch_pipe[4];
             lane_last = launch_pipe[35];
-            results_ready = launch_pipe[39];
+            results_ready = launch_pipe[38];
             results_tag = 1'b0;
         end
     end
@@ -595,7 +613,8 @@ module mud_sequencer #(
     assign results_chip = result_chip;
 
     // tap reads: equalizer taps in order, channel taps by phase from the oldest chip
-    assign tap_cycle = launch ? 6'd0 : group_cycle;
+    // the cycle count rests at zero between groups, so read addresses do not wait for the launch decision
+    assign tap_cycle = group_cycle;
     assign tap_word = (pass_kind == KIND_REGEN) ? 6'd32 + {1'b0, ~tap_cycle[2:0], tap_cycle[3]} : tap_cycle;
     assign tap_rd_en = cycle_now & (pass_state == PASS_GROUPS);
     assign tap_rd_addr = {current_set, 1'b0, tap_word};
@@ -614,9 +633,9 @@ module mud_sequencer #(
         end
     end
 
-    // regeneration: chips for the next group after the second load, stored samples before each result
+    // regeneration chips for the next group after the second load, stored samples before each result
     assign pop_start = (pass_kind == KIND_REGEN) & launch_pipe[11] & (group != pass_groups - 7'd1);
-    assign raw_start = (pass_kind == KIND_REGEN) & (launch_pipe[13] | launch_pipe[21]);
+    assign raw_start = (pass_kind == KIND_REGEN) & (launch_pipe[11] | launch_pipe[19]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -633,7 +652,7 @@ module mud_sequencer #(
             if (raw_start) begin
                 raw_left <= 3'(LANES);
                 raw_index <= '0;
-                if (launch_pipe[13]) begin
+                if (launch_pipe[11]) begin
                     raw_base <= group_chip;
                 end
             end else if (raw_left != 3'd0) begin

@@ -52,7 +52,8 @@ module mud_window #(
         end
     end
 
-    // working chain, one sample a cycle; in chip mode each shadow word holds one chip, newest at the top
+    // working chain, one sample a cycle
+    // in chip mode each shadow word holds one chip, and the group's chips are the newest ones at the top
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENTRIES; e++) begin
             if (load) begin
