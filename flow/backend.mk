@@ -1,0 +1,47 @@
+PYTHON_EXE ?= python3
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: stitch cts route finish gds backend-checks scan-shift clock-slew reset-xcheck
+
+stitch: build/stitch/$(TOP).odb
+cts: build/cts/$(TOP).odb
+route: build/route/$(TOP).odb
+finish: build/final/$(TOP).odb
+gds: build/final/$(TOP).gds
+
+$(STAMPS)/stitch: build/place/$(TOP).odb FORCE
+	@scripts/stamp $@ flow/stitch.tcl $(SETUP) build/place/$(TOP).odb
+$(STAMPS)/cts: build/stitch/$(TOP).odb FORCE
+	@scripts/stamp $@ flow/cts.tcl $(SETUP) build/stitch/$(TOP).odb
+$(STAMPS)/route: build/cts/$(TOP).odb FORCE
+	@scripts/stamp $@ flow/route.tcl $(SETUP) build/cts/$(TOP).odb
+$(STAMPS)/finish: build/route/$(TOP).odb FORCE
+	@scripts/stamp $@ flow/finish.tcl $(SETUP) build/route/$(TOP).odb
+$(STAMPS)/gds: build/final/$(TOP).def build/kit/.done FORCE
+	@scripts/stamp $@ flow/gds.py build/final/$(TOP).def
+
+# stitch, cts and route are built by the stage rule of the Makefile; the last stage writes the hand-off views
+build/final/$(TOP).odb build/final/$(TOP).def build/final/$(TOP).v &: $(STAMPS)/finish
+	mkdir -p build/final
+	$(OPENROAD) flow/finish.tcl > build/final/finish.log 2>&1 || (grep -E 'ERROR|Error' build/final/finish.log | tail -5; exit 1)
+
+build/final/$(TOP).gds: $(STAMPS)/gds
+	$(PYTHON_EXE) flow/gds.py build/final/$(TOP).def $@ > build/final/gds.log 2>&1 || (tail -5 build/final/gds.log; exit 1)
+	CHECK_PATHS=$@ $(OPENROAD) scripts/check_withdrawn.tcl
+
+# own checks on the built views
+backend-checks: scan-shift clock-slew reset-xcheck
+
+scan-shift: build/final/$(TOP).v
+	scripts/scan_shift build/final/$(TOP).v
+
+reset-xcheck: build/synth/$(TOP).v
+	scripts/reset_xcheck build/synth/$(TOP).v
+
+# one session for each corner, since a session with several corners mixes their clock arrivals
+clock-slew: build/final/$(TOP).odb
+	@mkdir -p build/checks; failed=0; for mode in func shift; do for corner in $(CORNERS); do \
+	    MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/clock_slew.tcl > build/checks/clock_slew_$${mode}_$$corner.log 2>&1 \
+	        || failed=1; \
+	    grep -E '^(func|shift|over|Error)' build/checks/clock_slew_$${mode}_$$corner.log; \
+	done; done; exit $$failed

@@ -1,0 +1,76 @@
+source flow/setup.tcl
+
+# slow and fast corners; the SRAM has only its typical view
+define_corners slow fast
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef build/kit/lef/$sram.lef
+read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner slow build/kit/lib/${sram}_TT_1p8V_25C.lib
+read_liberty -corner fast build/kit/lib/${sram}_TT_1p8V_25C.lib
+read_db build/cts/$top.odb
+set_wire_parasitics
+set ::clock_tree_built 1
+read_constraints func
+
+set_dont_use {*probe* *lpflow* *dlygate* *dlymetal* *clkdly*}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set reports build/route/reports
+file mkdir $reports
+
+# global route: signals on met1 to met4; nets along the strip make the horizontal layers (met1, met3) the
+# scarce ones, so they keep nearly all their tracks and met2 gives up a third to pin access
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.1
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+
+# repair with global-route parasitics; the scan enable is freed as in the tree stage so that shift paths
+# keep their hold repair
+estimate_parasitics -global_routing
+repair_design
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 0.15 -verbose
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement -verbose
+
+# antennas, with the SRAM inputs' gate area from the kit copy of its LEF
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/antennas_global.rpt
+
+estimate_parasitics -global_routing
+puts "timing at global route, both corners"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
+    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+
+# diodes where detailed routing left an antenna, then the touched nets again
+if {[repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30]} {
+    detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+check_antennas -report_file $reports/antennas.rpt
+
+set violations 0
+if {[file exists $reports/drc.rpt]} {
+    set channel [open $reports/drc.rpt r]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+puts "route: $violations detailed-route violations"
+if {![design_is_routed -verbose]} { error "nets are left unrouted" }
+
+check_constraints
+save_stage route
