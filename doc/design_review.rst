@@ -55,7 +55,9 @@ row is named where no simulation does.
      - serious
      - A 30 um north band and a south band of about 173 um, with the compute spread along the whole
        band and no stretch above 55% at the floorplan. The classifier can move to the north band.
-     - ``make floorplan`` (utilization by region), global route overflow
+     - ``make floorplan`` (utilization by region, all regions at most 55% after global placement).
+       Open at routing: a first global route of the placed design did not converge (overflow 77,658
+       after three iterations, mostly over the macros), so the channels and bands must be widened.
    * - R6
      - A window chain that only shifts has moved 32 samples after a group while the next group starts
        2L samples later, so 2L - 1 samples must be reloaded. At L = 5 this adds about 2,060 cycles to
@@ -123,7 +125,8 @@ row is named where no simulation does.
        that ends on a first stage fails the crossings check.
      - minor
      - The stitch keeps first stages away from chain ends.
-     - ``signoff`` crossings check, scan shift simulation
+     - ``signoff`` crossings check and the scan shift simulation (``scripts/scan_shift``), both
+       after chain stitching, which has not yet run on a routed layout
    * - R15
      - With one path delayed by four chips, chips 508 to 511 of a block land in the next block's chips
        0 to 3. P2 equalizes the block's last chips over those raw words, which RG never cleaned, so
@@ -140,8 +143,9 @@ row is named where no simulation does.
      - Each stream starts at its own mark. An unmarked set arriving before the sample mark discards the
        held marked set. A first block whose marked set misses the 1,000-cycle limit is discarded, and
        the search starts again.
-     - ``+test=resets`` and ``+test=power_up`` (each stream from its own mark). No run yet sends an
-       unmarked set before the sample mark or a first block whose set misses the limit.
+     - ``+test=framing`` (case ``frame_search``: a marked set, then an unmarked set, before the
+       sample mark), ``+test=taps`` (a first block whose set never comes is discarded),
+       ``+test=resets`` and ``+test=power_up`` (each stream from its own mark)
    * - R17
      - A long symbol stall keeps the block in progress in its half, so the next block's successor
        cannot be written. Its 1,000 cycles, counted from its last chip, run out, and it starts with
@@ -150,5 +154,6 @@ row is named where no simulation does.
      - The 1,000 cycles count from the later of the block's last chip and the release of the other
        half. The next block's chip 496 and later are refused until P1 has read the previous block's
        edge from that half.
-     - ``+test=fast_input`` (input refused with both halves full), ``+test=backpressure``. No run yet
-       stalls the symbol stream for longer than 1,000 cycles.
+     - ``+test=backpressure`` (``m_axis_symbol_tready`` held low for 3,500 cycles in mid-block under
+       real-time input, every word checked), ``+test=fast_input`` (input refused with both halves
+       full)

@@ -82,11 +82,11 @@ given.
      - P1, RG, P2
    * - d[n]
      - e[n] conj(c[n]), that is dI = eI cI + eQ cQ and dQ = eQ cI - eI cQ
-     - 11 signed
+     - 12 signed
      - P1, P2
    * - r[k][m]
      - sum over i = 0..15 of d[16m + i] h(k, i)
-     - 15 signed
+     - 16 signed
      - P1 (r1), P2 (r2)
    * - p[k][m]
      - min((rI^2 + rQ^2) >> 10, 65535)

@@ -691,11 +691,13 @@ module dwina_mud #(
         end
     end
 
+    // loaded while a last word waits rather than at its handshake, to keep tready off 48 enables; the
+    // count still takes the values of the block that it counts
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             last_active <= '0;
             last_mod <= '0;
-        end else if (m_axis_symbol_tvalid & m_axis_symbol_tready & m_axis_symbol_tlast) begin
+        end else if (m_axis_symbol_tvalid & m_axis_symbol_tlast) begin
             last_active <= finished_active;
             last_mod <= finished_mod;
         end

@@ -161,11 +161,10 @@ module mud_buffer #(
         assign selected_data = bank_data[0];
     end
 
-    // macro data is valid only after the falling edge, so it is taken once per read
+    // macro data is valid only after the falling edge; it is taken in every cycle, with no enable ahead of
+    // the flop, and rd_data keeps only the cycle of a read
     always_ff @(posedge clk) begin
-        if (select_valid) begin
-            near_data <= selected_data;
-        end
+        near_data <= selected_data;
     end
 
     always_ff @(posedge clk) begin

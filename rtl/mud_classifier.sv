@@ -65,12 +65,10 @@ module mud_classifier (
     logic               rotate;
     logic [3:0]         fresh_count;
     logic               fresh;
-    logic [20:0]        energy_base;
-    logic [18:0]        moment_low_base;
-    logic               moment_carry_base;
-    logic [17:0]        moment_high_base;
-    logic [20:0]        amplitude_base;
-    logic [19:0]        moment_low_next;
+    (* keep *) logic [20:0]  energy_added;
+    (* keep *) logic [19:0]  moment_low_added;
+    (* keep *) logic [17:0]  moment_high_added;
+    (* keep *) logic [20:0]  amplitude_added;
 
     // decision sequence
     logic [3:0]         drain_count;
@@ -276,13 +274,12 @@ module mud_classifier (
         .gclk    (ring_clk)
     );
 
-    // the first sample of each code after clear replaces the old sum
-    assign energy_base = fresh ? 21'd0 : energy_sum[0];
-    assign moment_low_base = fresh ? 19'd0 : moment_low[0];
-    assign moment_carry_base = fresh ? 1'b0 : moment_carry[0];
-    assign moment_high_base = fresh ? 18'd0 : moment_high[0];
-    assign amplitude_base = fresh ? 21'd0 : amplitude_sum[0];
-    assign moment_low_next = 20'(moment_low_base) + 20'(power_square[18:0]);
+    // the first sample of each code after clear replaces the old sum; the sums are kept as nets of their
+    // own, so that the widely buffered fresh flag selects after the adders instead of gating their inputs
+    assign energy_added = energy_sum[0] + 21'(power_accumulate);
+    assign moment_low_added = 20'(moment_low[0]) + 20'(power_square[18:0]);
+    assign moment_high_added = moment_high[0] + 18'(power_square[31:19]) + 18'(moment_carry[0]);
+    assign amplitude_added = amplitude_sum[0] + 21'(magnitude_sum_accumulate);
 
     always_ff @(posedge ring_clk) begin
         for (int k = 0; k < 15; k++) begin
@@ -292,12 +289,18 @@ module mud_classifier (
             moment_high[k] <= moment_high[k+1];
             amplitude_sum[k] <= amplitude_sum[k+1];
         end
-        if (accumulate) begin
-            energy_sum[15] <= energy_base + 21'(power_accumulate);
-            moment_low[15] <= moment_low_next[18:0];
-            moment_carry[15] <= moment_low_next[19];
-            moment_high[15] <= moment_high_base + 18'(power_square[31:19]) + 18'(moment_carry_base);
-            amplitude_sum[15] <= amplitude_base + 21'(magnitude_sum_accumulate);
+        if (accumulate & fresh) begin
+            energy_sum[15] <= 21'(power_accumulate);
+            moment_low[15] <= power_square[18:0];
+            moment_carry[15] <= 1'b0;
+            moment_high[15] <= 18'(power_square[31:19]);
+            amplitude_sum[15] <= 21'(magnitude_sum_accumulate);
+        end else if (accumulate) begin
+            energy_sum[15] <= energy_added;
+            moment_low[15] <= moment_low_added[18:0];
+            moment_carry[15] <= moment_low_added[19];
+            moment_high[15] <= moment_high_added;
+            amplitude_sum[15] <= amplitude_added;
         end else begin
             energy_sum[15] <= energy_sum[0];
             moment_low[15] <= moment_low[0];

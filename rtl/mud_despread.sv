@@ -70,8 +70,18 @@ module mud_despread #(
 
     logic [WIDTH-1:0]           collect_i [16];
     logic [WIDTH-1:0]           collect_q [16];
+    logic [11:0]                sum_both;
+    logic [11:0]                sum_difference;
+    logic [11:0]                negated_both;
+    logic [11:0]                negated_difference;
+    logic [11:0]                descrambled_i;
+    logic [11:0]                descrambled_q;
+    logic                       collect_shift;
+    logic                       collect_clk;
     logic [3:0]                 collect_count;
     logic                       collect_full;
+    logic                       collect_last;
+    logic [31:0]                transform_load;
     logic [16*WIDTH-1:0]        transform_in_i;
     logic [16*WIDTH-1:0]        transform_in_q;
     logic [16*OUT_WIDTH-1:0]    transform_out_i;
@@ -179,40 +189,83 @@ module mud_despread #(
     assign chip_step = equalized_valid;
 
     // descramble into the collector, or take sliced symbols in the regeneration
-    always_ff @(posedge clk) begin
-        if (equalized_valid | respread_valid) begin
-            for (int k = 0; k < 15; k++) begin
-                collect_i[k] <= collect_i[k + 1];
-                collect_q[k] <= collect_q[k + 1];
+    assign collect_shift = equalized_valid | respread_valid;
+
+    // the collector shifts on a gated clock, so that no enable net spans its 576 flops
+    mud_clock_gate u_collect_gate (
+        .clk     (clk),
+        .enable  (collect_shift),
+        .scan_en (scan_en),
+        .gclk    (collect_clk)
+    );
+
+    // the four signed sums are formed before the code bits arrive, which then only pick one; 12 bits,
+    // because -(-512) - (-512) does not fit in 11
+    assign sum_both = 12'(signed'(equalized_i)) + 12'(signed'(equalized_q));
+    assign sum_difference = 12'(signed'(equalized_i)) - 12'(signed'(equalized_q));
+    assign negated_both = -12'(signed'(equalized_i)) - 12'(signed'(equalized_q));
+    assign negated_difference = 12'(signed'(equalized_q)) - 12'(signed'(equalized_i));
+
+    always_comb begin
+        case ({code_i, code_q})
+            2'b00: begin
+                descrambled_i = sum_both;
+                descrambled_q = negated_difference;
             end
-            if (respread_valid) begin
-                collect_i[15] <= respread_i;
-                collect_q[15] <= respread_q;
-            end else begin
-                collect_i[15] <= WIDTH'(signed'(signed_sum(equalized_i, code_i, equalized_q, code_q)));
-                collect_q[15] <= WIDTH'(signed'(signed_sum(equalized_q, code_i, equalized_i, ~code_q)));
+            2'b01: begin
+                descrambled_i = sum_difference;
+                descrambled_q = sum_both;
             end
-        end
+            2'b10: begin
+                descrambled_i = negated_difference;
+                descrambled_q = negated_both;
+            end
+            default: begin
+                descrambled_i = negated_both;
+                descrambled_q = sum_difference;
+            end
+        endcase
     end
 
-    // +/-a +/-b as one sum, the negations folded into inverted bits and carries
-    function automatic logic [10:0] signed_sum(input logic [9:0] a, input logic negate_a,
-                                               input logic [9:0] b, input logic negate_b);
-        signed_sum = (11'(signed'(a)) ^ {11{negate_a}}) + (11'(signed'(b)) ^ {11{negate_b}})
-                     + 11'(negate_a) + 11'(negate_b);
-    endfunction
+    always_ff @(posedge collect_clk) begin
+        for (int k = 0; k < 15; k++) begin
+            collect_i[k] <= collect_i[k + 1];
+            collect_q[k] <= collect_q[k + 1];
+        end
+        if (respread_valid) begin
+            collect_i[15] <= respread_i;
+            collect_q[15] <= respread_q;
+        end else begin
+            collect_i[15] <= WIDTH'(signed'(descrambled_i));
+            collect_q[15] <= WIDTH'(signed'(descrambled_q));
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             collect_count <= '0;
             collect_full <= 1'b0;
         end else begin
-            collect_full <= 1'b0;
+            collect_full <= collect_last;
             if (pass_start) begin
                 collect_count <= '0;
-            end else if (equalized_valid | respread_valid) begin
+            end else if (collect_shift) begin
                 collect_count <= collect_count + 4'd1;
-                collect_full <= (collect_count == 4'd15);
+            end
+        end
+    end
+
+    assign collect_last = ~pass_start & collect_shift & (collect_count == 4'd15);
+
+    // one copy of the full flag for each input element of the transform, kept apart in synthesis, because
+    // a single flop on all 704 input selects needs a buffer tree longer than the cycle
+    for (genvar n = 0; n < 32; n++) begin : g_load
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                transform_load[n] <= 1'b0;
+            end else begin
+                transform_load[n] <= collect_last;
             end
         end
     end
@@ -231,6 +284,7 @@ module mud_despread #(
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .in_valid  (collect_full),
+        .in_load   (transform_load),
         .in_i      (transform_in_i),
         .in_q      (transform_in_q),
         .out_valid (transform_out_valid),

@@ -5,6 +5,8 @@ module mud_fht #(
     input  logic                    rst_n,
     input  logic                    scan_en,
     input  logic                    in_valid,
+    // copies of in_valid, one for each input element
+    input  logic [31:0]             in_load,
     input  logic [16*WIDTH-1:0]     in_i,
     input  logic [16*WIDTH-1:0]     in_q,
     output logic                    out_valid,
@@ -71,10 +73,10 @@ module mud_fht #(
     for (genvar p = 0; p < 2; p++) begin : g_part
         for (genvar n = 0; n < 16; n++) begin : g_element
             if (p == 0) begin : g_in_phase
-                assign source[p][n] = in_valid ? OUT'($signed(in_i[n*WIDTH +: WIDTH])) : work[p][n];
+                assign source[p][n] = in_load[n] ? OUT'($signed(in_i[n*WIDTH +: WIDTH])) : work[p][n];
                 assign out_i[n*OUT +: OUT] = result[p][n];
             end else begin : g_quadrature
-                assign source[p][n] = in_valid ? OUT'($signed(in_q[n*WIDTH +: WIDTH])) : work[p][n];
+                assign source[p][n] = in_load[16+n] ? OUT'($signed(in_q[n*WIDTH +: WIDTH])) : work[p][n];
                 assign out_q[n*OUT +: OUT] = result[p][n];
             end
         end

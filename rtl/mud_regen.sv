@@ -90,6 +90,9 @@ module mud_regen #(
     logic [3:0]  decide_code;
     logic        decide_active;
     logic [1:0]  decide_modulation;
+    logic        active_quarter [4];
+    logic [1:0]  modulation_quarter [4];
+    logic [14:0] spacing_quarter [4];
     logic [14:0] early_spacing;
     logic [14:0] decide_spacing;
     logic [17:0] decide_spacing3;
@@ -272,15 +275,25 @@ module mud_regen #(
         end
     end
 
+    // the classifier's registers are placed far away, so its decisions are picked in two steps of four
+    // codes each; they hold still from the end of the decisions on, so the first step may run a cycle early
+    always_ff @(posedge clk) begin
+        for (int j = 0; j < 4; j++) begin
+            active_quarter[j] <= active[{2'(j), code_delay[2][1:0]}];
+            modulation_quarter[j] <= modulation[2 * {2'(j), code_delay[2][1:0]} +: 2];
+            spacing_quarter[j] <= spacing[15 * {2'(j), code_delay[1][1:0]} +: 15];
+        end
+    end
+
     always_ff @(posedge clk) begin
         code_delay[0] <= read_code;
         for (int d = 1; d < 5; d++) begin
             code_delay[d] <= code_delay[d - 1];
         end
         decide_code <= code_delay[3];
-        decide_active <= active[code_delay[3]];
-        decide_modulation <= modulation[2 * code_delay[3] +: 2];
-        early_spacing <= spacing[15 * code_delay[2] +: 15];
+        decide_active <= active_quarter[code_delay[3][3:2]];
+        decide_modulation <= modulation_quarter[code_delay[3][3:2]];
+        early_spacing <= spacing_quarter[code_delay[2][3:2]];
         decide_spacing <= early_spacing;
         decide_spacing3 <= 18'(early_spacing) * 18'd3;
         decide_spacing5 <= 18'(early_spacing) * 18'd5;

@@ -16,6 +16,8 @@ module mud_scrambler (
     logic [17:0] jump_y;
     logic [17:0] work_x;
     logic [17:0] work_y;
+    logic [17:0] next_x;
+    logic [17:0] next_y;
 
     // block start state
     always_ff @(posedge clk or negedge rst_n) begin
@@ -72,20 +74,33 @@ module mud_scrambler (
     // end generated
 
     // working state, replayed from the block start in every pass
+    always_comb begin
+        if (pass_start) begin
+            next_x = base_x;
+            next_y = base_y;
+        end else if (chip_step) begin
+            next_x = {work_x[0] ^ work_x[7], work_x[17:1]};
+            next_y = {work_y[0] ^ work_y[5] ^ work_y[7] ^ work_y[10], work_y[17:1]};
+        end else begin
+            next_x = work_x;
+            next_y = work_y;
+        end
+    end
+
+    // the code bits come from flops of their own, because the despread collector is placed far away
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             work_x <= 18'd1;
             work_y <= '1;
-        end else if (pass_start) begin
-            work_x <= base_x;
-            work_y <= base_y;
-        end else if (chip_step) begin
-            work_x <= {work_x[0] ^ work_x[7], work_x[17:1]};
-            work_y <= {work_y[0] ^ work_y[5] ^ work_y[7] ^ work_y[10], work_y[17:1]};
+            c_i <= 1'b0;
+            c_q <= 1'b0;
+        end else begin
+            work_x <= next_x;
+            work_y <= next_y;
+            c_i <= next_x[0] ^ next_y[0];
+            c_q <= next_x[4] ^ next_x[6] ^ next_x[15] ^ next_y[5] ^ next_y[6] ^ next_y[8] ^ next_y[9] ^ next_y[10]
+                   ^ next_y[11] ^ next_y[12] ^ next_y[13] ^ next_y[14] ^ next_y[15];
         end
     end
-
-    assign c_i = work_x[0] ^ work_y[0];
-    assign c_q = work_x[4] ^ work_x[6] ^ work_x[15] ^ work_y[5] ^ work_y[6] ^ work_y[8] ^ work_y[9] ^ work_y[10] ^ work_y[11] ^ work_y[12] ^ work_y[13] ^ work_y[14] ^ work_y[15];
 
 endmodule

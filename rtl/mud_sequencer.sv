@@ -128,6 +128,9 @@ module mud_sequencer #(
     } pass_state_t;
 
     block_state_t block_state;
+    logic         idle_next;
+    logic         block_idle;
+    logic         between_blocks;
     pass_state_t  pass_state;
 
     logic        head_half;
@@ -158,7 +161,7 @@ module mud_sequencer #(
     logic        target_valid;
     logic        stale0;
     logic        stale1;
-    logic [2:0]  tap_errors_now;
+    logic [5:0]  tap_error_events;
     logic [2:0]  tap_errors_seen;
     logic [4:0]  tap_error_pending;
     logic        unmarked_rule;
@@ -238,7 +241,7 @@ module mud_sequencer #(
     assign set_match1 = set_full[1] & ~(current_valid & current_set) & (set_index1 == head_index);
     assign has_set = set_match0 | set_match1;
     assign set_chosen = ~set_match0;
-    assign ready_to_start = (block_state == BLOCK_IDLE) & cfg_valid & half_full[head_half];
+    assign ready_to_start = block_idle & cfg_valid & half_full[head_half];
     assign start_block = ready_to_start & (((next_count >= 10'd16) & has_set) | (wait_count >= 11'(TIMEOUT)))
                          & (has_set | current_valid);
     assign discard_block = ready_to_start & (wait_count >= 11'(TIMEOUT)) & ~has_set & ~current_valid;
@@ -253,26 +256,54 @@ module mud_sequencer #(
         end
     end
 
+    // the idle state twice over, kept apart in synthesis: one copy for the start decision and one for the
+    // block's own values below
+    assign idle_next = ((block_state == BLOCK_IDLE) & ~start_block) | ((block_state == BLOCK_SECOND) & block_finished);
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            block_idle <= 1'b1;
+        end else begin
+            block_idle <= idle_next;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            between_blocks <= 1'b1;
+        end else begin
+            between_blocks <= idle_next;
+        end
+    end
+
+    // the block's own values follow their sources until the block starts, which keeps the start decision
+    // off some 170 enables
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            block_index <= '0;
+            block_half <= 1'b0;
+            next_available <= '0;
+            previous_valid <= 1'b0;
+        end else if (between_blocks) begin
+            block_index <= head_index;
+            block_half <= head_half;
+            next_available <= (next_count >= 10'd16) ? 5'd16 : next_count[4:0];
+            previous_valid <= head_contiguous & previous_processed;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_half <= 1'b0;
             current_valid <= 1'b0;
             current_set <= 1'b0;
             previous_processed <= 1'b0;
-            block_index <= '0;
-            block_half <= 1'b0;
-            next_available <= '0;
-            previous_valid <= 1'b0;
         end else begin
-            if (start_block) begin
-                block_index <= head_index;
-                block_half <= head_half;
-                next_available <= (next_count >= 10'd16) ? 5'd16 : next_count[4:0];
-                previous_valid <= head_contiguous & previous_processed;
-                if (has_set) begin
-                    current_valid <= 1'b1;
-                    current_set <= set_chosen;
-                end
+            if (start_block & has_set) begin
+                current_valid <= 1'b1;
+                current_set <= set_chosen;
             end
             if (discard_block) begin
                 head_half <= 1'b0;
@@ -286,7 +317,7 @@ module mud_sequencer #(
     end
 
     always_ff @(posedge clk) begin
-        if (start_block) begin
+        if (between_blocks) begin
             scramble_init <= cfg_scramble_init;
             eq_shift <= cfg_eq_shift;
             chip_shift <= cfg_chip_shift;
@@ -301,10 +332,9 @@ module mud_sequencer #(
     end
 
     // stale and superseded sets, the set in use kept as the fallback
-    assign target_valid = (half_full[head_half] & (block_state == BLOCK_IDLE)) | ~searching
-                          | (half_full[~block_half] & (block_state != BLOCK_IDLE));
+    assign target_valid = (half_full[head_half] & block_idle) | ~searching | (half_full[~block_half] & ~block_idle);
     always_comb begin
-        if (block_state == BLOCK_IDLE) begin
+        if (block_idle) begin
             stale_target = half_full[head_half] ? head_index : stream_index;
         end else begin
             stale_target = half_full[~block_half] ? (block_half ? half_index0 : half_index1) : stream_index;
@@ -338,16 +368,24 @@ module mud_sequencer #(
 
     assign tap_search_mark = unmarked_rule;
     assign set_missing = start_block & ~has_set;
-    assign tap_errors_now = 3'(stale0) + 3'(stale1) + 3'(unmarked_rule) + 3'(tap_set_error)
-                            + 3'(set_missing) + 3'(discard_block);
+
+    // the error flags are registered one by one and counted after the flops, off the start decision
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tap_error_events <= '0;
+        end else begin
+            tap_error_events <= {stale0, stale1, unmarked_rule, tap_set_error, set_missing, discard_block};
+        end
+    end
+
+    assign tap_errors_seen = 3'(tap_error_events[0]) + 3'(tap_error_events[1]) + 3'(tap_error_events[2])
+                             + 3'(tap_error_events[3]) + 3'(tap_error_events[4]) + 3'(tap_error_events[5]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tap_error_pending <= '0;
-            tap_errors_seen <= '0;
             ev_tap_error <= 1'b0;
         end else begin
-            tap_errors_seen <= tap_errors_now;
             ev_tap_error <= (tap_error_pending != 5'd0) | (tap_errors_seen != 3'd0);
             tap_error_pending <= tap_error_pending + 5'(tap_errors_seen)
                                  - 5'((tap_error_pending != 5'd0) | (tap_errors_seen != 3'd0));
@@ -369,8 +407,8 @@ module mud_sequencer #(
 
     // the previous block's last words stay in the other half until the first pass has read them,
     // also while a block waits for its start
-    assign hold_tail[0] = (block_state == BLOCK_IDLE) ? head_half : (block_half & ~edge_read_done);
-    assign hold_tail[1] = (block_state == BLOCK_IDLE) ? ~head_half : (~block_half & ~edge_read_done);
+    assign hold_tail[0] = block_idle ? head_half : (block_half & ~edge_read_done);
+    assign hold_tail[1] = block_idle ? ~head_half : (~block_half & ~edge_read_done);
 
     // block phases
     always_ff @(posedge clk or negedge rst_n) begin

@@ -200,16 +200,23 @@ module mud_tap_in (
         event_marked[1] <= event_marked[0];
     end
 
+    // index and mark are read only with set_full, so they load without regard to a release
     for (genvar h = 0; h < 2; h++) begin : g_half
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 set_full[h] <= 1'b0;
-                set_index[h] <= '0;
-                set_marked[h] <= 1'b0;
             end else if (set_release[h]) begin
                 set_full[h] <= 1'b0;
             end else if (event_valid[1] && (event_half[1] == 1'(h))) begin
                 set_full[h] <= 1'b1;
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                set_index[h] <= '0;
+                set_marked[h] <= 1'b0;
+            end else if (event_valid[1] && (event_half[1] == 1'(h))) begin
                 set_index[h] <= event_index[1];
                 set_marked[h] <= event_marked[1];
             end

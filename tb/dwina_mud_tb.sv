@@ -607,17 +607,25 @@ module dwina_mud_tb;
   end
 
   // each set after its tap_start chips, back to back
+  // ahead: sets from chip 16 on, so two wait before block 0 starts
+  localparam int TAPS_AHEAD_CHIPS = 16;
+  bit taps_ahead = 1'b0;
+  int taps_refused = 0;
+
   initial begin : tap_source
     int set;
     int i;
     bit accepted;
     int refused_in_row;
+    int start_chip;
     forever begin
       wait (plays_started != tap_plays_done);
       set = play_first_set;
       while (set < play_first_set + play_sets && !traffic_abort) begin
-        if (chips_sent < tap_start_mem[set] && !samples_done && !traffic_abort) begin
-          wait (chips_sent >= tap_start_mem[set] || samples_done || traffic_abort);
+        start_chip = int'(tap_start_mem[set]);
+        if (taps_ahead && start_chip > TAPS_AHEAD_CHIPS) start_chip = TAPS_AHEAD_CHIPS;
+        if (chips_sent < start_chip && !samples_done && !traffic_abort) begin
+          wait (chips_sent >= start_chip || samples_done || traffic_abort);
           step();
         end
         i = set_first[set];
@@ -629,6 +637,7 @@ module dwina_mud_tb;
           s_axis_tap_tuser  = tap_mem[i][33];
           @(negedge clk);
           accepted = s_axis_tap_tready;
+          if (!accepted) taps_refused++;
           refused_in_row = accepted ? 0 : refused_in_row + 1;
           if (refused_in_row == STUCK_CYCLES) begin
             fail($sformatf("case %s: tap word %0d (set %0d) refused for %0d cycles", case_name, i, set, STUCK_CYCLES));
@@ -851,6 +860,25 @@ module dwina_mud_tb;
     end
   endtask
 
+  // Every configuration field inverted while block 1 runs and put back before
+  // block 2 starts. A block keeps the set taken at its start, so all words match.
+  task automatic config_change_in_block(input string name);
+    logic [31:0] value [CONFIG_REGS];
+    start_case(name, CHIP_CYCLES);
+    for (int i = 0; i < CONFIG_REGS; i++) apb_read(CONFIG_ADDRESS[i], value[i]);
+    fork
+      play_all();
+      begin
+        wait (chips_sent >= 2 * 512 + 16);
+        skip(500);
+        for (int i = 0; i < CONFIG_REGS; i++) apb_write(CONFIG_ADDRESS[i], value[i] ^ CONFIG_MASK[i]);
+        skip(5000);
+        for (int i = 0; i < CONFIG_REGS; i++) apb_write(CONFIG_ADDRESS[i], value[i]);
+      end
+    join
+    finish_case(1'b1);
+  endtask
+
   // random backpressure and one long stall in block 1
   task automatic run_backpressure();
     ready_percent = 30 + $urandom % 40;
@@ -910,12 +938,41 @@ module dwina_mud_tb;
     finish_case(1'b0);
   endtask
 
-  // core reset alone in traffic
+  // Unmarked chips after a core reset, dropped with tready high while the
+  // stream searches. The wait covers the configuration transfer and the
+  // 1,000-cycle limit, so a block wrongly kept over the reset would start.
+  localparam int SEARCH_DROP_CYCLES = 3000;
+
+  task automatic drop_unmarked(input string what);
+    longint first_accepted;
+    int refused;
+    first_accepted = -1;
+    refused = 0;
+    s_axis_sample_tvalid = 1'b1;
+    s_axis_sample_tlast  = 1'b0;
+    s_axis_sample_tuser  = 1'b0;
+    for (int k = 0; k < SEARCH_DROP_CYCLES; k++) begin
+      s_axis_sample_tdata = 32'h5A5A_A5A5 ^ k;
+      @(negedge clk);
+      if (s_axis_sample_tready && first_accepted < 0) first_accepted = cycle + 1;
+      if (!s_axis_sample_tready && first_accepted >= 0) refused++;
+      step();
+    end
+    s_axis_sample_tvalid = 1'b0;
+    if (first_accepted < 0 || first_accepted - core_release_cycle > RELEASE_EDGES + 1) begin
+      fail($sformatf("%s: chip offered at the release accepted on edge %0d after it", what,
+                     first_accepted - core_release_cycle));
+    end
+    if (refused > 0) fail($sformatf("%s: unmarked chips refused in %0d cycles while searching", what, refused));
+    if (m_axis_symbol_tvalid || out_index != 0) fail($sformatf("%s: symbol words before the frame mark", what));
+  endtask
+
+  // core reset alone, while block 0 is held in its half and block 1 arrives
   task automatic core_reset_in_traffic(input string name);
     int delay;
     logic [31:0] status;
     start_case(name, CHIP_CYCLES);
-    delay = 10000 + $urandom % 12000;
+    delay = 512 * CHIP_CYCLES + 500 + $urandom % (BLOCK_CYCLES - 1500);
     $display("core reset after %0d cycles of traffic", delay);
     fork
       play_all();
@@ -938,8 +995,8 @@ module dwina_mud_tb;
     restart_input_record();
     release_core();
     s_axis_tap_tvalid = 1'b0;
+    drop_unmarked("core reset");
     play_all();
-    check_first_chip("core reset");
     finish_case(1'b1);
   endtask
 
@@ -1274,8 +1331,11 @@ module dwina_mud_tb;
 
     case (test_name)
       "workload": run_workload();
-      "modulation": plan = '{"r4_full_64qam"};
-      "override": plan = '{"override"};
+      "modulation": begin
+        taps_ahead = 1'b1;
+        plan = '{"r4_full_64qam"};
+      end
+      "override": config_change_in_block("override");
       "last_symbol": plan = '{"last_symbol"};
       "edges": plan = '{"last_block"};
       "taps": begin
@@ -1316,6 +1376,7 @@ module dwina_mud_tb;
       run_case(plan[i], pace, measure);
     end
     if (test_name == "fast_input") check_fast_input();
+    if (taps_ahead && taps_refused == 0) fail("tap stream never refused with both halves held");
 
     repeat (20) step();
     if (errors == 0) begin

@@ -53,6 +53,10 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
       addr1_q <= addr1;
       dout1   <= 'x;
     end else if (!csb1_q) begin
+      // a read of the word that port 0 writes on the same edge is undefined in the macro
+      if ($time > 0 && !csb0_q && !web0_q && addr0_q == addr1_q) begin
+        $error("%m: port 1 reads word %0d while port 0 writes it", addr1_q);
+      end
       dout1 <= mem[addr1_q];
     end
   end
