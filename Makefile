@@ -7,7 +7,7 @@ KIT_VIEWS := build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef build/kit/lib/s
 
 export TMPDIR := /tmp
 
-.PHONY: all kit synth floorplan scan taps pdn pins place check early ci lanes picture FORCE
+.PHONY: all kit synth floorplan scan taps pdn pins place check early ci bench units lanes picture FORCE
 .DELETE_ON_ERROR:
 
 all: place check
@@ -71,7 +71,15 @@ picture: runs/place.png
 runs/place.png: build/place/$(TOP).odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py build/place/$(TOP).def $@ 1200
 
+# every part runs, and any failure fails the whole
 ci:
+	$(MAKE) -k bench units place check early
+
+bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci
+
+units:
 	$(MAKE) -f tb/tb.mk buffer_tb
-	$(MAKE) place check early
+
+# back end after placement: stitch, clock tree, routing, fill and hand-off views
+include flow/backend.mk

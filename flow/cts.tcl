@@ -178,29 +178,36 @@ lappend tap_nets $apb_root
 puts "trunk: [llength $groups] taps, [llength $gates] clock gates, [llength $tap_nets] nets below the trunk"
 
 detailed_placement
+
+# trees below the trunk in small clusters and with long wires buffered, because a lane's or the window's
+# registers spread over millimetres and large clusters left their clock pins slow
 clock_tree_synthesis -clk_nets [join [lmap net $tap_nets {$net getName}]] -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable -apply_ndr none
-repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 40 -apply_ndr none
+repair_clock_nets -max_wire_length 300
 
-# the gated trees run deeper than the taps', so every trunk load gets a chain of buffers ahead of it that
-# brings the mean clock arrival of its registers, at the slow corner, up to that of the latest load
+# the gated trees run deeper than the taps', so every trunk load (a tap, or the outermost clock gate above a
+# register) gets a chain of buffers ahead of it that brings the mean clock arrival of its registers, at the
+# slow corner, up to that of the latest load
 proc trunk_load {iterm} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+    set load ""
+    for {set depth 0} {$depth < 64} {incr depth} {
         set driver ""
         foreach candidate [[$iterm getNet] getITerms] {
             if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
         }
-        if {$driver eq ""} { return "" }
+        if {$driver eq ""} { return $load }
         if {[string match clock_tap_* [$driver getName]]} { return [$driver findITerm A] }
         set input [$driver findITerm CLK]
-        if {$input eq "NULL"} { set input [$driver findITerm A] }
-        foreach candidate [[$input getNet] getITerms] {
-            if {[$candidate isOutputSignal] && [string match clock_* [[$candidate getInst] getName]]} { return $input }
+        if {$input ne "NULL"} {
+            set load $input
+        } else {
+            set input [$driver findITerm A]
         }
+        if {$input eq "NULL"} { return $load }
         set iterm $input
     }
-    return ""
+    return $load
 }
 
 proc clock_arrival {name} {

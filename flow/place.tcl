@@ -55,17 +55,64 @@ proc split_groups {members group axis} {
         [split_groups [lrange $sorted $half end] $group $other]]
 }
 
+# the register that drives a macro input, directly or through one inverter or buffer
+proc pin_register_driving {net} {
+    for {set step 0} {$step < 2} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return {} }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} { return [list $inst] }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        }
+        if {[llength $inputs] != 1} { return {} }
+        set net [[lindex $inputs 0] getNet]
+        if {$net eq "NULL"} { return {} }
+    }
+    return {}
+}
+
+# registers whose data input a macro output reaches through at most depth gates (the bank select)
+proc pin_registers_taking {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+        } elseif {$depth > 0} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[pin_registers_taking [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc slow_macro_inputs {limit} {
+    global sram
+    set slow {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram"] -filter "direction == input"] {
+        if {[string match clk* [get_property $pin lib_pin_name]]} continue
+        if {[get_property $pin slew_max] > $limit} { lappend slow $pin }
+    }
+    return $slow
+}
+
 proc pin_location {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# failing endpoints by the register names that synthesis kept on the nets, one line for each pair of buses
-proc report_worst_registers {group file} {
+# endpoints below a slack by the register names that synthesis kept on the nets, one line for each pair of buses
+proc report_worst_registers {group file {slack_max 0}} {
     set channel [open $file w]
     set paths [find_timing_paths -path_delay max -path_group $group -group_path_count 2000 -endpoint_path_count 1 \
-        -unique_paths_to_endpoint -slack_max 0]
-    puts $channel "$group: [llength $paths] failing endpoints listed"
+        -unique_paths_to_endpoint -slack_max $slack_max]
+    puts $channel "$group: [llength $paths] endpoints below $slack_max ns listed"
     set seen {}
     foreach path $paths {
         set start [register_name [get_property $path startpoint]]
@@ -92,15 +139,71 @@ proc register_name {pin} {
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# pin registers: stage 2 drives a macro's inputs and stage 3 takes its data after the falling edge, so
+# each stands beside its pins, in the band that they face, and is held there while the rest is placed
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+set pin_points [dict create]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        lassign [$iterm getAvgXY] - x y
+        if {[$iterm isInputSignal]} {
+            set flops [pin_register_driving $net]
+        } elseif {[$iterm isOutputSignal]} {
+            set flops [pin_registers_taking $net 3]
+        } else {
+            continue
+        }
+        foreach flop $flops { dict lappend pin_points $flop [list $x $y $macro] }
+    }
+}
+set pin_registers {}
+foreach {flop points} $pin_points {
+    set sx 0
+    set sy 0
+    foreach point $points {
+        lassign $point x y macro
+        incr sx $x
+        incr sy $y
+    }
+    set x [expr {$sx / [llength $points]}]
+    set y [expr {$sy / [llength $points]}]
+    set box [$macro getBBox]
+    set master [$flop getMaster]
+    if {2 * $y > [$box yMin] + [$box yMax]} {
+        set y [expr {[$box yMax] + 2 * $row_height}]
+    } else {
+        set y [expr {[$box yMin] - 2 * $row_height - [$master getHeight]}]
+    }
+    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+    lappend pin_registers $flop
+}
+puts "pin registers: [llength $pin_registers] fixed beside their macros"
+
 # wirelength-driven: in timing-driven mode the resizer recomputes every timing check on the ideal clock
 # nets (6,000 pins on clk) for each net that it repairs, and its first pass did not end in 20 minutes
 global_placement -density 0.50
+foreach flop $pin_registers { $flop setPlacementStatus PLACED }
 
-# one tie cell near each tied pin, and the scan enable tree built on the placed flops, because the
-# resizer takes hours over a single net of 12,700 pins
+# one tie cell near each tied pin, and a balanced tree on every other signal net of more than 64 loads:
+# the resizer takes hours over the 12,700 pins of scan enable, and on wide selects it strings buffers in
+# a chain, because it repairs slew and not delay (7.7 ns on a select of 770 pins in an earlier netlist)
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
-buffer_tree scan_en
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 64} continue
+    set clock 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1; break }
+    }
+    if {!$clock} { buffer_tree [$net getName] }
+}
 
 # the floorplan's cells, scan flops and taps as placed, before repair adds buffers
 puts "utilization after global placement"
@@ -115,6 +218,27 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+
+# setup repair keeps a margin for the clock tree and the routed parasitics still to come
+repair_timing -setup -setup_margin 0.2
+detailed_placement
+
+# the resizer judges a repeater by its drive resistance and the wire alone, and leaves a buf_1 or
+# clkbuf_1 on most SRAM inputs, which are held to 0.15 ns; those drivers are sized up in steps on the
+# legal placement
+estimate_parasitics -placement
+foreach size {4 8 16} {
+    foreach pin [slow_macro_inputs 0.135] {
+        set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if {[regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [get_property $cell ref_name] -> type]} {
+            set kind [expr {[string match *inv $type] ? "inv" : "buf"}]
+            replace_cell $cell sky130_fd_sc_hd__${kind}_$size
+        }
+    }
+    estimate_parasitics -placement
+}
+puts "SRAM inputs above 0.135 ns after sizing: [llength [slow_macro_inputs 0.135]]"
+
 detailed_placement
 check_placement -verbose
 check_macros
@@ -126,8 +250,10 @@ file mkdir $reports
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/setup_paths.rpt
 report_checks -path_delay max -group_path_count 20 -format end > $reports/setup_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-report_worst_registers clk $reports/worst_clk.rpt
-report_worst_registers pclk $reports/worst_pclk.rpt
+report_worst_registers clk $reports/worst_clk.rpt 0.5
+report_worst_registers pclk $reports/worst_pclk.rpt 0.5
+report_checks -path_delay max -through [get_pins -of_objects [get_cells -filter "ref_name == $sram"] -filter "direction == output"] \
+    -group_path_count 9 -endpoint_path_count 1 -format end > $reports/macro_reads.rpt
 puts "placed timing at ss, ideal clocks"
 report_wns -digits 3
 report_tns -digits 3

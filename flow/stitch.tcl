@@ -133,7 +133,7 @@ foreach chain $chains {
     set previous [odb::dbNet_create $block "scan_in_$index"]
     [$buffer findITerm X] connect $previous
     set box [[lindex [$input getBPins] 0] getBBox]
-    $buffer setLocation [expr {[$box xMax] + 2 * $dbu}] [$box yMin]
+    $buffer setLocation [expr {[[$block getCoreArea] xMin] + 2 * $dbu}] [$box yMin]
     $buffer setPlacementStatus PLACED
 
     foreach inst $chain {

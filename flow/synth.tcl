@@ -38,7 +38,13 @@ foreach module [lsort -dictionary $modules] {
 }
 if {$lane == 0} { puts "synth: no mud_lane instance found" }
 
-synth -top $top -flatten -run :fine
+synth -top $top -flatten -run :coarse
+yosys proc
+
+# every bank keeps its own pin registers, so that placement can stand them at its macro; merged, one
+# register drove the pins of four macros up to 2 mm apart
+setattr -set keep 1 mud_buffer*/w:g_bank*.port* %ci1 mud_buffer*/t:\$dff %i
+synth -top $top -flatten -run coarse:fine
 opt -fast -full
 memory_map
 opt -full

@@ -102,8 +102,22 @@ foreach script [glob flow/*.tcl] {
 }
 if {$settings == 0} { fault "no script in flow/ sets the signal routing layers" }
 
-# scan: every flop a scan flop with its enable on scan_en
+# scan: every flop a scan flop with its enable fed from scan_en through buffers only
 set scan_enable [$block findNet scan_en]
+set from_port [dict create [$scan_enable getName] 1]
+proc fed_by_scan_enable {net} {
+    global from_port
+    set name [$net getName]
+    if {[dict exists $from_port $name]} { return [dict get $from_port $name] }
+    set result 0
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sky130_fd_sc_hd__buf_* [[[$driver getInst] getMaster] getName]]} {
+        set input [[[$driver getInst] findITerm A] getNet]
+        if {$input ne "NULL"} { set result [fed_by_scan_enable $input] }
+    }
+    dict set from_port $name $result
+    return $result
+}
 set flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -111,8 +125,8 @@ foreach inst [$block getInsts] {
     incr flops
     if {![string match sky130_fd_sc_hd__sdf* [$master getName]]} {
         fault "[$inst getName] is a [$master getName], not a scan flop"
-    } elseif {[[$inst findITerm SCE] getNet] ne $scan_enable} {
-        fault "[$inst getName] scan enable is not on scan_en"
+    } elseif {[[$inst findITerm SCE] getNet] eq "NULL" || ![fed_by_scan_enable [[$inst findITerm SCE] getNet]]} {
+        fault "[$inst getName] scan enable is not fed from scan_en"
     }
 }
 puts "floorplan check: $flops flops"
