@@ -71,12 +71,14 @@ picture: runs/place.png
 runs/place.png: build/place/$(TOP).odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py build/place/$(TOP).def $@ 1200
 
-# every part runs, and any failure fails the whole
+# every part runs, and any failure fails the whole; the bench with its mutants (6 cores) runs beside
+# the flow (8 threads)
 ci:
-	$(MAKE) -k bench units place check early
+	$(MAKE) -k -j 2 bench place
+	$(MAKE) -k units check early
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci
 
 units:
 	$(MAKE) -f tb/tb.mk buffer_tb

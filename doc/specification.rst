@@ -668,6 +668,30 @@ row at 612.0 um, which leaves a north band of 31.6 um. The core is 221 rows, 601
    * - aspect of the core
      - about 7.8:1, at least 4:1
 
+.. list-table:: Outline as built (run place-10)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - cells after scan replacement, taps included
+     - 0.649 mm2 (0.626 mm2 of cells and 0.023 mm2 of taps), against 0.47 mm2 planned
+   * - core
+     - 5,360.84 x 601.12 um (3.22 mm2), aspect 8.9:1
+   * - die
+     - 5,381.08 x 622.88 um
+   * - west region
+     - 802.8 um
+   * - starting utilization
+     - 46.0% of 1.411 mm2 free
+   * - utilization after global placement
+     - 47.9% overall, west 49.5%, north 30.0%, south stretches 47.4% to 52.2%
+
+The synthesized design came out at about 52,000 cells against the 37,000 of the plan, so at 46% the
+core is 5.36 mm long. The height stays fixed by the neighbours and the macro row keeps its length, so
+the whole difference goes to the west region, which holds the register file, crossings and sequencer
+beside the APB pins and takes the part of the compute that the south band cannot hold at 55%.
+
 The east macro stands flush with the core's east edge. The south band holds the compute along its
 whole length so that no stretch starts above 55%. The lanes lie side by side in its middle under TAP,
 from which the tap bus comes down, and the transform, regenerator, combiner and output lie east of the
