@@ -17,7 +17,7 @@ TAP, RES0, RES1, SYM0 and SYM1, with the compute in the south band and the west 
 
 ## Targets and results
 
-Figures come from commit @COMMIT@ and the runs named in the table (runs/runs.csv has every run).
+Figures come from commit e6f11fb, whose CI run (`.ci/run`, 17 min 10 s from an empty build) repeated place-10 exactly, and from the runs named in the table (runs/runs.csv has every run).
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -27,8 +27,8 @@ Figures come from commit @COMMIT@ and the runs named in the table (runs/runs.csv
 | buffer read latency | 4 cycles, every buffer and bank | 4 in all three configurations, near and far | `make -f tb/tb.mk buffer_tb` |
 | block latency | at most 10,240 cycles; equal to the specification's figure | 9,025 on every block | bench `+test=workload` |
 | block processing cycles | at most 10,240 | 8,705 | bench `+test=workload` |
-| cell count | about 37,000 planned, ceiling 74,000 | 52,212 without buffers and ties (L = 5) | run record "Number of lanes from the first full synthesis", place-10 |
-| starting utilization | 46% (cells over core less macros and hard blockages) | 46.4% after scan replacement and taps | place-10 |
+| cell count | about 37,000 planned, ceiling 74,000 | 50,200 without buffers and ties (L = 5) | synthesis of the CI run of e6f11fb; L chosen in the run record "Number of lanes from the first full synthesis" |
+| starting utilization | 46% (cells over core less macros and hard blockages) | 46.0% after scan replacement and taps | place-10 |
 | region utilization at the floorplan | none above 55% | at most 52.2% after global placement (west 49.5%, north 30.0%, south 47.4 to 52.2%); 46.0% overall at the floorplan | place-10 |
 | outline | rectangle at least 4:1 | core 5,360.84 x 601.12 um, 8.9:1; die 5,381.08 x 622.88 um | place-10 |
 | signal layers | met1 to met4, met5 power only | set in the flow, held by `make check` | `make check` |
@@ -52,13 +52,13 @@ Open:
   placement only: setup there was -0.445 ns at ss, hold -0.466 ns at ss and -0.274 ns at ff on input
   port paths, and 168 register clock pins were over 150 ps at tt.
 - One SRAM input, TAP `csb1`, has a 0.23 ns slew against the 0.15 ns limit at placement (place-10).
-- The cell count is 52,212 against the plan's estimate of 37,000. Nothing was cut or added to move it.
+- The cell count is 50,200 against the plan's estimate of 37,000. Nothing was cut or added to move it.
 - The bench's twelve runs took 42 to 47 s together under load in sign-off's count, against a budget of
   40 s; they pass, and run in about 32 s one after another.
 - Mutants that survive: `tap_wr_en` stuck at 1 is now caught by the SRAM model's collision check, but
   registers reloaded every cycle (`select_valid`, the transform's `out_valid`), two tap-stream search
-  conditions and one classifier sum bit remain survivors with no test; the bars are met (27 of 30,
-  16 of 20 in the last run).
+  conditions, one half-status condition and one classifier sum bit remain survivors with no test;
+  the bars are met.
 - The classifier takes the first-pass symbol as 15 bits, while the specification's symbol reaches
   16,384 when all 16 chips of a symbol saturate with matching signs. No case reaches that input.
 - The sequencer discards a held marked tap set while the sample stream searches whenever both tap
