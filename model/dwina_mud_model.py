@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import dataclasses
 import sys
 from pathlib import Path
@@ -75,6 +76,16 @@ def rs(v, s):
 
 def sat(v, n):
     return np.clip(v, -(1 << (n - 1)), (1 << (n - 1)) - 1)
+
+
+def sat_counted(v, n, tally, name):
+    """sat(v, n), counting the values clamped at each end under name"""
+    v = np.asarray(v)
+    if tally is None:
+        return sat(v, n)
+    tally[name, "high"] += int((v > (1 << (n - 1)) - 1).sum())
+    tally[name, "low"] += int((v < -(1 << (n - 1))).sum())
+    return sat(v, n)
 
 
 def signed(v, n):
@@ -181,14 +192,14 @@ def pack_tap(i, q):
 
 # datapath
 
-def equalize(xi, xq, wi, wq, shift):
+def equalize(xi, xq, wi, wq, shift, tally=None):
     """xi, xq: 1088 samples (16 words each side); returns e for 512 chips"""
     index = 2 * np.arange(CHIPS)[:, None] + np.arange(EQ_TAPS)[None, :] + 2 * EDGE - 16
     a, b = xi[index], xq[index]
     acc_i = (a * wi - b * wq).sum(axis=1)
     acc_q = (b * wi + a * wq).sum(axis=1)
     assert np.abs(acc_i).max() < 1 << 25 and np.abs(acc_q).max() < 1 << 25
-    return sat(rs(acc_i, shift), 10), sat(rs(acc_q, shift), 10)
+    return sat_counted(rs(acc_i, shift), 10, tally, "e"), sat_counted(rs(acc_q, shift), 10, tally, "e")
 
 
 def despread(ei, eq, ci, cq):
@@ -256,7 +267,7 @@ def slice_symbols(decision, ri, rq):
     return shat_i, shat_q
 
 
-def respread(cfg, shat_i, shat_q, ci, cq):
+def respread(cfg, shat_i, shat_q, ci, cq, tally=None):
     ui = (shat_i @ HADAMARD).reshape(CHIPS)
     uq = (shat_q @ HADAMARD).reshape(CHIPS)
     vi = ui * ci - uq * cq
@@ -264,7 +275,7 @@ def respread(cfg, shat_i, shat_q, ci, cq):
     ti = rs(vi, cfg.chip_shift)
     tq = rs(vq, cfg.chip_shift)
     peak = int(max(np.abs(ti).max(), np.abs(tq).max()))
-    return sat(ti, 9), sat(tq, 9), peak
+    return sat_counted(ti, 9, tally, "t"), sat_counted(tq, 9, tally, "t"), peak
 
 
 def convolve(gi, gq, ti, tq, shift):
@@ -298,7 +309,7 @@ class BlockResult:
     t_tail: tuple
     res_tail: np.ndarray
     respread_peak: int
-    equalizer_saturated: int
+    clamped: collections.Counter
 
 
 def process_block(cfg, x_words, taps, ci, cq, prev_words=None, next_words=None, carry=None, prev_res=None):
@@ -313,9 +324,9 @@ def process_block(cfg, x_words, taps, ci, cq, prev_words=None, next_words=None, 
     gi, gq = tap_i[EQ_TAPS:], tap_q[EQ_TAPS:]
 
     # first pass
+    clamped = collections.Counter()
     xi, xq = unpack_samples(np.concatenate([prev_words, x_words, next_words]))
-    ei, eq = equalize(xi, xq, wi, wq, cfg.eq_shift)
-    saturated = int((np.abs(ei) >= 511).sum() + (np.abs(eq) >= 511).sum())
+    ei, eq = equalize(xi, xq, wi, wq, cfg.eq_shift, clamped)
     ri, rq = despread(ei, eq, ci, cq)
 
     # decisions
@@ -323,25 +334,26 @@ def process_block(cfg, x_words, taps, ci, cq, prev_words=None, next_words=None, 
 
     # regeneration
     shat_i, shat_q = slice_symbols(decision, ri, rq)
-    ti, tq, peak = respread(cfg, shat_i, shat_q, ci, cq)
+    ti, tq, peak = respread(cfg, shat_i, shat_q, ci, cq, clamped)
     carry_i, carry_q = (np.zeros(CARRY, dtype=np.int64),) * 2 if carry is None else carry
     ext_i = np.concatenate([carry_i, ti, np.zeros(CARRY, dtype=np.int64)])
     ext_q = np.concatenate([carry_q, tq, np.zeros(CARRY, dtype=np.int64)])
     yi, yq = convolve(gi, gq, ext_i, ext_q, cfg.rg_shift)
     bi, bq = xi[2 * EDGE:2 * EDGE + 2 * CHIPS], xq[2 * EDGE:2 * EDGE + 2 * CHIPS]
-    res_words = pack_samples(sat(bi - yi[:2 * CHIPS], 8), sat(bq - yq[:2 * CHIPS], 8))
+    res_words = pack_samples(sat_counted(bi - yi[:2 * CHIPS], 8, clamped, "res"),
+                             sat_counted(bq - yq[:2 * CHIPS], 8, clamped, "res"))
     ni, nq = xi[2 * EDGE + 2 * CHIPS:], xq[2 * EDGE + 2 * CHIPS:]
     tail = 2 * CARRY
-    ni = np.concatenate([sat(ni[:tail] - yi[2 * CHIPS:], 8), ni[tail:]])
-    nq = np.concatenate([sat(nq[:tail] - yq[2 * CHIPS:], 8), nq[tail:]])
+    ni = np.concatenate([sat_counted(ni[:tail] - yi[2 * CHIPS:], 8, clamped, "res"), ni[tail:]])
+    nq = np.concatenate([sat_counted(nq[:tail] - yq[2 * CHIPS:], 8, clamped, "res"), nq[tail:]])
     next_res = pack_samples(ni, nq)
 
     # second pass
     si, sq = unpack_samples(np.concatenate([prev_res, res_words, next_res]))
-    e2i, e2q = equalize(si, sq, wi, wq, cfg.eq_shift)
+    e2i, e2q = equalize(si, sq, wi, wq, cfg.eq_shift, clamped)
     r2i, r2q = despread(e2i, e2q, ci, cq)
-    out_i = sat(r2i + shat_i, 16)
-    out_q = sat(r2q + shat_q, 16)
+    out_i = sat_counted(r2i + shat_i, 16, clamped, "out")
+    out_q = sat_counted(r2q + shat_q, 16, clamped, "out")
 
     # output order
     words = []
@@ -355,7 +367,7 @@ def process_block(cfg, x_words, taps, ci, cq, prev_words=None, next_words=None, 
     if codes:
         words[-1] = (words[-1][0], words[-1][1], 1)
     return BlockResult(words, decision, shat_i, shat_q, (ri, rq), (r2i, r2q), out_i, out_q,
-                       (ti[-CARRY:], tq[-CARRY:]), res_words[-EDGE:], peak, saturated)
+                       (ti[-CARRY:], tq[-CARRY:]), res_words[-EDGE:], peak, clamped)
 
 
 # streams and sequencing

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import dataclasses
 import filecmp
 import shutil
@@ -107,11 +108,14 @@ class Case:
 
 
 def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, snr_db=24.0,
-          rotation=20.0, trailing=0, junk_taps=False):
-    """blocks: BlockPlans in stream order; sets: (block index for the channel, kind, marked, tap_start)"""
+          rotation=20.0, trailing=0, junk_taps=False, tap_cfg=None):
+    """blocks: BlockPlans in stream order; sets: (block index for the channel, kind or word count, marked,
+    tap_start);
+    tap_cfg: the register values that the taps are scaled for, by default those of the case"""
     cfg = mud.Config()
     for address, data in writes:
         cfg.write(address, data)
+    tap_cfg = tap_cfg or cfg
     paths = paths or [(3, 0.8, 30.0), (6, 0.45, -70.0), (12, 0.3, 140.0)]
     stream = []
     flags = []
@@ -162,11 +166,13 @@ def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, s
     taps = []
     tap_start = []
     for block, kind, marked, start in sets:
-        words = tap_set(responses[block], scale, chip_power, noise + 1 / 6, cfg, junk)
+        words = tap_set(responses[block], scale, chip_power, noise + 1 / 6, tap_cfg, junk)
         if kind == "short":
             words = words[:30]
         elif kind == "long":
             words = words + words[:12]
+        elif isinstance(kind, int):
+            words = (words * 2)[:kind]
         group = [(w, 0, 0) for w in words]
         group[0] = (group[0][0], 0, int(marked))
         group[-1] = (group[-1][0], 1, group[-1][2])
@@ -364,8 +370,132 @@ def case_frame_search(rng):
                  missed + frame, sets, rng, trailing=32)
 
 
+def require_clamped(case, names):
+    """refuse a case that leaves one end of a clamp unreached"""
+    clamped = collections.Counter()
+    for _, _, _, result in run(case).blocks_started:
+        clamped.update(result.clamped)
+    missing = ["%s %s" % (name, end) for name in names for end in ("high", "low") if not clamped[name, end]]
+    if missing:
+        raise SystemExit("%s: no value clamped at %s" % (case.name, ", ".join(missing)))
+
+
+def case_saturation(rng):
+    blocks = [BlockPlan(0, [2] * 16, mark=True, points={(5, k): 7 + 7j for k in range(16)}),
+              BlockPlan(1, mixed_codes(rng, 12), points={(9, k): -7 - 7j for k in range(16)})]
+    writes = [register("SCALE", 0x00090507)]
+    case = build("saturation",
+                 "Two blocks with SCALE at EQ_SHIFT 7, CHIP_SHIFT 5 and RG_SHIFT 9, each one step below the reset "
+                 "value for which the taps are scaled, so the equalizer output, the respread chip and the "
+                 "regenerated estimate are two, four and eight times their usual size. All 16 codes of block 0 are "
+                 "64QAM with symbol 5 at 7+7j on every code, block 1 has 12 active codes with symbol 9 at -7-7j on "
+                 "every code. The equalizer output (10 bits), the respread chip (9 bits) and the residual sample "
+                 "(8 bits) are clamped at both ends, which the generator checks.",
+                 blocks, normal_sets(2), rng, writes=writes, trailing=32, tap_cfg=mud.Config())
+    require_clamped(case, ("e", "t", "res"))
+    return case
+
+
+PEAK_INIT = 0x2AAAA
+PEAK_CODE = 1
+WEAK_CODE = 14
+
+
+def threshold_below(energy, fourth):
+    """smallest MOD value that the code stays below, and the rise of F that would reach it"""
+    for mod in range(1, 512):
+        rise = -(-mod * energy * energy // 8192) - fourth
+        if rise >= 1:
+            return mod, rise
+    return None, None
+
+
+def case_classifier_peak(rng):
+    codes = mixed_codes(rng, 8)
+    codes[PEAK_CODE] = 0
+    codes[WEAK_CODE] = 0
+    power = [-9.0 if k == WEAK_CODE else 0.0 for k in range(mud.CODES)]
+    plans = [BlockPlan(0, codes, power), BlockPlan(1, codes, power)]
+    y = np.concatenate([chips(PEAK_INIT, plan, symbols(rng, plan)) for plan in plans])[:mud.CHIPS + 32]
+
+    # two-sample channel (1, 0.5), 24 dB signal to noise, full scale on symbol 0
+    x = np.zeros(2 * y.size, dtype=complex)
+    x[0::2] = 0.4 * y
+    x[1::2] = 0.2 * y
+    noise = np.mean(np.abs(x) ** 2) / 10 ** 2.4
+    x += np.sqrt(noise / 2) * (rng.standard_normal(x.size) + 1j * rng.standard_normal(x.size))
+    x[0:32:2] = -128 - 128j
+    x[1:32:2] = -64 - 64j
+    xi = np.clip(np.round(x.real), -128, 127).astype(np.int64)
+    xq = np.clip(np.round(x.imag), -128, 127).astype(np.int64)
+    flags = [[0, 0] for _ in range(y.size)]
+    flags[0][1] = 1
+    flags[mud.CHIPS - 1][0] = 1
+    samples = [(int(w), f[0], f[1]) for w, f in zip(mud.pack_samples(xi, xq), flags)]
+
+    # one equalizer tap of gain 4, channel estimate matching the channel
+    values = [0] * mud.SET_WORDS
+    values[16] = 1024
+    values[mud.EQ_TAPS] = 512
+    values[mud.EQ_TAPS + 1] = 256
+    taps = [(mud.pack_tap(v, 0), int(i == mud.SET_WORDS - 1), int(i == 0)) for i, v in enumerate(values)]
+
+    writes = [register("SCRAMBLE_INIT", PEAK_INIT), register("ACTIVE_THRESHOLD", 0x100)]
+    case = Case("classifier_peak", "", mud.Config(), writes, samples, taps, [0])
+    for address, data in writes:
+        case.cfg.write(address, data)
+    result = run(case).blocks_started[0][3]
+    if result.r1[0][0, PEAK_CODE] != 1 << 14:
+        raise SystemExit("classifier_peak: r of code %d on symbol 0 is %d" % (PEAK_CODE, result.r1[0][0, PEAK_CODE]))
+
+    # MOD_LOW just above the weak code
+    energy = int(result.decision.energy[WEAK_CODE])
+    fourth = int(result.decision.fourth[WEAK_CODE])
+    mod_low, rise = threshold_below(energy, fourth)
+    if not result.decision.active[WEAK_CODE] or rise is None or rise > 16:
+        raise SystemExit("classifier_peak: code %d (E %d, F %d) gives no threshold within 16"
+                         % (WEAK_CODE, energy, fourth))
+    case.writes.append(register("MOD_THRESHOLD", 349 << 16 | mod_low))
+    case.cfg.write(*case.writes[-1])
+    case.scenario = ("One block on a channel of two samples (1 and 0.5) with a single equalizer tap of gain 4 and a "
+                     "matching channel estimate. SCRAMBLE_INIT 0x2AAAA gives cI = cQ = -h(1, i) on chips 0 to 15 of "
+                     "block 0, and the on-time samples of those chips are at full scale (-128-128j), so e is "
+                     "-512-512j, d is 1024 h(1, i) and the first-pass symbol 0 of code 1 is +16,384, the largest "
+                     "value of r. %d codes are active, code 1 among them as QPSK. Code %d is QPSK 9 dB below the "
+                     "others and active with ACTIVE_THRESHOLD 0x100 (E %d). MOD_LOW is %d, the smallest threshold "
+                     "above its fourth moment, so an F larger by %d would decide it as 16QAM."
+                     % (sum(c is not None for c in codes), WEAK_CODE, energy, mod_low, rise))
+    return case
+
+
+def case_marked_second(rng):
+    blocks = [BlockPlan(74, mixed_codes(rng, 10), skip=412), BlockPlan(0, mixed_codes(rng, 10), mark=True)]
+    sets = [(0, "short", True, 5), (1, "normal", False, 20), (0, "normal", True, 40)]
+    return build("marked_second",
+                 "The stream begins with the last 100 chips of a frame, dropped while the sample stream searches. "
+                 "Meanwhile the tap stream sends a marked set cut short at word 29 (discarded, one tap error, index "
+                 "0), an unmarked set that takes index 1 and is stored, and then a marked set of a new frame "
+                 "(index 0). The unmarked set arrived first, so the search rule does not apply and both sets are "
+                 "kept. The sample frame mark follows, and block 0 is processed with the marked set.",
+                 blocks, sets, rng, trailing=32)
+
+
+def case_frame_end(rng):
+    blocks = [BlockPlan(b, [None] * mud.CODES, kind="short", length=1, mark=(b == 0)) for b in range(74)]
+    blocks.append(BlockPlan(74, mixed_codes(rng, 10)))
+    sets = [(b, 1, b == 0, 10) for b in range(73)] + [(73, 70, False, 10), (74, "normal", False, 74)]
+    return build("frame_end",
+                 "The last block of a frame. After the frame mark the sample stream sends 74 blocks of one chip "
+                 "each (tlast on chip 0: short, 74 input errors) and the tap stream 73 sets of one word and one of "
+                 "70 words (74 tap errors), so both indices reach 74. Block 74 is processed with set 74 on chips "
+                 "37,888 to 38,399 of the scrambling code, and the 32 chips after it start a block whose index "
+                 "returns to 0 without a mark.",
+                 blocks, sets, rng, trailing=32)
+
+
 CASES = [case_workload, case_r4, case_override, case_last_symbol, case_taps_missing, case_taps_skipped,
-         case_taps_short, case_taps_long, case_taps_late, case_framing, case_last_block, case_frame_search]
+         case_taps_short, case_taps_long, case_taps_late, case_framing, case_last_block, case_frame_search,
+         case_saturation, case_classifier_peak, case_marked_second, case_frame_end]
 
 
 # files
@@ -450,8 +580,13 @@ def check_case(case, verbose):
         for time, text in engine.log:
             print("  %8d  %s" % (time, text))
         for block, set_index, prev_ok, result in engine.blocks_started:
-            print("  block %d: respread peak %d, equalizer saturations %d" % (block.index, result.respread_peak,
-                                                                             result.equalizer_saturated))
+            print("  block %d: respread peak %d, clamped %s" % (block.index, result.respread_peak,
+                                                             clamped_text(result.clamped)))
+
+
+def clamped_text(clamped):
+    text = ["%s %s %d" % (name, end, count) for (name, end), count in sorted(clamped.items()) if count]
+    return ", ".join(text) or "none"
 
 
 def check(folder):

@@ -183,8 +183,8 @@ module dwina_mud #(
     logic [21:0] element_q;
     logic        sample_valid;
     logic [3:0]  sample_code;
-    logic [14:0] sample_i;
-    logic [14:0] sample_q;
+    logic [15:0] sample_i;
+    logic [15:0] sample_q;
 
     // decisions
     logic [15:0]  active;

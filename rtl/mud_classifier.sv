@@ -7,8 +7,8 @@ module mud_classifier (
     // verilator lint_off UNUSEDSIGNAL
     input  logic [3:0]   sample_code,
     // verilator lint_on UNUSEDSIGNAL
-    input  logic [14:0]  sample_i,
-    input  logic [14:0]  sample_q,
+    input  logic [15:0]  sample_i,
+    input  logic [15:0]  sample_q,
     input  logic         decide,
     input  logic [23:0]  active_threshold,
     input  logic [8:0]   mod_low,
@@ -28,8 +28,8 @@ module mud_classifier (
 
     // sample path
     logic [7:1]         sample_stage;
-    logic signed [14:0] value_i;
-    logic signed [14:0] value_q;
+    logic signed [15:0] value_i;
+    logic signed [15:0] value_q;
     logic [14:0]        magnitude_i;
     logic [14:0]        magnitude_q;
     logic [31:0]        square_i_sum;
@@ -211,9 +211,10 @@ module mud_classifier (
         value_q <= sample_q;
     end
 
+    // a symbol lies in -16384 to 16384, so its magnitude fits 15 bits
     always_ff @(posedge clk) begin
-        magnitude_i <= value_i[14] ? 15'(-value_i) : 15'(value_i);
-        magnitude_q <= value_q[14] ? 15'(-value_q) : 15'(value_q);
+        magnitude_i <= value_i[15] ? 15'(-value_i) : 15'(value_i);
+        magnitude_q <= value_q[15] ? 15'(-value_q) : 15'(value_q);
     end
 
     // squares as carry-save pairs

@@ -43,8 +43,8 @@ module mud_despread #(
     output logic [31:0]          store_data,
     output logic                 sample_valid,
     output logic [3:0]           sample_code,
-    output logic [14:0]          sample_i,
-    output logic [14:0]          sample_q,
+    output logic [15:0]          sample_i,
+    output logic [15:0]          sample_q,
     output logic                 first_pass_done
 );
 
@@ -340,11 +340,11 @@ module mud_despread #(
 
     assign store_en = store_pending;
     assign store_addr = {store_code, store_symbol};
-    assign store_data = {element_q[14], element_q[14:0], element_i[14], element_i[14:0]};
+    assign store_data = {element_q[15:0], element_i[15:0]};
     assign sample_valid = store_pending;
     assign sample_code = store_code;
-    assign sample_i = element_i[14:0];
-    assign sample_q = element_q[14:0];
+    assign sample_i = element_i[15:0];
+    assign sample_q = element_q[15:0];
     assign first_pass_done = store_last;
 
 endmodule

@@ -137,6 +137,8 @@ module mud_sequencer #(
     logic [9:0]  next_count;
     logic [6:0]  head_index;
     logic        head_contiguous;
+    logic [1:0]  index_match0;
+    logic [1:0]  index_match1;
     logic        set_match0;
     logic        set_match1;
     logic        has_set;
@@ -166,7 +168,8 @@ module mud_sequencer #(
     logic [4:0]  tap_error_pending;
     logic        unmarked_rule;
     logic        set_missing;
-    logic        unmarked_pair;
+    logic [1:0]  set_full_before;
+    logic [1:0]  set_arrived;
 
     logic        pass_begin;
     logic [6:0]  pass_groups;
@@ -237,8 +240,13 @@ module mud_sequencer #(
     assign head_index = head_half ? half_index1 : half_index0;
     assign head_contiguous = half_contiguous[head_half];
     assign next_count = head_half ? half_count0 : half_count1;
-    assign set_match0 = set_full[0] & ~(current_valid & ~current_set) & (set_index0 == head_index);
-    assign set_match1 = set_full[1] & ~(current_valid & current_set) & (set_index1 == head_index);
+
+    // both halves' indices are compared with both sets, and head_half picks the result afterwards, because
+    // head_half arrives late through its wide buffer tree
+    assign index_match0 = {set_index0 == half_index1, set_index0 == half_index0};
+    assign index_match1 = {set_index1 == half_index1, set_index1 == half_index0};
+    assign set_match0 = set_full[0] & ~(current_valid & ~current_set) & index_match0[head_half];
+    assign set_match1 = set_full[1] & ~(current_valid & current_set) & index_match1[head_half];
     assign has_set = set_match0 | set_match1;
     assign set_chosen = ~set_match0;
     assign ready_to_start = block_idle & cfg_valid & half_full[head_half];
@@ -346,9 +354,19 @@ module mud_sequencer #(
     assign stale1 = target_valid & set_full[1] & ~(current_valid & current_set) & (set_index1 < stale_target)
                     & ~(start_block & set_match1);
 
-    // an unmarked set before the sample stream's frame mark throws out a held marked one
-    assign unmarked_pair = searching & set_full[0] & set_full[1] & (set_marked[0] ^ set_marked[1]) & ~current_valid;
-    assign unmarked_rule = unmarked_pair & ~stale0 & ~stale1;
+    // only the arrival of an unmarked set before the sample stream's frame mark throws out a held marked
+    // set, and the arriving set is dropped with it, while a marked set arriving beside an unmarked one stays
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            set_full_before <= '0;
+        end else begin
+            set_full_before <= set_full;
+        end
+    end
+
+    assign set_arrived = set_full & ~set_full_before;
+    assign unmarked_rule = searching & ((set_arrived[0] & ~set_marked[0] & set_full[1] & set_marked[1])
+                                        | (set_arrived[1] & ~set_marked[1] & set_full[0] & set_marked[0]));
 
     always_comb begin
         set_release = '0;
@@ -549,9 +567,6 @@ module mud_sequencer #(
                 PASS_PROLOGUE: begin
                     if (prologue_reading) begin
                         prologue_count <= prologue_count + 6'd1;
-                        if (prologue_count == 6'd7) begin
-                            edge_read_done <= 1'b1;
-                        end
                         if (pass_kind == KIND_REGEN) begin
                             if (prologue_count == 6'd7) begin
                                 prologue_reading <= 1'b0;
@@ -571,6 +586,11 @@ module mud_sequencer #(
                     end
                 end
                 PASS_GROUPS: begin
+                    // group 0 reads the previous block's last words once more for the next window, so the
+                    // tail stays held until the first read of the block's own words
+                    if (window_reading & (pass_kind == KIND_FIRST) & (window_word >= 0)) begin
+                        edge_read_done <= 1'b1;
+                    end
                     if (launch) begin
                         group_active <= 1'b1;
                         group_cycle <= 6'd1;

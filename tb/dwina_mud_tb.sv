@@ -16,7 +16,7 @@ module dwina_mud_tb;
 
   localparam int  MAX_CHIPS = 16384;
   localparam int  MAX_TAP_WORDS = 2048;
-  localparam int  MAX_SETS = 64;
+  localparam int  MAX_SETS = 128;
   localparam int  MAX_WORDS = 16384;
   localparam int  MAX_REGS = 64;
   localparam int  MAX_BLOCKS = 64;
@@ -908,6 +908,9 @@ module dwina_mud_tb;
         step();
         skip(500);
         check_irq(1);
+        apb_write(REG_IRQ_ENABLE, 32'h4);
+        repeat (2) step_pclk();
+        check_irq(2);
       end
     join
     finish_case(1'b0);
@@ -926,7 +929,8 @@ module dwina_mud_tb;
   endtask
 
   // Set 0 is never sent. Block 0 is discarded with one tap error, and both
-  // streams then drop everything while they search for a mark.
+  // streams then drop everything while they search for a mark, so the
+  // stream stops 128 chips into block 1.
   task automatic missing_first_set(input string name);
     start_case(name, CHIP_CYCLES);
     word_total = 0;
@@ -934,7 +938,7 @@ module dwina_mud_tb;
     input_errors_expected = 0;
     tap_errors_expected = 1;
     expected_blocks = 0;
-    play(0, chip_total, 1, set_total - 1);
+    play(0, 640, 1, set_total - 1);
     finish_case(1'b0);
   endtask
 
@@ -1333,19 +1337,22 @@ module dwina_mud_tb;
       "workload": run_workload();
       "modulation": begin
         taps_ahead = 1'b1;
-        plan = '{"r4_full_64qam"};
+        plan = '{"r4_full_64qam", "saturation", "classifier_peak"};
       end
       "override": config_change_in_block("override");
       "last_symbol": plan = '{"last_symbol"};
-      "edges": plan = '{"last_block"};
+      "edges": begin
+        run_case("frame_end", CHIP_CYCLES, 1'b0);
+        plan = '{"last_block"};
+      end
       "taps": begin
         missing_first_set("last_block");
-        plan = '{"taps_missing", "taps_skipped", "taps_short", "taps_long", "taps_late"};
+        plan = '{"taps_missing", "taps_skipped", "taps_late"};
         measure = 1'b0;
       end
       "framing": begin
         run_framing();
-        plan = '{"frame_search"};
+        plan = '{"frame_search", "marked_second"};
         measure = 1'b0;
       end
       "backpressure": run_backpressure();
@@ -1376,6 +1383,13 @@ module dwina_mud_tb;
       run_case(plan[i], pace, measure);
     end
     if (test_name == "fast_input") check_fast_input();
+
+    // a short or long set moves no decision in time, so these two take the
+    // input ahead of real time, with blocks waiting on the 1,000-cycle limit
+    if (test_name == "taps") begin
+      run_case("taps_short", 0, 1'b0);
+      run_case("taps_long", 0, 1'b0);
+    end
     if (taps_ahead && taps_refused == 0) fail("tap stream never refused with both halves held");
 
     repeat (20) step();
