@@ -134,6 +134,9 @@ module mud_sequencer #(
     pass_state_t  pass_state;
 
     logic        head_half;
+    logic        head_half_next;
+    logic        start_half;
+    logic        tail_half;
     logic [9:0]  next_count;
     logic [6:0]  head_index;
     logic        head_contiguous;
@@ -239,17 +242,17 @@ module mud_sequencer #(
     // block start rules
     assign head_index = head_half ? half_index1 : half_index0;
     assign head_contiguous = half_contiguous[head_half];
-    assign next_count = head_half ? half_count0 : half_count1;
+    assign next_count = start_half ? half_count0 : half_count1;
 
-    // both halves' indices are compared with both sets, and head_half picks the result afterwards, because
-    // head_half arrives late through its wide buffer tree
+    // both halves' indices are compared with both sets, and the head half picks the result afterwards,
+    // because the half select arrives late through its buffer tree
     assign index_match0 = {set_index0 == half_index1, set_index0 == half_index0};
     assign index_match1 = {set_index1 == half_index1, set_index1 == half_index0};
-    assign set_match0 = set_full[0] & ~(current_valid & ~current_set) & index_match0[head_half];
-    assign set_match1 = set_full[1] & ~(current_valid & current_set) & index_match1[head_half];
+    assign set_match0 = set_full[0] & ~(current_valid & ~current_set) & index_match0[start_half];
+    assign set_match1 = set_full[1] & ~(current_valid & current_set) & index_match1[start_half];
     assign has_set = set_match0 | set_match1;
     assign set_chosen = ~set_match0;
-    assign ready_to_start = block_idle & cfg_valid & half_full[head_half];
+    assign ready_to_start = block_idle & cfg_valid & half_full[start_half];
     assign start_block = ready_to_start & (((next_count >= 10'd16) & has_set) | (wait_count >= 11'(TIMEOUT)))
                          & (has_set | current_valid);
     assign discard_block = ready_to_start & (wait_count >= 11'(TIMEOUT)) & ~has_set & ~current_valid;
@@ -302,9 +305,48 @@ module mud_sequencer #(
         end
     end
 
+    // the head half three times over, kept apart in synthesis: one copy for the start decision, one for
+    // the tail hold and one for the rest, because a single flop reached the sample input through a buffer
+    // tree longer than the cycle allows
+    always_comb begin
+        if (block_finished & (block_state == BLOCK_SECOND)) begin
+            head_half_next = ~block_half;
+        end else if (discard_block) begin
+            head_half_next = 1'b0;
+        end else begin
+            head_half_next = head_half;
+        end
+    end
+
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_half <= 1'b0;
+        end else begin
+            head_half <= head_half_next;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_half <= 1'b0;
+        end else begin
+            start_half <= head_half_next;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tail_half <= 1'b0;
+        end else begin
+            tail_half <= head_half_next;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             current_valid <= 1'b0;
             current_set <= 1'b0;
             previous_processed <= 1'b0;
@@ -314,11 +356,9 @@ module mud_sequencer #(
                 current_set <= set_chosen;
             end
             if (discard_block) begin
-                head_half <= 1'b0;
                 previous_processed <= 1'b0;
             end
             if (block_finished & (block_state == BLOCK_SECOND)) begin
-                head_half <= ~block_half;
                 previous_processed <= 1'b1;
             end
         end
@@ -425,8 +465,8 @@ module mud_sequencer #(
 
     // the previous block's last words stay in the other half until the first pass has read them,
     // also while a block waits for its start
-    assign hold_tail[0] = block_idle ? head_half : (block_half & ~edge_read_done);
-    assign hold_tail[1] = block_idle ? ~head_half : (~block_half & ~edge_read_done);
+    assign hold_tail[0] = block_idle ? tail_half : (block_half & ~edge_read_done);
+    assign hold_tail[1] = block_idle ? ~tail_half : (~block_half & ~edge_read_done);
 
     // block phases
     always_ff @(posedge clk or negedge rst_n) begin
