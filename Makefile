@@ -78,7 +78,7 @@ ci:
 	$(MAKE) -k units check early
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 
 units:
 	$(MAKE) -f tb/tb.mk buffer_tb

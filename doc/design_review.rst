@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began. Each fault was shown by
 working a concrete case through the plan, and the plan was then fixed. Rows R15 to R17 were found later,
-also from the plan. A testbench run is named by its plusargs, and the flow stage or check that covers a
-row is named where no simulation does.
+also from the plan, and rows R18 to R22 in a review of the widened floorplan. A testbench run is named
+by its plusargs, and the flow stage or check that covers a row is named where no simulation does.
 
 .. list-table::
    :header-rows: 1
@@ -53,11 +53,13 @@ row is named where no simulation does.
        before taps, clock tree and repair, where 74% on met1 to met4 is recorded in the kit's notes as
        not routing.
      - serious
-     - A 30 um north band and a south band of about 173 um, with the compute spread along the whole
-       band and no stretch above 55% at the floorplan. The classifier can move to the north band.
-     - ``make floorplan`` (utilization by region, all regions at most 55% after global placement).
-       Open at routing: a first global route of the placed design did not converge (overflow 77,658
-       after three iterations, mostly over the macros), so the channels and bands must be widened.
+     - A north band of about 50 um and a south band of about 220 um, with the compute spread along the
+       whole band and no stretch above 55% at the floorplan, and 60 um channels between the macros,
+       since the macros' obstructions leave the channels and the west end as the only crossings of the
+       row. The west region keeps its minimum of 150 um.
+     - ``make floorplan`` (utilization by region, at most 55% at the floorplan and 60% after the
+       placer's routability passes) and the route stage, which stops on any global-route overflow
+       after the clock tree (run record "Global route and the floorplan bands").
    * - R6
      - A window chain that only shifts has moved 32 samples after a group while the next group starts
        2L samples later, so 2L - 1 samples must be reloaded. At L = 5 this adds about 2,060 cycles to
@@ -157,3 +159,41 @@ row is named where no simulation does.
      - ``+test=backpressure`` (``m_axis_symbol_tready`` held low for 3,500 cycles in mid-block under
        real-time input, every word checked), ``+test=fast_input`` (input refused with both halves
        full)
+   * - R18
+     - No global-route probe of the widened floorplan at 46% reached zero overflow: the best left 573
+       in gcells over the west side and north-west corner of IN3 (x = 1.79 to 1.99 mm, at the IN2 and
+       IN3 channel), and every probe left out the clock tree, scan chains and repair.
+     - serious
+     - Global route after the clock tree, repair and stitching on the adopted outline, with its overflow
+       recorded; detailed routing starts only from a route without overflow.
+     - Back-end run record (global route of the routed design)
+   * - R19
+     - The requirements set the height by the two neighbours, but no neighbour figure is given, and the
+       widened bands take the core from 601.1 to 669.1 um.
+     - serious
+     - No change to the bands: the height is the macro row and the two bands, chosen by global route,
+       and it is stated to integration as the block's height in the integration notes. The outline
+       becomes a goal at RTL freeze.
+     - ``make check`` (outline and aspect), the integration notes
+   * - R20
+     - The macro top edge at 628.7 um cuts the row above it by 0.38 um, so that row holds no cells
+       over the whole macro row (0.011 mm2), and the starting utilization over placeable rows is
+       46.4%.
+     - minor
+     - No change: the specification's utilization is over the core less macros and hard blockages,
+       and a row is lost at one edge of a 146.1-row macro however it is placed. The figure over
+       placeable rows is stated beside it.
+     - ``make floorplan``
+   * - R21
+     - ``utilisation_pct`` counts cells, taps and macros over the core, which gives about 71% at the
+       floorplan, not the 80% that the specification stated.
+     - minor
+     - The specification states 71% at the floorplan.
+     - ``signoff`` placement figures
+   * - R22
+     - The grid is fed only at the west and east ends of 2.5 mm of met5, and its straps were not sized
+       against the 48 mV budget (9 x 3 mW of macros alone draw 16.9 mA).
+     - minor
+     - The static drop is measured by ``signoff`` on the routed design with the supply pins as the
+       only sources, and the straps are widened if it exceeds 3%.
+     - ``signoff`` ir

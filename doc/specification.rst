@@ -618,12 +618,18 @@ Floorplan
 ---------
 
 The block is one flat level in a strip whose height is set by the macro row and by the bands that the
-two neighbours leave. The sizes below are derived from the planned 0.47 mm2 of standard cells, taps
-included, and the floorplan script derives the same quantities from the synthesized netlist.
+two neighbours leave. The floorplan script derives every size below from the synthesized netlist.
 
 Utilization is the standard-cell area, taps included, over the core area less the macros and the hard
 placement blockages, and it starts at 46%. The sign-off figure ``utilisation_pct`` counts the macros as
-well and reads about 80% on this floorplan.
+well and reads about 71% at the floorplan.
+
+The kit's SRAM obstructs met1 to met4 over almost all of its area, so signals cross the macro row only
+in the channels between the macros and at the west end. The channels are 60 um wide, the spacing that
+the kit's notes record as routable between these macros, and carry no cells. At 46% the free area is
+fixed by the cell area, and the macro row fixes the length, so the area beyond the row goes to the two
+bands, where the traffic along the strip runs, and the west region keeps its minimum of 150 um. The
+run record "Global route and the floorplan bands" gives the global-route probes that chose the bands.
 
 .. list-table:: Area
    :header-rows: 1
@@ -635,17 +641,20 @@ well and reads about 80% on this floorplan.
      - 0.1907 mm2
    * - nine macros
      - 1.7164 mm2
-   * - eight channels, 30 x 397.5 um, blocked for cells
-     - 0.0954 mm2
-   * - cell area at 46%, 0.47 / 0.46
-     - 1.0217 mm2
+   * - eight channels, 60 x 397.5 um, blocked for cells
+     - 0.1908 mm2
+   * - cells after scan replacement, taps included
+     - 0.654 mm2 (0.630 mm2 of cells, 0.023 mm2 of taps)
+   * - free area at 46%, 0.654 / 0.46
+     - 1.421 mm2
    * - core
-     - 2.8335 mm2
+     - 3.329 mm2
 
 The height follows from the row and the bands. With the die margin of four rows (10.88 um), a macro top
-edge on the 6.9 um grid plus 0.8 um and nearest a 173 um south band lies at 6.9 x 84 + 0.8 = 580.4 um.
-The macro bottom is then at 182.9 um (a south band of 172.0 um), and the core top is rounded up to a whole
-row at 612.0 um, which leaves a north band of 31.6 um. The core is 221 rows, 601.12 um high.
+edge on the 6.9 um grid plus 0.8 um and nearest a 218 um south band lies at 6.9 x 91 + 0.8 = 628.7 um.
+The macro bottom is then at 231.2 um (a south band of 220.32 um), and the core top is rounded up to a
+whole row at 680.0 um, which leaves a north band of 51.3 um. The core is 246 rows, 669.12 um high, and
+its length follows from the area.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -654,51 +663,30 @@ row at 612.0 um, which leaves a north band of 31.6 um. The core is 221 rows, 601
    * - Item
      - Value
    * - core height
-     - 601.12 um (221 rows of 2.72 um)
+     - 669.12 um (246 rows of 2.72 um)
    * - core length
-     - 2.8335 mm2 / 601.12 um = 4,714 um
-   * - macro row
-     - 9 x 479.78 + 8 x 30 = 4,558.0 um, west to east IN0, IN1, IN2, IN3, TAP, RES0, RES1, SYM0, SYM1
-   * - west region
-     - 4,714 - 4,558 = 156 um, at least 150 um
-   * - north band
-     - 31.6 um, stream ports, input and tap write paths, port-1 address registers
-   * - south band
-     - 172.0 um, lanes, window, transform, regenerator, combiner, output
-   * - aspect of the core
-     - about 7.8:1, at least 4:1
-
-.. list-table:: Outline as built (run place-10)
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Item
-     - Value
-   * - cells after scan replacement, taps included
-     - 0.649 mm2 (0.626 mm2 of cells and 0.023 mm2 of taps), against 0.47 mm2 planned
-   * - core
-     - 5,360.84 x 601.12 um (3.22 mm2), aspect 8.9:1
+     - 3.329 mm2 / 669.12 um = 4,974.4 um
    * - die
-     - 5,381.08 x 622.88 um
+     - 4,994.7 x 690.9 um
+   * - macro row
+     - 9 x 479.78 + 8 x 60 = 4,798.0 um, west to east IN0, IN1, IN2, IN3, TAP, RES0, RES1, SYM0, SYM1
    * - west region
-     - 802.8 um
-   * - starting utilization
-     - 46.0% of 1.411 mm2 free
-   * - utilization after global placement
-     - 47.9% overall, west 49.5%, north 30.0%, south stretches 47.4% to 52.2%
-
-The synthesized design came out at about 52,000 cells against the 37,000 of the plan, so at 46% the
-core is 5.36 mm long. The height stays fixed by the neighbours and the macro row keeps its length, so
-the whole difference goes to the west region, which holds the register file, crossings and sequencer
-beside the APB pins and takes the part of the compute that the south band cannot hold at 55%.
+     - 4,974.4 - 4,798.0 = 176.4 um, at least 150 um
+   * - north band
+     - 51.3 um, stream ports, input and tap write paths, port-1 address registers
+   * - south band
+     - 220.3 um, lanes, window, transform, regenerator, combiner, output
+   * - aspect of the core
+     - 7.4:1, at least 4:1
 
 The east macro stands flush with the core's east edge. The south band holds the compute along its
-whole length so that no stretch starts above 55%. The lanes lie side by side in its middle under TAP,
-from which the tap bus comes down, and the transform, regenerator, combiner and output lie east of the
-lanes under RES and SYM, with the symbol stream leaving the south edge below SYM0. The classifier may
-move to the north band. The west region holds the register file, the crossings, the reset synchronizers
-and the sequencer, next to the APB and scan pins. Channels carry pins, power straps and the nets that
-cross from the north band (port-1 addresses, bank status, clock, reset, scan), and no cells.
+whole length so that no stretch starts above 55%. The lanes and the window lie under the input
+buffers, whose port 1 they read, with the tap bus coming down from TAP, and the transform,
+regenerator, combiner and output lie further east under RES and SYM, with the symbol stream leaving
+the south edge below SYM0. The placer spreads the classifier over the west end and the south band. The
+west region holds the register file, the crossings and the reset synchronizers next to the APB and scan
+pins. Channels carry pins, power straps and the nets that cross from the north band (port-1 addresses,
+bank status, clock, reset, scan), and no cells.
 
 A macro top edge 0.8 um above a multiple of 6.9 um keeps the macro pins on routable tracks, where
 offsets of 2.5 and 3.6 um overflowed in the kit's notes. IN0 to IN3 and TAP are mirrored about the x

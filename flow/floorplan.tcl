@@ -58,9 +58,9 @@ set tap_share [expr {$site_width / 28.0}]
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set utilization 0.46
-set north_band 30.0
-set south_band 173.0
-set channel 30.0
+set north_band 50.0
+set south_band 218.0
+set channel 60.0
 set west_minimum 150.0
 set offset_grid 6.9
 set offset 0.8

@@ -186,9 +186,11 @@ foreach {flop points} $pin_points {
 }
 puts "pin registers: [llength $pin_registers] fixed beside their macros"
 
-# wirelength-driven: in timing-driven mode the resizer recomputes every timing check on the ideal clock
-# nets (6,000 pins on clk) for each net that it repairs, and its first pass did not end in 20 minutes
-global_placement -density 0.50
+# wirelength-driven with routability passes: in timing-driven mode the resizer recomputes every timing
+# check on the ideal clock nets (6,000 pins on clk) for each net that it repairs, and its first pass did not
+# end in 20 minutes; without the routability passes the window and the lanes under IN3 packed their wiring
+# into 1,400 gcells over capacity after the clock tree
+global_placement -density 0.50 -routability_driven
 foreach flop $pin_registers { $flop setPlacementStatus PLACED }
 
 # one tie cell near each tied pin, and a balanced tree on every other signal net of more than 64 loads:
@@ -207,8 +209,10 @@ foreach net [[ord::get_db_block] getNets] {
 
 # the floorplan's cells, scan flops and taps as placed, before repair adds buffers
 puts "utilization after global placement"
-lassign [report_utilization] overall over
-if {[llength $over]} { error "regions above 55% after global placement: $over" }
+# the routability passes move cells out of congested stretches into the free ones, which can lift a stretch
+# at the end of the band over the 55% of the floorplan (57% east of SYM1), so 60% is the bound here
+lassign [report_utilization 0.60] overall over
+if {[llength $over]} { error "regions above 60% after global placement: $over" }
 
 # the test controls are constant in both modes, so their case analysis is lifted while the resizer
 # works, or it leaves their nets unbuffered

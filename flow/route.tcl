@@ -19,15 +19,29 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set reports build/route/reports
 file mkdir $reports
 
-# global route: signals on met1 to met4; nets along the strip make the horizontal layers (met1, met3) the
-# scarce ones, so they keep nearly all their tracks and met2 gives up a third to pin access
+# global route: signals on met1 to met4; over the macros only met5 is free, so the traffic along the strip
+# runs in the bands on met1 and met3, and every layer keeps nearly all its tracks (at 0.2 and 0.35 on
+# met1 and met2 the placed design overflowed by 1,439 under IN3, at 0.1 and 0.3 by 112)
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met1 0.1
+set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met4 0.05
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+
+# detailed routing starts only from a global route without overflow; the congested database is kept for
+# the congestion map
+set overflowed 0
+if {[file exists $reports/congestion.rpt]} {
+    set channel [open $reports/congestion.rpt r]
+    set overflowed [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+}
+if {$overflowed} {
+    write_db build/route/global_congested.odb
+    error "global route: $overflowed gcells over capacity, see $reports/congestion.rpt"
+}
 
 # repair with global-route parasitics; the scan enable is freed as in the tree stage so that shift paths
 # keep their hold repair
@@ -36,7 +50,7 @@ repair_design
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 0.15 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

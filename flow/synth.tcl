@@ -60,6 +60,9 @@ set dont_use {
 }
 set excluded {}
 foreach pattern $dont_use { lappend excluded -dont_use $pattern }
+# registers take the names of the wires that they drive, so that the equivalence proofs can pair them
+splitnets
+yosys rename -wire -suffix _reg t:\$_*DFF*
 dfflibmap -liberty $cells {*}$excluded
 opt -undriven -purge
 # mapping for delay with the cells' own timing; a delay target lets area recovery turn adders back into

@@ -31,7 +31,7 @@ foreach entry $row {buffer bank orientation} $planned {
     if {$remainder > 0.001 && $remainder < 6.899} { fault [format "%s top edge at %.3f um, not 0.8 um above a multiple of 6.9 um" $name $top] }
 }
 
-# channels: a hard placement blockage over each 30 um gap, and no cell inside
+# channels: a hard placement blockage over each 60 um gap, and no cell inside
 set blockages {}
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} { lappend blockages [$blockage getBBox] }
@@ -40,7 +40,7 @@ for {set i 1} {$i < [llength $row]} {incr i} {
     set west [[lindex $row [expr {$i - 1}] 1] getBBox]
     set east [[lindex $row $i 1] getBBox]
     set gap [expr {([$east xMin] - [$west xMax]) / $dbu}]
-    if {abs($gap - 30.0) > 0.01} { fault [format "channel %d is %.2f um wide, 30 um planned" $i $gap] }
+    if {abs($gap - 60.0) > 0.01} { fault [format "channel %d is %.2f um wide, 60 um planned" $i $gap] }
     set covered 0
     foreach box $blockages {
         if {[$box xMin] <= [$west xMax] && [$box xMax] >= [$east xMin] && [$box yMin] <= [$west yMin] && [$box yMax] >= [$west yMax]} {
@@ -131,7 +131,7 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan check: $flops flops"
 
-# starting utilization on the floorplan with scan flops and taps, and no region above 55% with those
+# starting utilization on the floorplan with scan flops and taps, and no region above 60% with those
 # cells where placement put them; the buffers of repair come on top and are reported only
 set start [odb::dbDatabase_create]
 odb::read_db $start $::env(CHECK_START_ODB)
@@ -157,8 +157,8 @@ set share [expr {100 * $cells / $free}]
 puts [format "floorplan check: starting utilization %.1f%%" $share]
 if {$share < 45.0 || $share > 47.0} { fault [format "starting utilization %.1f%%, planned 46%%" $share] }
 puts "floorplan check: the floorplan's cells as placed"
-lassign [report_utilization 0.55 $names] overall over
-foreach name $over { fault "region $name above 55%" }
+lassign [report_utilization 0.60 $names] overall over
+foreach name $over { fault "region $name above 60%" }
 puts "floorplan check: every cell as placed"
 report_utilization
 

@@ -30,3 +30,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow"
+
+# clock-domain crossings (Dwina-MUD specification, section Clocking)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_cdc.config_request", "u_regs.u_cdc.config_ack", "u_regs.u_cdc.config_armed", "u_regs.u_cdc.status_request", "u_regs.u_cdc.status_ack", "u_regs.u_cdc.status_armed"]
+reason = "request and acknowledge of the configuration and status handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_cdc.held_config", "u_regs.u_cdc.held_status"]
+reason = "held register sets, loaded on the other side only after the synchronized request, and stable until the acknowledge returns"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous assertion, released through each domain's two-flop reset synchronizer"
