@@ -14,13 +14,7 @@ read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
 read_liberty build/kit/lib/${sram}_TT_1p8V_25C.lib
 read_db $odb
 
-# wire parasitics from the routed layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $work/$corner.spef
-read_spef $work/$corner.spef
-
-# the clock-path slew limits that the constraints set, by clock
+# clock-path slew limits of the constraints
 set limits [dict create]
 rename ::sta::set_slew_limit_clk ::clock_slew_set_limit
 proc ::sta::set_slew_limit_clk {clock rise_fall path_type min_max slew} {
@@ -33,9 +27,31 @@ proc ::sta::set_slew_limit_clk {clock rise_fall path_type min_max slew} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# wire parasitics for the corner
+# The kit's rules give maximum RC at the slow corner and minimum at the fast one. A layout that is not yet
+# routed is judged on placement estimates.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $work/$corner.spef
+    read_spef $work/$corner.spef
+} else {
+    puts "note: $odb is not routed, so wires are estimated from placement"
+    set_wire_parasitics
+    estimate_parasitics -placement
+}
 sta::worst_slack_cmd max
 
-# every pin of every clock network: buffers, gates and register and macro clock pins
+# every pin of the clock networks
 set worst [dict create]
 set count [dict create]
 set over {}
@@ -44,13 +60,15 @@ foreach pin [get_pins *] {
     foreach vertex [$pin vertices] {
         set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
         set clocks {}
-        set paths [$vertex path_iterator rise max]
-        while {[$paths has_next]} {
-            if {[regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock} [[$paths next] tag] -> clock] && $clock ni $clocks} {
-                lappend clocks $clock
+        foreach edge {rise fall} {
+            set paths [$vertex path_iterator $edge max]
+            while {[$paths has_next]} {
+                if {[regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock} [[$paths next] tag] -> clock] && $clock ni $clocks} {
+                    lappend clocks $clock
+                }
             }
+            $paths finish
         }
-        $paths finish
         foreach clock $clocks {
             dict incr count $clock
             if {![dict exists $worst $clock] || $slew > [lindex [dict get $worst $clock] 0]} {
