@@ -85,3 +85,4 @@ units:
 
 # back end after placement: stitch, clock tree, routing, fill and hand-off views
 include flow/backend.mk
+include flow/signoff.mk

@@ -723,8 +723,8 @@ Clocking
 
 Timing is closed at ss, 1.60 V, 100 C with 5% OCV on cells and wires and 10% on the macros, and hold
 also at the fast corner (ff, 1.95 V, -40 C). The modes are functional (``scan_en`` and ``test_mode``
-low) and scan shift (both high). The clock enters at the middle of the north edge, and its trunk runs
-down the channel beside TAP and along the south band. The macro clock pins are balanced on the
+low) and scan shift (both high). The clock enters on the north edge at the channel between IN3 and
+TAP, near the middle, and its trunk runs down that channel and along the south band. The macro clock pins are balanced on the
 register tree once it is built. Clock gates are the kit's ``sdlclkp`` cells with ``scan_en`` on their
 test enable, and in ``test_mode`` each reset synchronizer is bypassed.
 

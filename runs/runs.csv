@@ -11,3 +11,19 @@ place-8,"Pin registers, SRAM input slew and setup repair",detailed placement,0.0
 place-9,"Pin registers, SRAM input slew and setup repair",detailed placement,0.000,0.0,,,,748993,53.1,newer RTL; SRAM input drivers sized before legalization; worst slack +0.296; 68 SRAM inputs over 0.15 ns after legalization moved the mouth buffers; check and early pass
 place-10,"Pin registers, SRAM input slew and setup repair",detailed placement,0.000,0.0,,,,749584,53.1,SRAM input drivers sized on the legal placement then legalized again; worst slack +0.296; one SRAM input over 0.15 ns (TAP csb1 0.23 ns)
 backend-1,Back-end trial on an earlier placement,global route (not converged),-0.445,-6.94,-0.466,77658,,,,"place-5 flow database; stitch, clock tree and repair at ss and ff, global route stopped at iteration 42"
+gr-1,Global route and the floorplan bands,global route (probe),,,,7970,,,46.0,place-10 database; 30 um channels; adjustments 0.2 0.35 0 0.1; unbuffered clock routed as a signal
+gr-2,Global route and the floorplan bands,global route (probe),0.000,0.0,,5945,,,46.0,60 um channels; north 40.4 um; south 220.3 um; west 249.1 um; worst slack +0.184
+gr-3,Global route and the floorplan bands,global route (probe),0.000,0.0,,10,,,43.9,60 um channels; north 40.0 um; south 247.9 um; west 150.2 um; below the 46% starting utilization
+gr-4,Global route and the floorplan bands,global route (probe),0.000,0.0,,2270,,,45.9,60 um channels; north 40.2 um; south 234.0 um; west 150.2 um; worst slack +0.007
+gr-5,Global route and the floorplan bands,global route (probe),0.000,0.0,,573,,,46.0,60 um channels; north 51.3 um; south 220.3 um; west 167.2 um; worst slack +0.119
+gr-routability-1,Global route and the floorplan bands,global placement,,,,,,,46.0,gr-4 outline with the placer's routability passes; stopped on the 55% region rule (south0 55.0% and south8 55.8%)
+place-11,Global route and the floorplan bands,detailed placement,0.000,0.0,,,,744954,52.9,gr-5 outline on the RTL of 05:55; worst slack +0.255
+gr-6,Global route and the floorplan bands,global route (probe),,,,1439,,,,place-11; adjustments 0.2 0.35 0 0.1; all at x 1.75 to 2.25 mm
+gr-7,Global route and the floorplan bands,global route (probe),,,,112,,,,place-11; adjustments 0.1 0.3 0 0.05
+route-1,Global route and the floorplan bands,global route after the clock tree,,,,3100,,,,place-11 with its clock tree; adjustments 0.2 0.35 0 0.1; stopped before detailed routing
+gr-8,Global route and the floorplan bands,global route (probe),,,,1397,,,,route-1's clock tree database; adjustments 0.1 0.3 0 0.05; clock on met1 to met4
+gr-9,Global route and the floorplan bands,global route (probe),,,,1393,,,,route-1's clock tree database; adjustments 0.1 0.3 0 0.05; clock on met3 and met4
+gr-screens,Global route and the floorplan bands,global route (probe),0.000,0.0,,3398,,,,place-11 netlist with blockage stripes over a third of the band under IN3 during global placement
+gr-routability-2,Global route and the floorplan bands,global route (probe),-0.013,-0.013,,0,,,,"netlist of the RTL of 06:07 with named registers, with the placer's routability passes; adjustments 0.1 0.3 0 0.05; south8 57.3% after global placement"
+place-12,,detailed placement,-0.086,-0.086,,,,752836,53.0,frozen RTL (4f89ee9); routability passes; south stretches up to 63.1% after repair
+cts-1,,clock tree and repair,0.012,0.0,0.065,,,,,place-12; own tree; placement parasitics; setup and hold at ss and ff in one session
