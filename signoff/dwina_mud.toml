@@ -1,5 +1,6 @@
 include = "signoff/dwina_mud.limits.toml"
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/synth/dwina_mud.v"
