@@ -10,68 +10,55 @@ to the demapper, and an APB3 register file configures the block. It is one flat 
 in sky130hd at 76.8 MHz, with its buffers in nine `sky130_sram_1kbyte_1rw1r_32x256_8` macros, because
 the memory release withdraws the 512x32 macro that the first architecture used.
 
-![placed layout](runs/place.png)
+![routed layout](runs/route.png)
 
-The picture is the placed database of run place-10 (west to the left; the macro row is IN0 to IN3,
-TAP, RES0, RES1, SYM0 and SYM1, with the compute in the south band and the west region).
+The picture is the metal of the GDS of the first routed design (west to the left; the macro row is IN0 to
+IN3, TAP, RES0, RES1, SYM0 and SYM1, with met5 supply straps along the length).
 
 ## Targets and results
 
-Figures come from commit e6f11fb, whose CI run (`.ci/run`, 17 min 10 s from an empty build) repeated place-10 exactly, and from the runs named in the table (runs/runs.csv has every run).
+Figures come from the first whole `signoff run` on the routed design (runs/signoff.csv, run record
+"First routed design"), on the frozen RTL.
 
-| target | specification | result | run |
-|---|---|---|---|
-| core clock at ss, placed (ideal clock, OCV, uncertainty) | 13.0208 ns, WNS no worse than -0.65 ns at placement | worst slack +0.296 ns, TNS 0, no failing endpoint | place-10 |
-| APB clock | 25 ns | met (no failing pclk endpoint) | place-10 |
-| withdrawn 512x32 macro | none in netlist, database, GDS, LEF | none in netlist, placed database and kit copy; GDS not built yet | `make check`, run record "Withdrawn macro check on bad inputs" |
-| buffer read latency | 4 cycles, every buffer and bank | 4 in all three configurations, near and far | `make -f tb/tb.mk buffer_tb` |
-| block latency | at most 10,240 cycles; equal to the specification's figure | 9,025 on every block | bench `+test=workload` |
-| block processing cycles | at most 10,240 | 8,705 | bench `+test=workload` |
-| cell count | about 37,000 planned, ceiling 74,000 | 50,200 without buffers and ties (L = 5) | synthesis of the CI run of e6f11fb; L chosen in the run record "Number of lanes from the first full synthesis" |
-| starting utilization | 46% (cells over core less macros and hard blockages) | 46.0% after scan replacement and taps | place-10 |
-| region utilization at the floorplan | none above 55% | at most 52.2% after global placement (west 49.5%, north 30.0%, south 47.4 to 52.2%); 46.0% overall at the floorplan | place-10 |
-| outline | rectangle at least 4:1 | core 5,360.84 x 601.12 um, 8.9:1; die 5,381.08 x 622.88 um | place-10 |
-| signal layers | met1 to met4, met5 power only | set in the flow, held by `make check` | `make check` |
-| IR drop, clock tree, routing, DRC, LVS, hold | see the specification | not run yet | |
+| target | specification | result |
+|---|---|---|
+| core clock at ss, routed, extracted, OCV | 13.0208 ns | setup -1.053 ns (108 endpoints, TNS -37.6 ns); tt +0.702, ff +1.037 |
+| hold at every corner | not negative | +0.033 ns at ff, +0.094 at tt, +0.260 at ss |
+| APB clock, scan shift | 25 ns, 40 ns | met (shift setup +13.1 ns at ss) |
+| withdrawn 512x32 macro | none in netlist, database, GDS, LEF | none in the synthesized and final netlists, final database and GDS |
+| buffer read latency | 4 cycles | 4 in every configuration (`make -f tb/tb.mk buffer_tb`) |
+| block latency, block cycles | at most 10,240 | 9,025 and 8,705 (bench `+test=workload`) |
+| cell count | about 37,000 | 50,315 without buffers and ties (L = 5) |
+| starting utilization | 46% | 46.0% (floorplan) |
+| outline | rectangle at least 4:1 | die 4,994.68 x 690.88 um, 7.2:1 |
+| signal layers | met1 to met4 | met1 to met4, met5 supplies only (`scripts/check_targets.tcl`) |
+| static IR drop | at most 3% per rail | 0.90% (14.4 mV), fed at the met5 supply pins, 113.3 mW |
+| global-route overflow | none | 91 units, one listed gcell |
+| routing, DRC, LVS, antennas | clean | 35,700 router markers, 16,968 DRC results, 1,604 shorts, 225 antenna nets: not met |
+
 
 ## Status
 
-Closed: the documents (Dwina-MUD specification, Dwina-MUD interface and the design review table), the
-bit-exact model and its cases, the RTL of every unit at full size, the top-level testbench with twelve
-runs that match the model word for word, the buffer unit bench, the constraints for both modes, and the
-flow through placement with its checks. `signoff run signoff/dwina_mud.toml --only
-lock,design,bench,coverage,mutants` passes.
+The RTL is frozen at commit 4f89ee9. A later RTL change needs a reason from a report, a review or a
+failing test.
 
-Open:
+The design is not signed off. The first whole `signoff run` gave SIGNOFF FAIL. Lock, design, bench,
+coverage (99.7% lines, 99.6% branches), mutants, gatesim, size, equivalence, structure, crossings,
+placement, macros, grid, power, IR drop, corners, parasitics, clocks, sdc, constrained, exceptions and
+goals pass. signoff/pending lists every miss with its figure: the detailed router stops after its
+first pass (it did not converge from the global route, run record "First routed design"), so routing,
+antennas, DRC and LVS fail, setup misses by 1.05 ns at ss, and slew and capacitance are over on
+diode-loaded long nets. The RTL check could not pair about 2,500 registers. The level is flat, so no
+timing across a hierarchy applies.
 
-- Routing. The placed design has not been routed. A first global route of an earlier placement did not
-  converge (overflow 77,658 after three iterations, mostly over the macros), so the channels and bands
-  need widening before detailed routing (design review R5). No GDS, DRC, LVS, IR-drop or extracted
-  timing exists yet, and no whole `signoff` run has been made. signoff/pending lists every check.
-- Clock tree and hold. The back-end stages (flow/backend.mk) ran through the clock tree on an earlier
-  placement only: setup there was -0.445 ns at ss, hold -0.466 ns at ss and -0.274 ns at ff on input
-  port paths, and 168 register clock pins were over 150 ps at tt.
-- One SRAM input, TAP `csb1`, has a 0.23 ns slew against the 0.15 ns limit at placement (place-10).
-- The cell count is 50,200 against the plan's estimate of 37,000. Nothing was cut or added to move it.
-- The bench's twelve runs took 42 to 47 s together under load in sign-off's count, against a budget of
-  40 s; they pass, and run in about 32 s one after another.
-- Mutants that survive: `tap_wr_en` stuck at 1 is now caught by the SRAM model's collision check, but
-  registers reloaded every cycle (`select_valid`, the transform's `out_valid`), two tap-stream search
-  conditions, one half-status condition and one classifier sum bit remain survivors with no test;
-  the bars are met.
-- The classifier takes the first-pass symbol as 15 bits, while the specification's symbol reaches
-  16,384 when all 16 chips of a symbol saturate with matching signs. No case reaches that input.
-- The sequencer discards a held marked tap set while the sample stream searches whenever both tap
-  halves are full with one marked set; the model applies the rule only when the unmarked set arrives
-  second. No case separates the two.
-- No case reaches the saturation branches (equalizer, respread chip, residual, output word), though
-  line and branch coverage pass.
-- 16QAM and 64QAM are told apart poorly by the fourth moment of 32 symbols: the model measured 34.7% and
-  41.1% misclassification at 24 dB input SNR (Dwina-MUD specification, section Modulation misclassification). The override registers
-  let software force each code.
+Own checks on the final layout: the four-state reset simulation, the withdrawn-macro check and the
+target check pass. The scan shift simulation and the clock-slew readout had not finished when this
+landed. The bench's twelve runs take 52 s in sign-off's count against 40 s.
 
-The design is not signed off. No run of the whole `signoff` command has been made yet, because the
-design has not been routed.
+Known weaknesses: mutant survivors 92, 95, 98 and 111 have no test (each changes nothing that an input
+can reach); 16QAM and 64QAM are told apart poorly by the fourth moment of 32 symbols (34.7% and 41.1%
+misclassification at 24 dB, Dwina-MUD specification, section Modulation misclassification); the
+neighbours have not agreed the block's height (design review R19).
 
 ## Use
 
@@ -81,10 +68,15 @@ PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the buffer unit bench, the flow through placement, the own checks and `signoff run --early` on the placed database |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the buffer unit bench, the flow through placement, the own checks and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan replacement, taps, grid, pins and placement, each with a checkpoint under build/ |
+| `make route` | scan stitching, clock tree and routing after placement |
+| `make gds` | fill, the final database, DEF and netlist, and the GDS streamed by KLayout |
+| `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for each corner, netlists, SDC for each mode |
+| `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/dwina_mud.toml` and every own check; it takes hours and runs outside CI |
 | `make check` | withdrawn-macro check and the floorplan and scan rules on the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make final-checks` | the own checks on the final layout: scan shift through every chain, clock-tree slew at every corner and mode, four-state reset simulation, withdrawn macro, targets |
 | `python3 model/gen_cases.py --check tests/cases` | regenerates the model's cases and compares them |
 
 `.ci/run` calls `make ci` with an empty HOME. A stage is redone when the content of its inputs
@@ -95,10 +87,10 @@ changes.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench, buffer unit bench, SRAM simulation model, pending misses |
+| tb/ | top-level testbench, buffer unit bench, SRAM simulation model |
 | model/ | bit-exact Python model, case generator, misclassification measurement |
 | tests/cases/ | cases written by model/gen_cases.py |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes, pin order |
 | flow/ | Yosys and OpenROAD scripts by stage, constraints in flow/sdc |
 | scripts/ | own checks |
 | signoff/ | sign-off configuration, locked limits, pending misses |
