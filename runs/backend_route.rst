@@ -79,6 +79,10 @@ kit's notes recommend (0.2 or more on met1) the same placement overflowed in glo
 stage therefore stops the detailed router after its first pass (``-droute_end_iter 1``), so that fill,
 the views and the sign-off run could be made on a routed database, and the markers stay open.
 
+In the landed run the one pass took 47 minutes beside the other jobs and left 98,210 markers (68,480
+met1 shorts, 13,676 met1 spacing); fill, the final database and the GDS followed, and the sign-off
+run counted 35,700 router markers, 16,968 DRC results and 1,604 shorts on it (signoff/pending).
+
 What is left open: a placement that routes at met1 adjustments of 0.2 or more (fewer cells under IN1
 to IN3, or the window's fan-out to the lanes split in the RTL), the antenna repair after detailed
 routing, and every check of the routed layout that these markers fail.

@@ -27,3 +27,4 @@ gr-screens,Global route and the floorplan bands,global route (probe),0.000,0.0,,
 gr-routability-2,Global route and the floorplan bands,global route (probe),-0.013,-0.013,,0,,,,"netlist of the RTL of 06:07 with named registers, with the placer's routability passes; adjustments 0.1 0.3 0 0.05; south8 57.3% after global placement"
 place-12,,detailed placement,-0.086,-0.086,,,,752836,53.0,frozen RTL (4f89ee9); routability passes; south stretches up to 63.1% after repair
 cts-1,,clock tree and repair,0.012,0.0,0.065,,,,,place-12; own tree; placement parasitics; setup and hold at ss and ff in one session
+route-2,First routed design,detailed route (one pass),-1.053,-37.62,0.033,91,16968,799636,53.0,"signoff figures: 35,700 router markers, 1,604 LVS shorts, 225 antenna nets, IR drop 0.90%, power 113.3 mW"
