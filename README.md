@@ -33,7 +33,7 @@ Figures come from the first whole `signoff run` on the routed design (runs/signo
 | outline | rectangle at least 4:1, die at most 3.47 mm2 | die 4,994.68 x 690.88 um (3.451 mm2), 7.2:1, frozen in the floorplan |
 | signal layers | met1 to met4 | met1 to met4, met5 supplies only (`scripts/check_targets.tcl`) |
 | static IR drop | at most 3% per rail | 0.90% (14.4 mV), fed at the met5 supply pins, 113.3 mW |
-| global-route overflow | none | 91 units, one listed gcell |
+| global-route overflow | none | 91 units, one listed gcell (route-2); 205 units in 78 gcells on the current flow (cts-3, route stage stops) |
 | routing, DRC, LVS, antennas | clean | 35,700 router markers, 16,968 DRC results, 1,604 shorts, 225 antenna nets: not met |
 | bench, all twelve runs | at most 40 s | 27.5 s (`signoff run --only bench,coverage,mutants` at commit 5d25839; 52.2 s in the first whole run) |
 | scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of the first routed design (`make scan-shift`, 140 s) |
@@ -67,6 +67,17 @@ tree (4,884 on the current flow's placement, place-13), over IN2 and IN3 where
 the lanes and the window stand. Two placement attempts on the classifier (its registers held beside the
 transform, and the whole classifier fenced there) made it worse or stopped the placer; the route stays
 open until a placement lowers that demand at its cause.
+
+The run record "Lane stretches and the density of the bands" traces the nets that cross the lane
+stretch to their registers (`scripts/cut_sources.tcl`): about 170 nets inside a lane and 350 to 400
+passing it (window, input buffer reads, lane results, taps, controls). Each lane in a region of its
+own, placement without the routability passes, the register-keeping synthesis with a density cap, and
+the lane results handed from lane to lane (RTL in a scratch tree, bench passed) all left the most at
+550 to 830 nets, and none was kept. On the current flow the global route after the tree overflows by
+205 units in 78 gcells with the route stage's adjustments, so the route stage stops and `make signoff`
+does not reach a routed database; with the stop lifted, the incremental reroutes after repair and
+in antenna repair did not end (run route-3). The routing miss now has those attempts and stays open;
+a floorplan with more free area outside the bands is the change that is left.
 
 Since the first whole run the SDC gives the scan ports the tester's 11 ns budget in shift only, as the
 limits now ask, and a whole cycle in func (the scan_out[5] miss of 0.131 ns was against the old func
