@@ -84,8 +84,8 @@ regions then counted no fixed area and the placer converged.
      - 58.9%
      - 61.0% and 60.2%, stage stopped at the 60% rule
    * - south-band crossing nets, mean and most
-     - 394 and 550
-     - 390 and 579
+     - 394 and 600
+     - 388 and 579
      -
    * - placed WNS at ss, ideal clocks
      - -0.080 ns
@@ -110,7 +110,7 @@ Attempt: placement without the routability passes
 -------------------------------------------------
 
 With the lanes' regions from 1.0 mm and plain wirelength-driven placement at a density of 0.50 (run
-place-x4), the band stayed within 47% to 51% after global placement, but the crossing rose to 429 on
+place-x4), the band stayed within 47% to 51% after global placement, but the crossing rose to 428 on
 average and 732 at most (x = 800 to 1,800 um, 580 to 650), because the lanes' neighbours packed into
 the stretch west of them. The global-route probe was stopped, and the variant was dropped.
 
@@ -121,7 +121,7 @@ The synthesis that keeps every RTL register (commit e2dafae), which the rtl chec
 the band's ends because the routability passes raise the target density to fit the cells that they
 inflate. With ``-routability_max_density 0.58`` (run place-x5) the placer held every stretch within
 58.9% after global placement, so the stage's 60% rule was met, but it did so by emptying the stretch
-under IN2 and IN3 to 37%, and the nets that cross it grew to 700 to 827 (mean 442). The placed database
+under IN2 and IN3 to 37%, and the nets that cross it grew to 700 to 827 (mean 439). The placed database
 overflowed by 27,809 units, against 4,884 for place-13, with placed WNS -0.173 ns. Spreading the cells
 of the hot stretch along the strip lengthens the nets that cross it, so a lower density there makes the
 cut demand worse, not better.
@@ -135,9 +135,11 @@ and only 52 bits pass between neighbouring lanes. The bench passed with the same
 (block latency 9,025 cycles, block cycles 8,705), and coverage and mutants passed. Synthesis gave
 50,217 cells without buffers and ties (50,315 before). Its placement, on 6 threads, put 63.6% of the
 stretch east of SYM1 after global placement, over the stage's 60% rule, and the crossing of the south
-band rose to 415 on average and 665 at most (x = 1.9 mm), against 394 and 550. The select's share fell,
-but the placer filled the lane stretch with other traffic, as with the lane regions. The change was not
-kept.
+band rose to 415 on average and 665 at most (x = 1.9 mm), against 394 and 600, because nothing ordered the
+lanes (lanes 1, 0, 2, 4 and 3 from west to east). With the lanes also held in order by regions during
+global placement, exactly 52 result nets crossed each lane boundary and the lane stretch improved (471
+on average from 1.2 to 2.4 mm, against 522), but the window moved west to 0.5 to 1.1 mm, the band's
+most was 641 at x = 0.86 mm, and placed WNS was -0.353 ns. The change was not kept.
 
 The current flow's route stage
 ------------------------------
@@ -165,7 +167,7 @@ above had been judged, so no calibration of the adjustments against the detailed
 Conclusion
 ----------
 
-Every placement tried so far moves the crossing between classes and leaves the most at 550 to 580
+Every placement tried so far moves the crossing between classes and leaves the most at 580 to 830
 nets across the 220 um south band, against 324 met3 and 648 met1 tracks; after the tree the current
 flow overflows by about 9,400 units at 0.3 on met1. Inside a lane, a stretch carries about 170 nets of
 its own, and the traffic past the lanes (window, input buffer reads, lane results, taps, controls)

@@ -43,11 +43,11 @@ gr-cal-5,Horizontal demand along the strip,global route (probe),,,,4884,,,,"plac
 gr-cal-6,Horizontal demand along the strip,global route (probe),,,,5058,,,,"place-13 flow without the port buffers; adjustments 0.3 0.3 0.05 0.05"
 gr-cal-7,Horizontal demand along the strip,global route (probe),,,,7677,,,,"place-13 flow with the buffer trees split by turns along x and y; adjustments 0.3 0.3 0.05 0.05"
 place-x1,Lane stretches and the density of the bands,global placement (stage stopped),,,,,,,,"each lane in an exclusive region of its own from x = 0.85 mm, channel blockages lifted during global placement; east of SYM1 61.0% against the 60% rule"
-place-x2,Lane stretches and the density of the bands,detailed placement,0.000,0.000,,4546,,,53.3,"lanes in regions of their own from x = 1.2 mm; south-band crossing nets 390 mean, 579 most; overflow from a probe at 0.3 0.3 0.05 0.05"
+place-x2,Lane stretches and the density of the bands,detailed placement,0.000,0.000,,4546,,,53.3,"lanes in regions of their own from x = 1.2 mm; south-band crossing nets 388 mean, 579 most; overflow from a probe at 0.3 0.3 0.05 0.05"
 cts-x2,Lane stretches and the density of the bands,clock tree and repair,0.013,0.0,0.150,9524,,,,"place-x2 with its tree; overflow from a probe at 0.3 0.3 0.05 0.05; a detailed-route calibration on it had 110,023 violations at 20% of its first pass and was stopped"
 place-x3,Lane stretches and the density of the bands,global placement (stage stopped),,,,,,,,"lanes in regions of their own from x = 1.0 mm; east of SYM1 60.2% against the 60% rule"
-place-x4,Lane stretches and the density of the bands,detailed placement,-0.271,,,,,,53.5,"lanes from x = 1.0 mm without the routability passes; south-band crossing nets 429 mean, 732 most; global-route probe stopped"
-place-x5,Lane stretches and the density of the bands,detailed placement,-0.173,,,27809,,,54.4,"register-keeping synthesis (e2dafae) with -routability_max_density 0.58: every stretch within 58.9% after global placement, under IN2 and IN3 37%; crossing nets 442 mean, 827 most; overflow from a probe at 0.3 0.3 0.05 0.05"
+place-x4,Lane stretches and the density of the bands,detailed placement,-0.271,,,,,,53.5,"lanes from x = 1.0 mm without the routability passes; south-band crossing nets 428 mean, 732 most; global-route probe stopped"
+place-x5,Lane stretches and the density of the bands,detailed placement,-0.173,,,27809,,,54.4,"register-keeping synthesis (e2dafae) with -routability_max_density 0.58: every stretch within 58.9% after global placement, under IN2 and IN3 37%; crossing nets 439 mean, 827 most; overflow from a probe at 0.3 0.3 0.05 0.05"
 cts-3,Lane stretches and the density of the bands,clock tree and repair,0.008,0.0,0.150,9393,,,,"current flow (place-13 netlist and placement, 452 hold buffers); overflow from a probe at 0.3 0.3 0.05 0.05; 205 units in 78 gcells at the route stage's 0.1 0.3 0 0.05"
 place-c1,Lane stretches and the density of the bands,global placement (stage stopped),,,,,,,,"scratch RTL with the lane results handed from lane to lane (bench passed, same figures); 50,217 cells; east of SYM1 63.6% after global placement (over the 60% rule); crossing nets 415 mean, 665 most; not kept"
 route-3,Lane stretches and the density of the bands,global route and repair (stopped),,,,205,,,,"current flow with the overflow stop lifted in a trial: incremental global route after repair ran over 40 min and was stopped; with a full second global route (81 gcells over) repair_antennas' incremental reroute ran over 35 min and was stopped; route stage left unchanged"

@@ -73,7 +73,7 @@ stretch to their registers (`scripts/cut_sources.tcl`): about 170 nets inside a 
 passing it (window, input buffer reads, lane results, taps, controls). Each lane in a region of its
 own, placement without the routability passes, the register-keeping synthesis with a density cap, and
 the lane results handed from lane to lane (RTL in a scratch tree, bench passed) all left the most at
-550 to 830 nets, and none was kept. On the current flow the global route after the tree overflows by
+580 to 830 nets (600 on the current flow), and none was kept. On the current flow the global route after the tree overflows by
 205 units in 78 gcells with the route stage's adjustments, so the route stage stops and `make signoff`
 does not reach a routed database; with the stop lifted, the incremental reroutes after repair and
 in antenna repair did not end (run route-3). The routing miss now has those attempts and stays open;
