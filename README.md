@@ -105,6 +105,7 @@ PDK in `$PDK_ROOT`.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the buffer unit bench, the mutation-survivor proof, the flow through placement, the own checks and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan replacement, taps, grid, pins and placement, each with a checkpoint under build/ |
 | `make route` | scan stitching, clock tree and routing after placement |
+| `make eco` | the post-route repair on extracted parasitics, with an incremental detailed route (record "Post-route repair on the first routed design") |
 | `make gds` | fill, the final database, DEF and netlist, and the GDS streamed by KLayout |
 | `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for each corner, netlists, SDC for each mode |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/dwina_mud.toml` and every own check; it takes hours and runs outside CI |
