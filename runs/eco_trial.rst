@@ -45,9 +45,8 @@ converged; the stage sets no cap when ``make`` runs it.
 
 The router's marker report after the round lists 20,481 markers. The round took 87 minutes on 4
 threads, most of it in the two capped detailed-route runs (before and after antenna repair), whose
-internal violation counts stayed between 100,000 and 224,000 on this unconverged route. The setup left
-after rerouting comes from nets whose new wires detour through the congested stretch, so the stage
-gains most on a route that converges. The figures are OpenROAD's, not sign-off's, and no ``signoff``
+internal violation counts stayed between 100,000 and 224,000 on this unconverged route. The paths that
+miss after rerouting were not analysed. The figures are OpenROAD's, not sign-off's, and no ``signoff``
 run was made on the result. The stage stands between route and finish in the flow; on the current flow
 the route stage stops at its overflow rule (record "Lane stretches and the density of the bands"), so
 ``make`` does not reach it yet.
