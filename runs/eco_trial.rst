@@ -10,9 +10,9 @@ of its own because extraction re-encodes the routed wires of the database it rea
 back for both corners. It then removes the filler, repairs slew, capacitance, setup and hold on those
 parasitics (the scan enable freed as in the route stage), legalizes only the new and resized cells
 with every other cell locked, removes the wires of the nets whose pins changed or moved (523), routes
-them again incrementally, repairs antennas, routes again, and extracts once more. The detailed router
-was capped at two passes for this trial (``DRT_END_ITER``), since the route of route-2 is far from
-converged; the stage sets no cap when ``make`` runs it.
+them again incrementally, repairs antennas, routes again, and extracts once more. Each detailed route
+was capped at one pass for this trial (``DRT_END_ITER`` of 1), since the route of route-2 is far from
+converged; the stage sets no cap when ``make`` runs it. The round ran on 4 threads.
 
 .. list-table:: One round on route-2, OpenROAD's own extraction, both corners in one session
    :header-rows: 1
@@ -43,10 +43,20 @@ converged; the stage sets no cap when ``make`` runs it.
      - 33
      - 36
 
-The router's marker report after the round lists 20,481 markers. The round took 87 minutes on 4
-threads, most of it in the two capped detailed-route runs (before and after antenna repair), whose
-internal violation counts stayed between 100,000 and 224,000 on this unconverged route. The paths that
-miss after rerouting were not analysed. The figures are OpenROAD's, not sign-off's, and no ``signoff``
+The repair added 63 buffers and 86 resizes for slew and capacitance, 18 buffers, 3 clones and 19
+upsizes for setup (4 buffers removed), 8 hold buffers and 583 diodes; 197 cells were legalized and
+523 nets lost their wires. After the first rerouting the router counted 99,709 violations, against
+98,210 after the first pass of route-2, so the markers stay at the level of the unconverged route. The
+marker report lists 20,481 distinct entries, with shorts and metal spacing each capped at 10,000 by the
+report, and the second detailed route in the session repeats the first one's markers in its own count.
+Antenna violations fell from 225 nets to 37 nets (53 pins). The worst path left runs from
+``pass_start`` into ``code_q`` of the despreader, whose flop drives 0.155 pF at 1.42 ns of slew into a
+chain of wire buffers.
+
+The round took 90 minutes with both extractions, 30 minutes in the first detailed route and 50 in the
+second (pin access alone about 12 minutes each). After the round, comments were moved and two lines
+split in the script, and its first part was run again with the same figures; the committed script was
+not run end to end as it stands. The figures are OpenROAD's, not sign-off's, and no ``signoff``
 run was made on the result. The stage stands between route and finish in the flow; on the current flow
 the route stage stops at its overflow rule (record "Lane stretches and the density of the bands"), so
 ``make`` does not reach it yet.
