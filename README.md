@@ -74,8 +74,12 @@ Antenna repair moved from before detailed routing, where its incremental global 
 the post-route stage.
 
 Since the first whole run the SDC gives the scan ports the tester's 11 ns budget in shift only, as the
-limits now ask, and a whole cycle in func (the scan_out[5] miss of 0.131 ns was against the old func
-budget). The placement stage buffers every switching port at its pin; no routed database has these
+limits now ask. In func their setup checks are cut by a written false path and their hold checks stay
+(the scan_out[5] miss of 0.131 ns was against the old func budget). `make scan-shift` proves the cut for
+scan_in: with scan_en and test_mode tied low and the ties propagated through the cell models, scan_in
+drives no cell of the final netlist, and tied high it reaches the eight chain heads (eco-2 netlist, 3 min;
+it fails with scan_en tied high in func). For scan_out the cut rests on the specification, since the
+tester samples it only in shift. `signoff run --only sdc,constrained,exceptions` on eco-2 passes with it. The placement stage buffers every switching port at its pin; no routed database has these
 changes yet.
 
 Own checks on the final layout of the first routed design: the four-state reset simulation, the
