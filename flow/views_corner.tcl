@@ -30,6 +30,7 @@ rename set_driving_cell set_driving_cell_held
 proc set_driving_cell {args} { lappend ::drivers $args }
 set ::clock_tree_built 1
 read_constraints $mode
+if {$mode eq "func"} { read_sdc signoff/func_scan.sdc }
 rename set_driving_cell {}
 rename set_driving_cell_held set_driving_cell
 if {![llength $drivers]} { error "no driving cell was held back from the $mode constraints" }

@@ -9,7 +9,7 @@ gds = "build/final/dwina_mud.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/func.sdc"]
+sdc = ["flow/sdc/func.sdc", "signoff/func_scan.sdc"]
 
 [[mode]]
 name = "shift"

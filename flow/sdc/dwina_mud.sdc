@@ -38,8 +38,8 @@ set_input_delay {*}$apb -min 0.0 $apb_inputs
 set_output_delay {*}$apb -max 11.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
 
-# west: scan, chains 0 to 6 on clk and chain 7 on pclk; the tester's budget applies in shift, and in func
-# the ports keep their hold checks while their setup checks are cut in the functional constraints
+# west: scan, chains 0 to 6 on clk and chain 7 on pclk; the tester's budget applies in shift, and in func,
+# where the scan ports carry nothing that is sampled, they keep a whole cycle and their hold checks
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max $scan_ns $core_scan_inputs
