@@ -60,3 +60,11 @@ cts-4,Rail stacks and the met3 tracks,clock tree and repair,0.013,0.0,0.145,,,,,
 route-4,Rail stacks and the met3 tracks,detailed route,-0.364,-0.364,0.071,128,0,,,"route stage of commit 0ad809c: global route 128 units in 3 gcells; detailed router 84,759 violations after its first pass, 0 after its 17th, 1 h 24 min on 14 threads; timing at global-route parasitics; 1,000 antenna nets left for the post-route stage"
 eco-2,Rail stacks and the met3 tracks,post-route repair and incremental detailed route,-2.490,-18.565,0.055,,0,,,"make eco on route-4 (OpenROAD extraction, ss): from -0.804 ns and TNS -14.76 before repair; 731 nets rerouted, router 9,480 to 0 in 12 passes on 14 threads; 1,002 antenna nets not repaired; worst path inside lane 3's multiplier on long rerouted wires"
 signoff-2,Rail stacks and the met3 tracks,whole sign-off run,-2.826,-25.88,,,,,,"signoff run on eco-2 (commit 40cb959), SIGNOFF FAIL in 2,648 s: routing, DRC and LVS pass (their pending rows removed), slack fails only setup at ss in func (41 endpoints), antenna 1,002 nets, electrical 337 slew and 50 capacitance pins at ss, sdc fails the scan ports' func delays, IR drop 0.96%"
+eco-t1,Straight guides for the post-route stage,post-route repair and incremental global route,0.001,0.0,0.055,,,,,"trial v1: the post-route stage as in eco-2 on route-4, 4 threads, stopped after its incremental global route (GRT-0115, congestion); estimated after repair; 221 nets with guides over twice their half-perimeter plus 50 um (route-4: 132)"
+eco-t2,Straight guides for the post-route stage,post-route repair and incremental global route,-0.115,-0.115,0.055,,,,,"trial v2: route stage's layers and adjustments set and repair_timing -skip_buffer_removal; 260 detoured nets"
+eco-t3,Straight guides for the post-route stage,post-route repair and incremental global route,-0.115,-0.115,0.055,,,,,"trial v3: v2 with global_route -end_incremental -infinite_cap; the same guides as v2"
+eco-t4,Straight guides for the post-route stage,detailed route (stopped),,,,,1787,,,"straight guides for all 805 unrouted nets of v1, 8 threads: 15,157 violations after the first pass, 1,787 after the ninth; stopped"
+eco-3,Straight guides for the post-route stage,detailed route (stopped),,,,,453,,,"make eco with straight guides for 167 detoured nets, no macro test: 9,605 to 453 violations in 15 passes on 14 threads, then flat; 32 straight guides crossed an SRAM; stopped"
+eco-4,Straight guides for the post-route stage,post-route repair and incremental detailed route,-0.267,-0.963,0.056,,0,,,"make eco on route-4 (OpenROAD extraction, ss): 731 nets rerouted, 135 of 167 detoured nets given straight guides (32 kept their global guides at macros); router 8,956 to 0 in 14 passes on 14 threads, 39 min; worst path SRAM IN3 dout1 to u_in_buf.near_data[25] (half cycle); 152 slew and 33 capacitance violations; 998 antenna nets"
+synth-rtl,Synthesis for the RTL proof,synthesis,,,,,,549408,,"memory -nowiden, no fsm pass, -keepdc in the lanes: rtl check passes on the synthesized netlist (13,377 of 13,427 registers proved, 50 by random simulation, 513 of 513 macro inputs); +331 logic cells; not placed"
+eco-4 signoff,Straight guides for the post-route stage,whole sign-off run,-0.422,-3.903,,,,,,"signoff run on eco-4 (finish by the committed stage from build/eco): slack fails setup at ss in func only (23 endpoints), electrical 282 slew and 34 capacitance pins at ss, antenna 998 nets, rtl as before; routing, LVS, sdc, constrained, exceptions pass"

@@ -88,14 +88,17 @@ link_design ${top}_wrapper
 # clock tree paths are timed as the chip will time them
 set ::clock_tree_built 1
 read_constraints func
+read_sdc signoff/func_scan.sdc
 
-# every port that the mode does not hold constant reaches the block through an arc of the model
+# every port that the mode does not hold constant reaches the block through an arc of the model; the scan
+# ports' setup checks are cut in func, so theirs is a hold arc
 foreach port $ports {
     lassign $port name direction
     if {$name in {clk pclk}} continue
     set constant [expr {[sta::pin_sim_logic_value [sta::get_port_pin_error port [get_ports $name]]] in {0 1}}]
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    if {![llength [find_timing_paths $side [get_ports $name] -path_delay max]] && !$constant} {
+    set check [expr {[string match {scan_[io]*} $name] ? "min" : "max"}]
+    if {![llength [find_timing_paths $side [get_ports $name] -path_delay $check]] && !$constant} {
         lappend faults "$name is unconstrained at the wrapper"
     }
 }

@@ -17,14 +17,15 @@ the macro row is IN0 to IN3, TAP, RES0, RES1, SYM0 and SYM1, with met5 supply st
 
 ## Targets and results
 
-Figures marked eco-2 come from the whole `signoff run` on the current flow's routed design (commit
-40cb959, run record "Rail stacks and the met3 tracks"); the others come from the first whole run on the
-first routed design (route-2, runs/signoff.csv, run record "First routed design"), on the frozen RTL.
+Figures marked eco-4 come from the whole `signoff run` on the current flow's routed design (run eco-4,
+the post-route stage with straight guides, run record "Straight guides for the post-route stage"); eco-2 from the run on the same route before that change (commit 40cb959, run record
+"Rail stacks and the met3 tracks"); the others from the first whole run on the first routed design
+(route-2, runs/signoff.csv, run record "First routed design"), on the frozen RTL.
 
 | target | specification | result |
 |---|---|---|
-| core clock at ss, routed, extracted, OCV | 13.0208 ns | setup -2.826 ns at ss in func (41 endpoints, TNS -25.9 ns, inside lane 3, eco-2); route-2: -1.053 ns (108 endpoints), tt +0.702, ff +1.037 |
-| hold at every corner | not negative | met at every corner and mode (eco-2); route-2: +0.033 ns at ff, +0.094 at tt, +0.260 at ss |
+| core clock at ss, routed, extracted, OCV | 13.0208 ns | setup -0.422 ns at ss in func (23 endpoints, TNS -3.90 ns, half-cycle read paths from the input banks, eco-4); eco-2: -2.826 ns; route-2: -1.053 ns (108 endpoints) |
+| hold at every corner | not negative | met at every corner and mode (eco-4, eco-2); route-2: +0.033 ns at ff, +0.094 at tt, +0.260 at ss |
 | APB clock, scan shift | 25 ns, 40 ns | met (shift setup +13.1 ns at ss) |
 | withdrawn 512x32 macro | none in netlist, database, GDS, LEF | none in the synthesized and final netlists, final database and GDS |
 | buffer read latency | 4 cycles | 4 in every configuration (`make -f tb/tb.mk buffer_tb`) |
@@ -35,7 +36,7 @@ first routed design (route-2, runs/signoff.csv, run record "First routed design"
 | signal layers | met1 to met4 | met1 to met4, met5 supplies only (`scripts/check_targets.tcl`) |
 | static IR drop | at most 3% per rail | 0.96% (15.3 mV) with one rail stack in four (eco-2); 0.90% (14.4 mV) with every stack (route-2), fed at the met5 supply pins |
 | global-route overflow | none | 91 units, one listed gcell (route-2); 128 units in 3 gcells on the current flow with the thinned rail stacks (route-4), 205 units in 78 gcells before (cts-3) |
-| routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command) and LVS pass (eco-2); 1,002 antenna nets (eco-2): not met; route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
+| routing, DRC, LVS, antennas | clean | routing and LVS pass (eco-4; eco-2 passed DRC too, density not checked by the command); 998 antenna nets (eco-4): not met; route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
 | bench, all twelve runs | at most 40 s | 27.5 s (`signoff run --only bench,coverage,mutants` at commit 5d25839; 52.2 s in the first whole run) |
 | scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of the first routed design (`make scan-shift`, 140 s) |
 | clock-tree slew, every corner and mode | within each cell's limit | none over; worst on clk 601 ps at ss, 388 ps at tt, 275 ps at ff (`make clock-slew`, 351 s) |
@@ -48,17 +49,22 @@ failing test. One has been made since: commit 5d25839 computes the transform's p
 whole vectors, because that function took half of the bench's simulation time; yosys sat proves the
 new function equal to the old one.
 
-The design is not signed off. The whole `signoff run` on the current flow's routed design (eco-2,
-commit 40cb959) passes lock, design, bench, coverage, mutants, gatesim, size, equivalence, structure,
-crossings, placement, macros, grid, power, IR drop, corners, parasitics, clocks, constrained,
-exceptions, routing, DRC and LVS (verdict SIGNOFF FAIL, 2,648 s, since routing, DRC and LVS still had
-pending rows, now removed, and the sdc check fails). It fails where signoff/pending says: setup at ss in func misses by 2.83 ns
-inside lane 3 on wires that came out long after the post-route stage rerouted them, slew and
-capacitance are over on the same nets, 1,002 nets break the antenna rule because no antenna repair has
-yet run to completion, the scan ports keep 0 ns delays in func with no written exception, and the RTL
-check cannot pair about 2,000 registers that synthesis merged or renamed (a synthesis that keeps every
-register passed it on its own netlist, commit e2dafae, but overfilled the band's ends, so it was taken
-back). The level is flat, so no timing across a hierarchy applies.
+The design is not signed off. The whole `signoff run` on the current flow's routed design (eco-4)
+passes design, size, bench, coverage, mutants, gatesim, equivalence, structure, crossings, placement,
+macros, grid, power, IR drop, corners, parasitics, clocks, constrained, exceptions, sdc, routing and
+LVS. It fails where signoff/pending says: setup at ss in func misses by 0.42 ns on the half-cycle read
+paths from the input banks and inside lane 3, slew and capacitance are over on a few long nets (the
+worst, net4870, kept a global-route detour round the macro row), 998 nets break the antenna rule
+because the antenna stage has not yet been run on a routed database that sign-off judged, and the RTL
+check cannot pair about 2,000 registers that synthesis merged or renamed (run record "Synthesis for the
+RTL proof" finds the three causes and a synthesis that pairs them, not yet taken). The level is flat,
+so no timing across a hierarchy applies.
+
+The post-route stage of eco-2 had rerouted its changed nets along the incremental global route, which
+sent them round the congested lanes (a 111 um net came out 607 um long), and setup fell from +0.001 ns
+estimated to -2.49 ns. The stage now gives a rerouted net that the global route took over one and a
+half times its spanning tree straight guides, where they cross no macro, and the detailed router makes
+the room (eco-4: 135 nets, 8,956 violations to 0 in 14 passes).
 
 The records "Horizontal demand along the strip" and "Lane stretches and the density of the bands"
 measured the traffic along the strip (446 nets on average across the 220 um south band) and tried five
@@ -105,7 +111,7 @@ PDK in `$PDK_ROOT`.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the buffer unit bench, the mutation-survivor proof, the flow through placement, the own checks and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan replacement, taps, grid, pins and placement, each with a checkpoint under build/ |
 | `make route` | scan stitching, clock tree and routing after placement |
-| `make eco` | the post-route repair on extracted parasitics, with an incremental detailed route (record "Post-route repair on the first routed design") |
+| `make eco` | the post-route repair on extracted parasitics, with an incremental detailed route; rerouted nets that the global route sent on detours get straight guides (run record "Straight guides for the post-route stage") |
 | `make gds` | fill, the final database, DEF and netlist, and the GDS streamed by KLayout |
 | `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for each corner, netlists, SDC for each mode |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/dwina_mud.toml` and every own check; it takes hours and runs outside CI |
