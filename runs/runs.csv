@@ -67,4 +67,4 @@ eco-t4,Straight guides for the post-route stage,detailed route (stopped),,,,,178
 eco-3,Straight guides for the post-route stage,detailed route (stopped),,,,,453,,,"make eco with straight guides for 167 detoured nets, no macro test: 9,605 to 453 violations in 15 passes on 14 threads, then flat; 32 straight guides crossed an SRAM; stopped"
 eco-4,Straight guides for the post-route stage,post-route repair and incremental detailed route,-0.267,-0.963,0.056,,0,,,"make eco on route-4 (OpenROAD extraction, ss): 731 nets rerouted, 135 of 167 detoured nets given straight guides (32 kept their global guides at macros); router 8,956 to 0 in 14 passes on 14 threads, 39 min; worst path SRAM IN3 dout1 to u_in_buf.near_data[25] (half cycle); 152 slew and 33 capacitance violations; 998 antenna nets"
 synth-rtl,Synthesis for the RTL proof,synthesis,,,,,,549408,,"memory -nowiden, no fsm pass, -keepdc in the lanes: rtl check passes on the synthesized netlist (13,377 of 13,427 registers proved, 50 by random simulation, 513 of 513 macro inputs); +331 logic cells; not placed"
-eco-4 signoff,Straight guides for the post-route stage,whole sign-off run,-0.422,-3.903,,,,,,"signoff run on eco-4 (finish by the committed stage from build/eco): slack fails setup at ss in func only (23 endpoints), electrical 282 slew and 34 capacitance pins at ss, antenna 998 nets, rtl as before; routing, LVS, sdc, constrained, exceptions pass"
+eco-4 signoff,Straight guides for the post-route stage,whole sign-off run,-0.422,-3.903,,,,,,"signoff run on eco-4 (finish by the committed stage from build/eco), SIGNOFF OPEN in 4,716 s: DRC passes; slack fails setup at ss in func only (23 endpoints), electrical 282 slew and 34 capacitance pins at ss, antenna 998 nets, rtl as before; routing, LVS, sdc, constrained, exceptions pass"

@@ -36,7 +36,7 @@ the post-route stage with straight guides, run record "Straight guides for the p
 | signal layers | met1 to met4 | met1 to met4, met5 supplies only (`scripts/check_targets.tcl`) |
 | static IR drop | at most 3% per rail | 0.96% (15.3 mV) with one rail stack in four (eco-2); 0.90% (14.4 mV) with every stack (route-2), fed at the met5 supply pins |
 | global-route overflow | none | 91 units, one listed gcell (route-2); 128 units in 3 gcells on the current flow with the thinned rail stacks (route-4), 205 units in 78 gcells before (cts-3) |
-| routing, DRC, LVS, antennas | clean | routing and LVS pass (eco-4; eco-2 passed DRC too, density not checked by the command); 998 antenna nets (eco-4): not met; route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
+| routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command) and LVS pass (eco-4); 998 antenna nets (eco-4): not met; route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
 | bench, all twelve runs | at most 40 s | 27.5 s (`signoff run --only bench,coverage,mutants` at commit 5d25839; 52.2 s in the first whole run) |
 | scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of the first routed design (`make scan-shift`, 140 s) |
 | clock-tree slew, every corner and mode | within each cell's limit | none over; worst on clk 601 ps at ss, 388 ps at tt, 275 ps at ff (`make clock-slew`, 351 s) |
@@ -50,9 +50,11 @@ whole vectors, because that function took half of the bench's simulation time; y
 new function equal to the old one.
 
 The design is not signed off. The whole `signoff run` on the current flow's routed design (eco-4)
-passes design, size, bench, coverage, mutants, gatesim, equivalence, structure, crossings, placement,
-macros, grid, power, IR drop, corners, parasitics, clocks, constrained, exceptions, sdc, routing and
-LVS. It fails where signoff/pending says: setup at ss in func misses by 0.42 ns on the half-cycle read
+gives SIGNOFF OPEN in 4,716 s: every check that fails is on the pending list. It passes design, size,
+bench, coverage, mutants, gatesim, equivalence, structure, crossings, placement, macros, grid, power,
+IR drop, corners, parasitics, clocks, constrained, exceptions, sdc, routing, DRC and LVS (lock was not
+compared, since that run was made from a copy of the checkout outside the project's folder). It fails
+where signoff/pending says: setup at ss in func misses by 0.42 ns on the half-cycle read
 paths from the input banks and inside lane 3, slew and capacitance are over on a few long nets (the
 worst, net4870, kept a global-route detour round the macro row), 998 nets break the antenna rule
 because the antenna stage has not yet been run on a routed database that sign-off judged, and the RTL
