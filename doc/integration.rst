@@ -67,7 +67,8 @@ Edges
      - met5
 
 The *Dwina-MUD pin order* lists every pin with its position, layer and direction. It is generated from
-the final DEF of run route-2, whose pins stand where the pin placement stage put them, and it fails to
+the final DEF of run eco-4 (identical to the one of run route-2), whose pins stand where the pin
+placement stage put them, and it fails to
 generate if a signal pin lies on the east edge or on no edge. The north and south orders are the ones that the front end and
 the demapper must agree to.
 
@@ -171,10 +172,11 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views`` from the final routed database
-(``build/final/dwina_mud.odb``) and its GDS. The views of the current release come from the routed
-database of run route-2 (commit b2f3c7d), which is not signed off. Routing, antennas, DRC and LVS fail
-on it, and setup misses at ss, as the targets and results table of the project README lists, so every
-view describes a layout that must still change.
+(``build/final/dwina_mud.odb``) and its GDS. The views described here come from the routed
+database of run eco-4, which is not signed off. Routing, DRC and LVS pass on it, while antennas,
+slew and capacitance fail and setup misses at ss by 0.42 ns, as the targets and results table of the
+project README lists, so every view describes a layout that must still change. In the functional
+mode the scan ports' setup checks are cut and only their hold arcs are modelled.
 
 Each mode and corner is written in an OpenROAD session of its own, since with several corners loaded
 every timing model takes the slow corner's clock-to-output. The functional session of a corner extracts
@@ -238,9 +240,9 @@ arrival for inputs and smaller by it for outputs, and hold slack moves the other
 hold slack of the inputs at the wrapper is that shift, because a minimum external delay of 0 ns from the
 clock pin lies a whole mean arrival before the reference of the block's budget. The residual is what
 remains after the shift. It is reported and does not fail the test. The figures below come from the
-views of run route-2, built and tested by hand in the order of the ``views`` and ``views-check`` rules.
+views of run eco-4, built and tested by hand in the order of the ``views`` and ``views-check`` rules.
 
-.. list-table:: Worst port slack in ns, wrapper against block (functional mode, run route-2)
+.. list-table:: Worst port slack in ns, wrapper against block (functional mode, run eco-4)
    :header-rows: 1
 
    * - Ports
@@ -256,138 +258,138 @@ views of run route-2, built and tested by hand in the order of the ``views`` and
      - ff residual
    * - north inputs
      - setup
-     - 5.620
-     - 1.280
-     - +0.636
-     - 6.701
-     - 4.248
-     - +0.338
-     - 7.095
-     - 5.474
-     - +0.203
+     - 5.963
+     - 1.407
+     - +0.606
+     - 6.884
+     - 4.307
+     - +0.335
+     - 7.243
+     - 5.532
+     - +0.216
    * - north inputs
      - hold
-     - -2.723
-     - 0.540
-     - +0.441
-     - -1.646
-     - 0.227
-     - +0.242
-     - -1.127
-     - 0.129
+     - -3.021
+     - 0.458
+     - +0.471
+     - -1.804
+     - 0.183
+     - +0.255
+     - -1.218
+     - 0.115
      - +0.162
    * - north outputs
      - setup
-     - 1.259
-     - 5.109
-     - -0.146
-     - 3.934
-     - 6.145
-     - -0.096
-     - 5.106
-     - 6.596
-     - -0.072
+     - 0.783
+     - 4.919
+     - -0.186
+     - 3.709
+     - 6.071
+     - -0.120
+     - 4.984
+     - 6.564
+     - -0.085
    * - north outputs
      - hold
-     - 4.414
-     - 0.842
-     - -0.132
-     - 2.470
-     - 0.418
-     - -0.063
-     - 1.633
-     - 0.246
-     - -0.031
+     - 5.330
+     - 1.583
+     - -0.203
+     - 2.925
+     - 0.792
+     - -0.109
+     - 1.893
+     - 0.458
+     - -0.060
    * - south inputs
      - setup
-     - 4.255
-     - -0.266
-     - +0.817
-     - 5.616
-     - 3.127
-     - +0.374
-     - 6.291
-     - 4.672
-     - +0.201
+     - 4.643
+     - 0.106
+     - +0.587
+     - 5.968
+     - 3.406
+     - +0.320
+     - 6.422
+     - 4.721
+     - +0.206
    * - south inputs
      - hold
-     - -2.427
-     - 1.092
-     - +0.185
-     - -1.551
-     - 0.432
-     - +0.132
-     - -1.106
-     - 0.215
-     - +0.097
+     - -2.668
+     - 0.815
+     - +0.467
+     - -1.655
+     - 0.332
+     - +0.255
+     - -1.156
+     - 0.176
+     - +0.163
    * - south outputs
      - setup
-     - 0.899
-     - 4.750
-     - -0.147
-     - 3.347
-     - 5.606
+     - 0.143
+     - 4.294
+     - -0.201
+     - 2.996
+     - 5.368
+     - -0.130
+     - 4.258
+     - 5.841
+     - -0.088
+   * - south outputs
+     - hold
+     - 4.693
+     - 0.949
+     - -0.206
+     - 2.628
+     - 0.491
+     - -0.105
+     - 1.738
+     - 0.305
+     - -0.062
+   * - west APB inputs
+     - setup
+     - 5.493
+     - 1.937
+     - +0.720
+     - 9.872
+     - 7.887
+     - +0.365
+     - 11.476
+     - 10.162
+     - +0.238
+   * - west APB inputs
+     - hold
+     - -1.895
+     - 0.599
+     - +0.342
+     - -1.175
+     - 0.237
+     - +0.208
+     - -0.817
+     - 0.125
+     - +0.134
+   * - west APB outputs
+     - setup
+     - 8.202
+     - 11.188
+     - -0.150
+     - 10.689
+     - 12.393
+     - -0.084
+     - 11.714
+     - 12.859
+     - -0.069
+   * - west APB outputs
+     - hold
+     - 3.980
+     - 1.288
      - -0.144
-     - 4.411
-     - 5.941
-     - -0.112
-   * - south outputs
-     - hold
-     - 4.305
-     - 0.742
-     - -0.141
-     - 2.447
-     - 0.396
-     - -0.064
-     - 1.631
-     - 0.250
-     - -0.037
-   * - west APB inputs
-     - setup
-     - 5.469
-     - 2.443
-     - +0.683
-     - 9.830
-     - 8.124
-     - +0.359
-     - 11.392
-     - 10.260
-     - +0.230
-   * - west APB inputs
-     - hold
-     - -1.592
-     - 0.577
-     - +0.174
-     - -0.970
-     - 0.268
-     - +0.109
-     - -0.677
-     - 0.144
-     - +0.081
-   * - west APB outputs
-     - setup
-     - 9.436
-     - 11.969
-     - -0.190
-     - 11.235
-     - 12.706
-     - -0.124
-     - 12.000
-     - 12.996
-     - -0.094
-   * - west APB outputs
-     - hold
-     - 3.200
-     - 0.904
-     - -0.047
-     - 1.735
-     - 0.422
-     - -0.034
-     - 1.135
-     - 0.251
-     - -0.018
+     - 2.147
+     - 0.612
+     - -0.085
+     - 1.393
+     - 0.361
+     - -0.044
 
-.. list-table:: Mean clock arrival at the registers in ns (functional mode, run route-2)
+.. list-table:: Mean clock arrival at the registers in ns (functional mode, run eco-4)
    :header-rows: 1
 
    * - Clock
@@ -395,13 +397,13 @@ views of run route-2, built and tested by hand in the order of the ``views`` and
      - tt
      - ff
    * - ``clk``
-     - 3.704
-     - 2.115
-     - 1.418
+     - 3.950
+     - 2.242
+     - 1.495
    * - ``pclk``
-     - 2.343
-     - 1.347
-     - 0.902
+     - 2.836
+     - 1.620
+     - 1.076
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -412,8 +414,9 @@ estimate, which the comment line of those Liberty files states.
 
 The timing models hold each setup and hold constraint as a single value, taken with an ideal transition
 at the input pin, and each port's wire inside the block is folded into that value. At the wrapper an
-input therefore looks up to 0.82 ns better for setup and 0.44 ns better for hold than in the block
-timed flat at ss (0.37 and 0.24 ns at tt, 0.23 and 0.16 ns at ff), while outputs agree within 0.19 ns. Chip timing of the inputs must keep that margin until
+input therefore looks up to 0.72 ns better for setup and 0.47 ns better for hold than in the block
+timed flat at ss (0.37 and 0.26 ns at tt, 0.24 and 0.16 ns at ff), while outputs agree within 0.21 ns
+(run eco-4). Chip timing of the inputs must keep that margin until
 the models are written with the drivers' transitions.
 
 The LEF abstract carries no antenna data for its pins, so antenna repair at the chip level cannot see

@@ -84,7 +84,7 @@ the post-route stage.
 Since the first whole run the SDC gives the scan ports the tester's 11 ns budget in shift only, as the
 limits now ask. In func their setup checks are cut by a written false path and their hold checks stay
 (the scan_out[5] miss of 0.131 ns was against the old func budget). The false path is in
-signoff/func_scan.sdc, which sign-off reads after the functional constraints; the flow's stages time
+signoff/func_scan.sdc, which sign-off reads after the functional constraints (it cuts nothing before the chains are stitched, where the ports reach no register); the flow's stages time
 the scan ports in func with 0 ns external delays, the stricter case, and were not rebuilt for it. `make scan-shift` proves the cut for
 scan_in: with scan_en and test_mode tied low and the ties propagated through the cell models, scan_in
 drives no cell of the final netlist, and tied high it reaches the eight chain heads (eco-2 netlist, 3 min;
