@@ -68,3 +68,6 @@ eco-3,Straight guides for the post-route stage,detailed route (stopped),,,,,453,
 eco-4,Straight guides for the post-route stage,post-route repair and incremental detailed route,-0.267,-0.963,0.056,,0,,,"make eco on route-4 (OpenROAD extraction, ss): 731 nets rerouted, 135 of 167 detoured nets given straight guides (32 kept their global guides at macros); router 8,956 to 0 in 14 passes on 14 threads, 39 min; worst path SRAM IN3 dout1 to u_in_buf.near_data[25] (half cycle); 152 slew and 33 capacitance violations; 998 antenna nets"
 synth-rtl,Synthesis for the RTL proof,synthesis,,,,,,549408,,"memory -nowiden, no fsm pass, -keepdc in the lanes: rtl check passes on the synthesized netlist (13,377 of 13,427 registers proved, 50 by random simulation, 513 of 513 macro inputs); +331 logic cells; not placed"
 eco-4 signoff,Straight guides for the post-route stage,whole sign-off run,-0.422,-3.903,,,,,,"signoff run on eco-4 (finish by the committed stage from build/eco), SIGNOFF OPEN in 4,716 s: DRC passes; slack fails setup at ss in func only (23 endpoints), electrical 282 slew and 34 capacitance pins at ss, antenna 998 nets, rtl as before; routing, LVS, sdc, constrained, exceptions pass"
+ant-t1,Antenna repair after detailed routing,antenna repair and incremental detailed route,-2.344,-18.117,0.056,,0,,,"trial of the antenna stage on eco-2, 6 threads: repair_antennas -allow_congestion, 3,515 diodes, 1,002 nets rerouted, router 30,064 to 0 in 16 passes (1 h 24 min); antenna nets 1,002 to 197"
+ant-1,Antenna repair after detailed routing,antenna repair and incremental detailed route,-0.295,-1.296,0.057,,0,,,"make antenna on eco-4, 14 threads: 3,477 diodes on 998 nets, router 30,264 to 0 in 22 passes; antenna nets 998 to 214 (check_antennas); 186 slew and 38 capacitance violations"
+ant-1 signoff,Antenna repair after detailed routing,whole sign-off run,-0.372,-4.271,0.101,,,791050,,"signoff run --record on ant-1 (the flow of commit 18e0a1f with the antenna stage), 2,616 s: SIGNOFF FAIL only on the stale record pending row (removed); DRC, LVS, routing, sdc pass; open: slack (29 endpoints at ss func), electrical 321 slew and 41 capacitance pins at ss, antenna 214 nets, rtl; runs/signoff.csv rewritten"

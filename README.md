@@ -12,20 +12,22 @@ the memory release withdraws the 512x32 macro that the first architecture used.
 
 ![routed layout](runs/route.png)
 
-The picture is the metal of the GDS of the current flow's routed design (run eco-2, west to the left;
+The picture is the metal of the GDS of the current flow's final design (run ant-1, west to the left;
 the macro row is IN0 to IN3, TAP, RES0, RES1, SYM0 and SYM1, with met5 supply straps along the length).
 
 ## Targets and results
 
-Figures marked eco-4 come from the whole `signoff run` on the current flow's routed design (run eco-4,
-the post-route stage with straight guides, run record "Straight guides for the post-route stage"); eco-2 from the run on the same route before that change (commit 40cb959, run record
+Figures marked ant-1 come from the whole `signoff run` on the current flow's final design (the flow of
+commit 18e0a1f with the antenna stage added between the post-route stage and the finish: route-4, the
+post-route stage with straight guides as run eco-4, and one round of the antenna stage as run ant-1; run records "Straight guides for the post-route stage" and "Antenna repair
+after detailed routing"); eco-4 from the whole run on eco-4 without the antenna stage; eco-2 from the run on the same route before that change (commit 40cb959, run record
 "Rail stacks and the met3 tracks"); the others from the first whole run on the first routed design
 (route-2, runs/signoff.csv, run record "First routed design"), on the frozen RTL.
 
 | target | specification | result |
 |---|---|---|
-| core clock at ss, routed, extracted, OCV | 13.0208 ns | setup -0.422 ns at ss in func (23 endpoints, TNS -3.90 ns, half-cycle read paths from the input banks, eco-4); eco-2: -2.826 ns; route-2: -1.053 ns (108 endpoints) |
-| hold at every corner | not negative | met at every corner and mode (eco-4, eco-2); route-2: +0.033 ns at ff, +0.094 at tt, +0.260 at ss |
+| core clock at ss, routed, extracted, OCV | 13.0208 ns | setup -0.372 ns at ss in func (29 endpoints, TNS -4.27 ns, half-cycle read paths from the input banks, ant-1); eco-4: -0.422 ns; eco-2: -2.826 ns; route-2: -1.053 ns (108 endpoints) |
+| hold at every corner | not negative | met at every corner and mode (ant-1, eco-4, eco-2); route-2: +0.033 ns at ff, +0.094 at tt, +0.260 at ss |
 | APB clock, scan shift | 25 ns, 40 ns | met (shift setup +13.1 ns at ss) |
 | withdrawn 512x32 macro | none in netlist, database, GDS, LEF | none in the synthesized and final netlists, final database and GDS |
 | buffer read latency | 4 cycles | 4 in every configuration (`make -f tb/tb.mk buffer_tb`) |
@@ -36,7 +38,7 @@ the post-route stage with straight guides, run record "Straight guides for the p
 | signal layers | met1 to met4 | met1 to met4, met5 supplies only (`scripts/check_targets.tcl`) |
 | static IR drop | at most 3% per rail | 0.96% (15.3 mV) with one rail stack in four (eco-2); 0.90% (14.4 mV) with every stack (route-2), fed at the met5 supply pins |
 | global-route overflow | none | 91 units, one listed gcell (route-2); 128 units in 3 gcells on the current flow with the thinned rail stacks (route-4), 205 units in 78 gcells before (cts-3) |
-| routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command) and LVS pass (eco-4); 998 antenna nets (eco-4): not met; route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
+| routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command) and LVS pass (ant-1); 214 antenna nets after one round of the antenna stage (ant-1, 998 before): not met; route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
 | bench, all twelve runs | at most 40 s | 27.5 s (`signoff run --only bench,coverage,mutants` at commit 5d25839; 52.2 s in the first whole run) |
 | scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of the first routed design (`make scan-shift`, 140 s) |
 | clock-tree slew, every corner and mode | within each cell's limit | none over; worst on clk 601 ps at ss, 388 ps at tt, 275 ps at ff (`make clock-slew`, 351 s) |
@@ -49,18 +51,18 @@ failing test. One has been made since: commit 5d25839 computes the transform's p
 whole vectors, because that function took half of the bench's simulation time; yosys sat proves the
 new function equal to the old one.
 
-The design is not signed off. The whole `signoff run` on the current flow's routed design (eco-4)
-gives SIGNOFF OPEN in 4,716 s: every check that fails is on the pending list. It passes design, size,
-bench, coverage, mutants, gatesim, equivalence, structure, crossings, placement, macros, grid, power,
-IR drop, corners, parasitics, clocks, constrained, exceptions, sdc, routing, DRC and LVS (lock was not
-compared, since that run was made from a copy of the checkout outside the project's folder). It fails
-where signoff/pending says: setup at ss in func misses by 0.42 ns on the half-cycle read
-paths from the input banks and inside lane 3, slew and capacitance are over on a few long nets (the
-worst, net4870, kept a global-route detour round the macro row), 998 nets break the antenna rule
-because the antenna stage has not yet been run on a routed database that sign-off judged, and the RTL
-check cannot pair about 2,000 registers that synthesis merged or renamed (run record "Synthesis for the
-RTL proof" finds the three causes and a synthesis that pairs them, not yet taken). The level is flat,
-so no timing across a hierarchy applies.
+The design is not signed off. The whole `signoff run` on the current flow's final design (ant-1)
+gives SIGNOFF FAIL in 2,616 s, and only because the record check's pending row had nothing left to
+cover once the run (with --record) wrote runs/signoff.csv; that row is now removed, and every other
+check that fails is on the pending list. It passes lock, design, size, bench, coverage, mutants, gatesim, equivalence,
+structure, crossings, placement, macros, grid, power, IR drop, corners, parasitics, clocks,
+constrained, exceptions, sdc, routing, LVS and DRC (density not checked by the command). It fails where signoff/pending says: setup at
+ss in func misses by 0.37 ns on the half-cycle read paths from the input banks and inside lane 3, slew
+is over on the diodes of long nets at ss and on SRAM address pins at tt and ff, 214 nets still break
+the antenna rule after one round of the antenna stage, and the RTL check cannot pair about 2,000
+registers that synthesis merged or renamed (run record "Synthesis for the RTL proof" finds the three
+causes and a synthesis that pairs them, not yet taken, because it needs the whole layout again). The
+level is flat, so no timing across a hierarchy applies.
 
 The post-route stage of eco-2 had rerouted its changed nets along the incremental global route, which
 sent them round the congested lanes (a 111 um net came out 607 um long), and setup fell from +0.001 ns
@@ -79,7 +81,7 @@ the detailed route. The grid stage now keeps the stack of one strap in four on e
 capacity (78 before), and the detailed router converges to 0 violations in 17 passes, 1 h 24 min on
 14 threads (run route-4, commit 0ad809c), where the first routed design's router did not converge.
 Antenna repair moved from before detailed routing, where its incremental global route did not end, to
-the post-route stage.
+a stage of its own after the post-route stage (run record "Antenna repair after detailed routing").
 
 Since the first whole run the SDC gives the scan ports the tester's 11 ns budget in shift only, as the
 limits now ask. In func their setup checks are cut by a written false path and their hold checks stay
@@ -114,6 +116,7 @@ PDK in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, scan replacement, taps, grid, pins and placement, each with a checkpoint under build/ |
 | `make route` | scan stitching, clock tree and routing after placement |
 | `make eco` | the post-route repair on extracted parasitics, with an incremental detailed route; rerouted nets that the global route sent on detours get straight guides (run record "Straight guides for the post-route stage") |
+| `make antenna` | antenna repair on the routed design: diodes by `repair_antennas -allow_congestion`, legalized with every other cell locked, and the nets that gained one routed again (run record "Antenna repair after detailed routing") |
 | `make gds` | fill, the final database, DEF and netlist, and the GDS streamed by KLayout |
 | `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for each corner, netlists, SDC for each mode |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/dwina_mud.toml` and every own check; it takes hours and runs outside CI |
