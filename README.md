@@ -22,7 +22,7 @@ commit 18e0a1f with the antenna stage added between the post-route stage and the
 post-route stage with straight guides as run eco-4, and one round of the antenna stage as run ant-1; run records "Straight guides for the post-route stage" and "Antenna repair
 after detailed routing"); eco-4 from the whole run on eco-4 without the antenna stage; eco-2 from the run on the same route before that change (commit 40cb959, run record
 "Rail stacks and the met3 tracks"); the others from the first whole run on the first routed design
-(route-2, runs/signoff.csv, run record "First routed design"), on the frozen RTL.
+(route-2, run record "First routed design"), on the frozen RTL.
 
 | target | specification | result |
 |---|---|---|
