@@ -1,35 +1,13 @@
 source flow/setup.tcl
-
-# slow and fast corners; the SRAM has only its typical view
-define_corners slow fast
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef build/kit/lef/$sram.lef
-read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
-read_liberty -corner slow build/kit/lib/${sram}_TT_1p8V_25C.lib
-read_liberty -corner fast build/kit/lib/${sram}_TT_1p8V_25C.lib
-read_db build/eco/$top.odb
-set_wire_parasitics
-set ::clock_tree_built 1
-read_constraints func
-
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/corners.tcl
+source flow/post_route.tcl
+load_corner_stage build/eco/$top.odb 1
 set reports build/antenna/reports
 file mkdir $reports
 
-proc report_figures {label} {
-    puts "antenna, $label:"
-    report_worst_slack -max -digits 3
-    report_tns -max -digits 3
-    report_worst_slack -min -digits 3
-    puts "slew violations [sta::max_slew_violation_count]"
-    puts "capacitance violations [sta::max_capacitance_violation_count]"
-}
-
 # routed design, on the post-route stage's own extraction
-foreach corner {slow fast} { read_spef -corner $corner build/eco/$top.spef }
-report_figures "routed design"
+foreach corner {slow fast} { read_spef -corner $corner build/eco/$top.$corner.spef }
+report_figures antenna "routed design"
 set violations_before [check_antennas -report_file $reports/antennas_before.rpt]
 
 set block [ord::get_db_block]
@@ -104,13 +82,5 @@ set_thread_count 8
 check_constraints
 save_stage antenna
 
-# extraction re-encodes the wires of the database it reads, so it runs in a session of its own
-set spef build/antenna/$top.spef
-file delete $spef
-set commands [join [list "source flow/setup.tcl" read_views "read_db build/antenna/$top.odb" \
-    "define_process_corner -ext_model_index 0 nominal" \
-    "extract_parasitics -ext_model_file $platform/rcx_patterns.rules" "write_spef $spef"] "\n"]
-exec openroad -no_init -no_splash -exit << "if {\[catch {\n$commands\n} message\]} { puts stderr \$message; exit 1 }" \
-    >@ stdout 2>@ stderr
-foreach corner {slow fast} { read_spef -corner $corner $spef }
-report_figures "repaired design"
+extract_corners build/antenna/$top.odb build/antenna/$top
+report_figures antenna "repaired design"

@@ -1,20 +1,6 @@
 source flow/setup.tcl
-
-# slow and fast corners; the SRAM has only its typical view
-define_corners slow fast
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef build/kit/lef/$sram.lef
-read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
-read_liberty -corner slow build/kit/lib/${sram}_TT_1p8V_25C.lib
-read_liberty -corner fast build/kit/lib/${sram}_TT_1p8V_25C.lib
-read_db build/stitch/$top.odb
-set_wire_parasitics
-read_constraints func
-
-set_dont_use {*probe* *lpflow* *dlygate* *dlymetal* *clkdly*}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/corners.tcl
+load_corner_stage build/stitch/$top.odb 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -6,7 +6,7 @@ MODES := func shift
 views: $(VIEWS)/.done
 
 $(STAMPS)/views: build/final/$(TOP).odb build/final/$(TOP).gds FORCE
-	@scripts/stamp $@ flow/views.tcl flow/views_corner.tcl signoff/func_scan.sdc $(SETUP) build/final/$(TOP).odb build/final/$(TOP).gds
+	@scripts/stamp $@ flow/views.tcl flow/views_corner.tcl flow/post_route.tcl signoff/func_scan.sdc $(SETUP) build/final/$(TOP).odb build/final/$(TOP).gds
 
 # one session for each corner and mode, since with several corners loaded every timing model gets the slow
 # corner's clock-to-output; the functional session of a corner extracts its SPEF for the shift session

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/post_route.tcl
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set views build/views
@@ -12,11 +13,12 @@ read_liberty build/kit/lib/${sram}_TT_1p8V_25C.lib
 read_db build/final/$top.odb
 if {![design_is_routed]} { error "build/final/$top.odb is not routed" }
 
-# parasitics, extracted in the functional session with the kit's rules for the corner's RC and read back
-# in the scan shift session
+# parasitics, extracted in the functional session with the kit's rules for the corner's RC and its cut
+# resistances, as the closure stage does, and read back in the scan shift session
 set spef $views/${top}_$corner.spef
 if {$mode eq "func"} {
     set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+    set_cut_resistances
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
     write_spef $spef

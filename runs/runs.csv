@@ -71,3 +71,9 @@ eco-4 signoff,Straight guides for the post-route stage,whole sign-off run,-0.422
 ant-t1,Antenna repair after detailed routing,antenna repair and incremental detailed route,-2.344,-18.117,0.056,,0,,,"trial of the antenna stage on eco-2, 6 threads: repair_antennas -allow_congestion, 3,515 diodes, 1,002 nets rerouted, router 30,064 to 0 in 16 passes (1 h 24 min); antenna nets 1,002 to 197"
 ant-1,Antenna repair after detailed routing,antenna repair and incremental detailed route,-0.295,-1.296,0.057,,0,,,"make antenna on eco-4, 14 threads: 3,477 diodes on 998 nets, router 30,264 to 0 in 22 passes; antenna nets 998 to 214 (check_antennas); 186 slew and 38 capacitance violations"
 ant-1 signoff,Antenna repair after detailed routing,whole sign-off run,-0.372,-4.271,0.101,,,791050,,"signoff run --record on ant-1 (the flow of commit 18e0a1f with the antenna stage), 2,616 s: SIGNOFF FAIL only on the stale record pending row (removed); DRC, LVS, routing, sdc pass; open: slack (29 endpoints at ss func), electrical 321 slew and 41 capacitance pins at ss, antenna 214 nets, rtl; runs/signoff.csv rewritten"
+closure-t,Closure stage,repair trial on ant-1 (no route),-0.247,-0.639,0.101,,,,,"sign-off corner extraction (max and min RC rules with the kit's cut resistances) read ant-1 exactly as sign-off did (-0.372, -4.271, +0.101, 321 slew, 41 capacitance); repair_design with scan_en and test_mode held by case analysis left 110 slew and 19 capacitance pins; repair_timing stopped at -0.247 (estimated) with RSZ-0075 on the read-path repeaters"
+b,Closure stage,route stage global route (stopped),,,,511,,,53.7,"synthesis for the RTL proof with select gates fixed on their registers in placement; place -0.278, CTS +0.121 (estimated); global route 6.31 m, 362 gcells over capacity; stopped by the stage's rule"
+b1,Closure stage,route stage global route (stopped),,,,5915,,,54.0,"synthesis for the RTL proof with the current placement; place +0.013, CTS +0.023; global route 6.66 m, 5,430 gcells over capacity"
+b2,Closure stage,route stage global route (stopped),,,,285,,,53.0,"current synthesis with select gates fixed on their registers; placed macro-read slack +1.87 (was +0.05), place -0.221, CTS -0.176; global route 6.05 m (route-4 5.84 m), 193 gcells over capacity, 159 of them at y 600 to 650 um in the north band; change not kept"
+closure-1,Closure stage,closure round 1 on ant-1,-0.390,-0.543,0.084,,0,,,"1,099 diodes, 13 select gates moved, repair_design 114 buffers and 220 resized, 99 SRAM input drivers sized up, 1,388 nets rerouted (333 with straight guides), router 29,195 to 0 in 19 passes (1 h 03 min, 14 threads); antenna nets 214 to 131; 64 slew and 33 capacitance pins; the moved gates' nets were repaired on their old extracted wires"
+closure-2,Closure stage,closure round 2 on closure-1,-2.197,-2.197,0.083,,0,,,"500 diodes, 2 select gates moved, repair_design 40 buffers and 12 resized, 20 SRAM drivers sized up, 153 nets rerouted (90 with straight guides, 10 kept), router 8,601 to 0 in 22 passes (44 min); antenna 131 to 43; one endpoint fails (u_classifier.power[2]): its split net crossed the macro row on a global-route detour, 1.06 pF; 54 slew and 22 capacitance pins"

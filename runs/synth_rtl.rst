@@ -111,3 +111,16 @@ and on lane 3's timing is not known, and it is not in the flow yet. The change t
     opt_clean -purge
     
     # mapping at the slow corner
+
+Placed and globally routed
+--------------------------
+
+The change was taken through placement, scan stitching, the clock tree and the route stage's global
+route on the current flow otherwise (run b1, beside the closure stage's first round). Synthesis gave
+51,856 cells (50,453 without buffers and ties) against 51,517. The placement's estimated setup was
++0.013 ns and +0.023 ns after the clock tree, but the global route needed 6.66 m of wire against 5.84 m
+for route-4 and ended with 5,915 units of overflow in 5,430 gcells (route-4: 128 in 3), so the stage
+stopped on its rule of at most 10 gcells over capacity. With the bank selects also fixed on their
+registers (run b, run record "Closure stage") it needed 6.31 m and ended with 511 units in 362 gcells.
+The change therefore stays out of the flow; which of its three parts (memory -nowiden, no fsm pass,
+-keepdc) costs the wire was not measured.

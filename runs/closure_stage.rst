@@ -1,0 +1,163 @@
+Closure stage
+=============
+
+The whole sign-off on ant-1 left setup at ss in func at -0.372 ns (29 endpoints, TNS -4.27 ns), 321
+slew and 41 capacitance pins over at ss, and 214 antenna nets. The post-route and antenna stages
+repaired on OpenROAD's nominal extraction (``rcx_patterns.rules`` for both corners), which read ant-1 at
+-0.295 ns and 186 slew pins.
+
+Parasitics of the sign-off corners
+----------------------------------
+
+flow/post_route.tcl now extracts each corner in a session of its own, both at once: the slow corner with
+the kit's maximum RC rules (``rules.openrcx.sky130A.max.calibre``), the fast corner with its minimum ones,
+and each cut layer with the resistance of the kit's nominal technology LEF (mcon 9.3, via 4.5, via2 3.41,
+via3 3.41, via4 0.38 ohm), which the platform's technology LEF leaves out. On ant-1 this reads exactly
+the sign-off run's figures: setup -0.372 ns, TNS -4.271 ns, hold +0.101 ns, 321 slew and 41 capacitance
+pins at ss. The post-route, antenna and closure stages all use it.
+
+Causes read from the paths
+--------------------------
+
+- The worst read path (IN3 dout1[30] to u_in_buf.near_data[30]) ran 3.7 mm: the bank-select mux4
+  ``_31725_`` stood at (280, 642) um, at the west end of the north band, 1.1 mm west of its register at
+  (1,322, 223) and 1.8 mm from bank 3's repeater chain, and the mux4 took 2.28 ns with 1.1 ns of input
+  slew. The placer follows the select nets (32 mux loads each) to the select registers at the west end;
+  the four data inputs pull the mux anywhere between the banks at no cost in wire length.
+- The worst slew pins, the diodes of the scan enable tree's net ``scan_en_tree_3_1`` (2.37 ns), sit on a
+  net that the case analysis of scan_en holds constant; a trial ``repair_design`` with the case analysis
+  in place (321 to 110 slew pins) left them, and sign-off still checks them.
+- The resizer leaves clkbuf_1 drivers on SRAM inputs that are held to 0.15 ns (TAP addr0[0] 0.58 ns at
+  ss).
+
+The stage
+---------
+
+flow/closure.tcl runs between the antenna stage and the finish, in rounds, each on the extraction of the
+round before (CLOSURE_START restarts at a later round from the database that the round before wrote).
+A round checks antennas and repairs them with diodes on the routed wires; starts the incremental global
+route; moves a bank select that drives a failing macro-read register from more than 100 um onto the
+register, with the buffers after it, and spreads the repeaters of its inputs from the macro pin to the
+register (moved, since ``remove_buffers`` inside the incremental global route crashed in
+``grt::GlobalRouter::removeNet``); estimates the moved cells' nets again
+(``est::estimate_parasitic_net``), since an extracted net keeps its old wire in the timer; lifts the case
+analysis of scan_en and test_mode and runs ``repair_design`` (10% margins); sizes the SRAM input drivers
+up in steps; repairs what the resizer left (below); repairs setup (0.1 ns margin, no buffer removal, for
+the same crash) and hold (0.05 ns); legalizes only new and changed cells; removes the wires of every net
+whose pins changed or moved, and of the nets along paths that still fail; ends the incremental global
+route; gives detoured nets straight guides; and routes them on 14 threads.
+
+What the resizer leaves: the resizer estimates a routed net from its pins, so a net that the router took
+round a macro looks short to it. A macro pin over its limit gets its repeater moved beside it; a cell
+output over its load or slew limit gets a buf_8 beside it that takes its loads; and on each net over a
+limit, a diode more than 30 um from every gate of its net moves to the nearest gate.
+
+Straight guides in this stage may reach two gcells into a macro (one in the post-route stage), try the
+other L of an edge, and then a path through the channel between two macros, by the channel that adds
+the least length (flow/post_route.tcl). The post-route stage keeps the guides of eco-4: one L, horizontal
+first, one gcell of margin.
+
+The stage grew over the rounds, each run from the script as it then stood: round 1 had the antenna
+repair, the select moves (the first repeater a share of the way from the macro pin), the repair and
+straight guides with the other L; round 2 the same; round 3 added the estimates of moved nets, the
+repair of what the resizer leaves without the diodes, the first repeater at the macro pin, the release of
+failing paths and the channel paths; round 4 the diodes moved back to their gates.
+
+Round 1 (run closure-1, on ant-1)
+---------------------------------
+
+1,099 diodes on the 214 antenna nets; 13 select gates moved (443 to 2,373 um), 335 repeaters spread;
+``repair_design`` resized 220 cells and put in 114 buffers; 99 SRAM input drivers sized up; setup repair
+27 buffers, 35 resized, 2 clones, estimated +0.102 ns; 1,388 nets rerouted, of which 354 detoured and
+333 got straight guides (21 kept their guides: straight ones would cross a macro). The detailed router
+went from 29,195 to 0 violations in 19 passes (1 h 03 min, 14 threads, beside three placement and
+global-route trials).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure (slow corner setup and slew, fast corner hold)
+     - ant-1
+     - closure-1
+     - closure-2
+   * - setup WNS, TNS
+     - -0.372, -4.271 ns
+     - -0.390, -0.543 ns
+     - -2.197, -2.197 ns
+   * - hold WNS
+     - +0.101 ns
+     - +0.084 ns
+     - +0.083 ns
+   * - slew, capacitance pins
+     - 321, 41
+     - 64, 33
+     - 54, 22
+   * - antenna nets
+     - 214
+     - 131
+     - 43
+   * - detailed-route markers
+     - 0
+     - 0
+     - 0
+
+Round 1 repaired the moved gates' nets on their old extracted wires: their select nets, which now reach
+the moved muxes across the bank row, came out at 1.91 ns of slew (``u_in_buf.g_data_select.select_bank[1]``),
+and the worst setup path moved to the classifier (``u_classifier.power[2]``, -0.390 ns), whose last two
+nets (net357, net356) run 1.1 and 1.4 ns of wire delay round the macro row; net356 is one of the 21 nets
+whose straight guides would cross a macro. 131 antenna nets remain, 118 of their pins on met3 under the
+side-area rule.
+
+Round 2 (run closure-2, on closure-1)
+-------------------------------------
+
+On fresh extractions of closure-1: 500 diodes on the 131 antenna nets; 2 more select gates moved (831
+and 843 um); ``repair_design`` found 69 slew and 85 capacitance pins, resized 12 cells and put in 40
+buffers; 20 SRAM input drivers sized up; setup repair 3 buffers, 13 resized, 1 clone, estimated
++0.110 ns; 153 nets rerouted, 100 of them detoured and 90 given straight guides. The router went from
+8,601 to 0 violations in 22 passes (44 min). Every endpoint but one met setup: the classifier path to
+``u_classifier.power[2]`` (-2.197 ns), whose net from wire357 (north band, x = 2,539 um) to wire356
+(south band, x = 1,357 um) the round's repair had split, and whose new net crossed the macro row, where
+neither L of straight guides is clear, so it kept a global-route detour and came out at 1.06 pF.
+Antenna nets fell from 131 to 43. The session stopped after its last extraction, since the stage's script
+was edited while it ran and OpenROAD reads its main script as it goes; the database and both SPEF files
+had been written.
+
+Trials on the placement and the synthesis
+-----------------------------------------
+
+Three placements were taken to the route stage's global route beside round 1 (each stopped by the stage's
+rule of at most 10 gcells over capacity):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - run
+     - global-route wire
+     - overflow
+     - gcells over
+   * - route-4 (current flow)
+     - 5.84 m
+     - 128
+     - 3
+   * - b2: select gates fixed on their registers in placement
+     - 6.05 m
+     - 285
+     - 193
+   * - b1: the synthesis for the RTL proof
+     - 6.66 m
+     - 5,915
+     - 5,430
+   * - b: both
+     - 6.31 m
+     - 511
+     - 362
+
+Fixing the bank selects on their registers (b2) raised the placed read slack from +0.05 to +1.87 ns, but
+put 96 mux4 cells and their four inputs each into the thin north band over the IN and TAP banks (159 of
+the 193 gcells at y = 600 to 650 um), so the change was not kept; the closure stage moves only the
+selects of failing reads. The synthesis for the RTL proof (memory -nowiden, no fsm pass, -keepdc in the
+lanes) grew the global route's wire by 14% and its overflow 46-fold with the current placement (b1), so it
+is not taken either; run record "Synthesis for the RTL proof".

@@ -115,8 +115,9 @@ PDK in `$PDK_ROOT`.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the buffer unit bench, the mutation-survivor proof, the flow through placement, the own checks and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan replacement, taps, grid, pins and placement, each with a checkpoint under build/ |
 | `make route` | scan stitching, clock tree and routing after placement |
-| `make eco` | the post-route repair on extracted parasitics, with an incremental detailed route; rerouted nets that the global route sent on detours get straight guides (run record "Straight guides for the post-route stage") |
+| `make eco` | the post-route repair on the parasitics of the sign-off corners, with an incremental detailed route; rerouted nets that the global route sent on detours get straight guides (run record "Straight guides for the post-route stage") |
 | `make antenna` | antenna repair on the routed design: diodes by `repair_antennas -allow_congestion`, legalized with every other cell locked, and the nets that gained one routed again (run record "Antenna repair after detailed routing") |
+| `make closure` | repair rounds on the parasitics of the sign-off corners (maximum and minimum RC rules with the kit's cut resistances): antenna diodes, bank selects of failing reads moved onto their registers, slew, load, setup and hold repair, and an incremental detailed route after each round (run record "Closure stage") |
 | `make gds` | fill, the final database, DEF and netlist, and the GDS streamed by KLayout |
 | `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for each corner, netlists, SDC for each mode |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/dwina_mud.toml` and every own check; it takes hours and runs outside CI |
