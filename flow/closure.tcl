@@ -114,6 +114,54 @@ proc release_failing_paths {} {
     return $released
 }
 
+# A net on a failing path that runs far to a single load gets a chain of buf_8 repeaters, one for each
+# 500 um of its span, on the straight line from its driver to its load. The resizer judges a routed net by
+# its pins' spanning tree and leaves these nets as they are (closure-3: the classifier's net to
+# u_classifier.power[2] runs 1.2 mm on met1 from one buf_16 to the next, 1.08 ns).
+proc chain_long_nets {round} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set chained 0
+    set inserted 0
+    set done {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || [dict exists $done [get_full_name $net]]} continue
+            dict set done [get_full_name $net] 1
+            set dbnet [sta::sta_to_db_net $net]
+            if {[$dbnet getSigType] ne "SIGNAL"} continue
+            set loads {}
+            foreach iterm [$dbnet getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $diode} { lappend loads $iterm }
+            }
+            set driver [$dbnet getFirstOutput]
+            if {[llength $loads] != 1 || $driver eq "NULL"} continue
+            lassign [$driver getAvgXY] - x0 y0
+            lassign [[lindex $loads 0] getAvgXY] - x1 y1
+            set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            set count [expr {int($span / (500.0 * $dbu))}]
+            if {$count < 1} continue
+            set current $net
+            for {set k 1} {$k <= $count} {incr k} {
+                set share [expr {double($k) / ($count + 1)}]
+                set name closure${round}_chain${chained}_$k
+                insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $current -buffer_name $name -net_name $name \
+                    -location [list [expr {($x0 + $share * ($x1 - $x0)) / $dbu}] [expr {($y0 + $share * ($y1 - $y0)) / $dbu}]]
+                set current [get_nets -of_objects [get_pins -of_objects [get_cells $name*] -filter "direction == output"]]
+                incr inserted
+            }
+            # the first piece keeps the whole net's extracted wire in the timer until it is estimated
+            est::estimate_parasitic_net $net
+            incr chained
+        }
+    }
+    puts "closure: round $round, $chained long nets on failing paths chained with $inserted repeaters"
+}
+
 # pins over their slew or load limit, from the report of the checks: a list of "slew" or "capacitance"
 # and the pin's name
 proc electrical_violators {} {
@@ -306,6 +354,7 @@ for {set round $start} {$round <= $rounds} {incr round} {
     foreach corner {slow fast} { read_spef -corner $corner build/closure/round${round}_in.$corner.spef }
 
     set select_moves [move_read_selects]
+    chain_long_nets $round
     puts "closure: round $round, $select_moves select gates moved"
 
     # Repair on the sign-off corners' parasitics, with margins for the wires still to be routed. The test

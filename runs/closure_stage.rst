@@ -75,29 +75,35 @@ global-route trials).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - figure (slow corner setup and slew, fast corner hold)
      - ant-1
      - closure-1
      - closure-2
+     - closure-3
    * - setup WNS, TNS
      - -0.372, -4.271 ns
      - -0.390, -0.543 ns
      - -2.197, -2.197 ns
+     - -1.205, -1.205 ns
    * - hold WNS
      - +0.101 ns
      - +0.084 ns
      - +0.083 ns
+     - +0.081 ns
    * - slew, capacitance pins
      - 321, 41
      - 64, 33
      - 54, 22
+     - 44, 7
    * - antenna nets
      - 214
      - 131
      - 43
+     - 17
    * - detailed-route markers
+     - 0
      - 0
      - 0
      - 0
@@ -123,6 +129,28 @@ neither L of straight guides is clear, so it kept a global-route detour and came
 Antenna nets fell from 131 to 43. The session stopped after its last extraction, since the stage's script
 was edited while it ran and OpenROAD reads its main script as it goes; the database and both SPEF files
 had been written.
+
+Round 3 (run closure-3, on closure-2)
+-------------------------------------
+
+With the estimates of moved nets, the repair of what the resizer leaves, the first repeater at the
+macro pin, the release of failing paths and the channel paths: 127 diodes on the 43 antenna nets; no
+select moved; ``repair_design`` found 64 slew and 67 capacitance pins, resized 4 cells and put in 15
+buffers; 10 SRAM input drivers sized up; 12 macro-pin repeaters moved beside their pins and 8 cell
+outputs given a buf_8 (the nor2b_4 and o22ai_4 gates whose routed nets the resizer had judged short);
+setup repair 6 resized, estimated +0.101 ns; 67 nets rerouted, 35 of them detoured and all 35 given
+straight or channel guides. The router went from 4,112 to 0 violations in 22 passes (1 h 08 min; one
+pass ran 25 min on a single thread at 74 violations). Setup fails on the same endpoint as in round 2,
+by 1.205 ns: the classifier's logic at x = 3.9 mm in the north band drives u_classifier.power[2] at
+x = 0.55 mm in the south band through four buf_16 repeaters whose routed nets run 1.2 mm (met1) and
+2.6 mm (through the channel between IN3 and TAP), and the resizer, which estimates each net by its pins,
+does not buffer them again; the register's own output paths have +3.8 ns. Antenna nets 43 to 17.
+
+The whole sign-off on closure-3 (build/signoff/full6) found one check that no pending row covered:
+the pclk port skew at ss, 0.784 ns against 0.75, with u_regs.chip_shift[1]_reg the latest as on ant-1
+(0.708 ns). The tree's buffers are the route stage's, but the closure rounds' setup repair resized 88
+flops on its leaves (mostly sdfxtp_1 to sdfxtp_2) and moved one, and put 4 diodes on leaf nets; which
+change moved the leaf was not measured.
 
 Trials on the placement and the synthesis
 -----------------------------------------
