@@ -152,6 +152,17 @@ the pclk port skew at ss, 0.784 ns against 0.75, with u_regs.chip_shift[1]_reg t
 flops on its leaves (mostly sdfxtp_1 to sdfxtp_2) and moved one, and put 4 diodes on leaf nets; which
 change moved the leaf was not measured.
 
+Round 4 (run closure-4, on closure-3, stopped)
+----------------------------------------------
+
+With the diodes moved back to their gates and repeater chains on long single-load nets of failing paths:
+31 diodes on the 17 antenna nets; 2 nets of the classifier path chained with 3 buf_8; 18 diodes moved
+back to their gates; 3 macro-pin repeaters moved; setup repair estimated +0.101 ns; 91 nets rerouted,
+20 detoured and given straight guides. The router went from 1,564 to 100 violations in four passes,
+and then one worker of the fifth pass ran alone on one thread for over 75 minutes at 100 violations,
+so the run was stopped and no database kept. The committed stage therefore runs four rounds that have
+not been run in one piece.
+
 Trials on the placement and the synthesis
 -----------------------------------------
 

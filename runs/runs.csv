@@ -79,3 +79,4 @@ closure-1,Closure stage,closure round 1 on ant-1,-0.390,-0.543,0.084,,0,,,"1,099
 closure-2,Closure stage,closure round 2 on closure-1,-2.197,-2.197,0.083,,0,,,"500 diodes, 2 select gates moved, repair_design 40 buffers and 12 resized, 20 SRAM drivers sized up, 153 nets rerouted (90 with straight guides, 10 kept), router 8,601 to 0 in 22 passes (44 min); antenna 131 to 43; one endpoint fails (u_classifier.power[2]): its split net crossed the macro row on a global-route detour, 1.06 pF; 54 slew and 22 capacitance pins"
 closure-3,Closure stage,closure round 3 on closure-2,-1.205,-1.205,0.081,,0,,,"127 diodes; repair_design 15 buffers and 4 resized, 10 SRAM drivers sized up, 12 macro-pin repeaters moved to their pins, 8 cell outputs given a buf_8; 67 nets rerouted (35 detoured, all given straight or channel guides); router 4,112 to 0 in 22 passes (1 h 08 min); antenna 43 to 17; 44 slew and 7 capacitance pins; u_classifier.power[2] still fails"
 closure-3 signoff,Closure stage,whole sign-off run,-1.205,-1.205,0.081,,,799354,,"signoff run --record on closure-3 (build/signoff/full6), 2,813 s: SIGNOFF OPEN; 24 pass incl. lock, DRC, LVS, routing, sdc, gatesim, mutants, IR (0.96%); open: slack (1 endpoint), electrical (44 slew and 7 capacitance pins at ss), antenna 17, clocks (pclk port skew 0.784 against 0.75, new), rtl; runs/signoff.csv rewritten"
+closure-4,Closure stage,closure round 4 on closure-3 (stopped),,,,,,,,"31 diodes, 2 long nets on the failing path chained with 3 buf_8, 18 diodes moved back to their gates, 3 macro-pin repeaters moved; estimated +0.101 after repair; 91 nets rerouted; router 1,564 to 100 in 4 passes, then one worker ran alone for over 75 min at 100 violations in the fifth pass; stopped, no database kept"

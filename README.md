@@ -22,7 +22,8 @@ Figures marked closure-3 come from the whole `signoff run --record` on the curre
 (build/signoff/full6): route-4 and eco-4 (flow of commit 18e0a1f), one round of the antenna stage as
 run ant-1 (commit 3f12a9a), and three rounds of the closure stage as runs closure-1 to closure-3, each
 run from flow/closure.tcl as it then stood (run record "Closure stage"; the committed script runs four
-rounds, which have not been run in one piece). ant-1 marks the whole run on ant-1 (commit 3f12a9a),
+rounds, which have not been run in one piece, and a fourth round on closure-3 was stopped when the
+detailed router stalled on one worker at 100 violations). ant-1 marks the whole run on ant-1 (commit 3f12a9a),
 eco-4 the one on eco-4, eco-2 the run on the same route before the straight guides (commit 40cb959,
 run record "Rail stacks and the met3 tracks"), and route-2 the first whole run on the first routed
 design (run record "First routed design"), all on the frozen RTL.
