@@ -8,13 +8,12 @@ source flow/post_route.tcl
 # misses at ss, the worst on diodes, 2.37 ns against 1.5). It runs in rounds, each on the extraction of
 # the round before, since a net whose cells move keeps its old extracted wire in the repair until it is
 # routed again (closure-1: the moved select gates' nets were judged on their old wires, and their select
-# nets came out at 1.91 ns of slew). CLOSURE_START restarts at a later round from the database that the
-# round before wrote, build/closure/roundN.odb.
+# nets came out at 1.91 ns of slew). Each round runs in an OpenROAD session of its own (the global router
+# keeps the routes of nets that a round removes, and the next round's incremental route stops on them) and
+# writes build/closure/roundN.odb; CLOSURE_START restarts at a later round from the database of the round
+# before.
 set rounds 4
 set start [expr {[info exists ::env(CLOSURE_START)] ? $::env(CLOSURE_START) : 1}]
-
-set input [expr {$start == 1 ? "build/antenna/$top.odb" : "build/closure/round[expr {$start - 1}].odb"}]
-load_corner_stage $input 1
 set reports build/closure/reports
 file mkdir $reports
 
@@ -114,13 +113,56 @@ proc release_failing_paths {} {
     return $released
 }
 
+# The path that a repeater chain follows from a driver at a to a load at b (gcells): an L that stays clear
+# of the macros, either way round, or the way through the channel between two macros that adds the least
+# length; the bends, or nothing where no path is clear.
+proc clear_path_bends {a b} {
+    foreach vertical_first {0 1} {
+        lassign [edge_runs $a $b $vertical_first] bends runs
+        if {[runs_clear $runs]} { return [list 1 $bends] }
+    }
+    set chosen [channel_runs $a $b]
+    if {[llength $chosen]} { return [list 1 [lindex $chosen 0]] }
+    return [list 0 {}]
+}
+
+# the point at a share of the length of a polyline of points {x y}
+proc polyline_point {points share} {
+    set left [expr {$share * [polyline_length $points]}]
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        lassign [lindex $points [expr {$i - 1}]] xa ya
+        lassign [lindex $points $i] xb yb
+        set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+        if {$left <= $length && $length > 0} {
+            set f [expr {$left / $length}]
+            return [list [expr {$xa + $f * ($xb - $xa)}] [expr {$ya + $f * ($yb - $ya)}]]
+        }
+        set left [expr {$left - $length}]
+    }
+    return [lindex $points end]
+}
+
+proc polyline_length {points} {
+    set total 0.0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        lassign [lindex $points [expr {$i - 1}]] xa ya
+        lassign [lindex $points $i] xb yb
+        set total [expr {$total + abs($xb - $xa) + abs($yb - $ya)}]
+    }
+    return $total
+}
+
 # A net on a failing path that runs far to a single load gets a chain of buf_8 repeaters, one for each
-# 500 um of its span, on the straight line from its driver to its load. The resizer judges a routed net by
-# its pins' spanning tree and leaves these nets as they are (closure-3: the classifier's net to
-# u_classifier.power[2] runs 1.2 mm on met1 from one buf_16 to the next, 1.08 ns).
+# 500 um of its path, along the path that its wire can take: an L clear of the macros, or through the
+# channel between two of them. The resizer judges a routed net by its pins' spanning tree and leaves these
+# nets as they are (closure-3: the classifier's net to u_classifier.power[2] runs 1.2 mm on met1 from one
+# buf_16 to the next, 1.08 ns, and the next one 2.6 mm through the channel beside IN3). A chain on the
+# straight line between the pins put its repeaters on the macro row, from where legalization moved them to
+# either band (closure-4, stopped).
 proc chain_long_nets {round} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set gcell [guide_setup 2 1]
     set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
     set chained 0
     set inserted 0
@@ -142,20 +184,30 @@ proc chain_long_nets {round} {
             if {[llength $loads] != 1 || $driver eq "NULL"} continue
             lassign [$driver getAvgXY] - x0 y0
             lassign [[lindex $loads 0] getAvgXY] - x1 y1
-            set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            set a [list [expr {$x0 / $gcell}] [expr {$y0 / $gcell}]]
+            set b [list [expr {$x1 / $gcell}] [expr {$y1 / $gcell}]]
+            lassign [clear_path_bends $a $b] clear bends
+            set points [list [list $x0 $y0]]
+            foreach bend $bends {
+                lappend points [list [expr {([lindex $bend 0] + 0.5) * $gcell}] [expr {([lindex $bend 1] + 0.5) * $gcell}]]
+            }
+            lappend points [list $x1 $y1]
+            set span [polyline_length $points]
             set count [expr {int($span / (500.0 * $dbu))}]
             if {$count < 1} continue
             set current $net
             for {set k 1} {$k <= $count} {incr k} {
-                set share [expr {double($k) / ($count + 1)}]
+                lassign [polyline_point $points [expr {double($k) / ($count + 1)}]] x y
                 set name closure${round}_chain${chained}_$k
                 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $current -buffer_name $name -net_name $name \
-                    -location [list [expr {($x0 + $share * ($x1 - $x0)) / $dbu}] [expr {($y0 + $share * ($y1 - $y0)) / $dbu}]]
+                    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
                 set current [get_nets -of_objects [get_pins -of_objects [get_cells $name*] -filter "direction == output"]]
                 incr inserted
             }
             # the first piece keeps the whole net's extracted wire in the timer until it is estimated
             est::estimate_parasitic_net $net
+            puts [format "closure: %s, %.0f um %s, %d repeaters" [get_full_name $net] [expr {$span / $dbu}] \
+                [expr {$clear ? ([llength $bends] > 1 ? "through a channel" : "as an L") : "straight across the macros"}] $count]
             incr chained
         }
     }
@@ -177,6 +229,65 @@ proc electrical_violators {} {
     return $found
 }
 
+# A pin on the side of a macro stands in the channel between two macros, which holds no rows: the place to
+# aim a cell at is the row just outside the macro row, below or above the pin, whichever is nearer
+# (closure-4: SYM1's addr0[6] stands 165 um up the channel, and its repeater aimed at the pin came back to
+# its old place 41 um east of the channel).
+proc macro_pin_target {iterm} {
+    lassign [$iterm getAvgXY] - px py
+    set box [[$iterm getInst] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {$py > [$box yMin] && $py < [$box yMax]} {
+        set py [expr {$py - [$box yMin] < [$box yMax] - $py ? [$box yMin] - 2 * $dbu : [$box yMax] + 2 * $dbu}]
+    }
+    return [list [expr {int($px)}] [expr {int($py)}]]
+}
+
+# A diode stands beside the gate that it protects, but a repair that moves the gate or splits its net
+# leaves it behind, and the net then runs out to it (closure-2: nine diodes of a moved select mux's input
+# stayed 1 mm away at its old place, 1.65 ns of slew). On each net given, a diode more than 30 um from every
+# gate of its net moves to the nearest one; one that protects a macro's input, which is held to a slew
+# limit ten times tighter, moves beside the pin once it stands 10 um away. Before the resizer runs, this
+# is done on every net: the resizer counts diodes as loads, and buffered a net towards its stray diodes
+# (closure-4: net5049 drove 19 diodes 1 mm from its only gate, and repair left them on a net of their own).
+# Returns the moved diodes.
+proc move_stray_diodes {nets} {
+    set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set moved {}
+    foreach dbnet $nets {
+        if {[$dbnet getSigType] ne "SIGNAL"} continue
+        set gates {}
+        set strays {}
+        foreach iterm [$dbnet getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getInst] getMaster] eq $diode} { lappend strays [$iterm getInst] } else { lappend gates $iterm }
+        }
+        if {![llength $gates] || ![llength $strays]} continue
+        foreach inst $strays {
+            lassign [$inst getLocation] x y
+            set nearest {}
+            set best -1
+            foreach iterm $gates {
+                lassign [$iterm getAvgXY] - gx gy
+                set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+                if {$best < 0 || $distance < $best} { set best $distance; set nearest $iterm }
+            }
+            set macro [[[$nearest getInst] getMaster] isBlock]
+            if {$macro} { lassign [macro_pin_target $nearest] gx gy; set best [expr {abs($gx - $x) + abs($gy - $y)}] }
+            if {$best <= ($macro ? 10 : 30) * $dbu} continue
+            if {$macro} {
+                $inst setLocation $gx $gy
+            } else {
+                $inst setLocation {*}[[$nearest getInst] getLocation]
+            }
+            lappend moved $inst
+        }
+    }
+    puts "closure: [llength $moved] diodes moved back to their gates"
+    return $moved
+}
+
 # What the resizer leaves over its limits: a macro pin over its limit gets its repeater beside it (the
 # buffer that drives an input, the single buffer that an output drives), and a cell output over its load
 # or slew limit gets a buf_8 beside it that takes over its loads. The resizer estimates a routed net from
@@ -192,43 +303,15 @@ proc repair_leftovers {round} {
     set done {}
     set violators [electrical_violators]
 
-    # A diode stands beside the gate that it protects, but a repair that moves the gate or splits its net
-    # leaves it behind, and the net then runs out to it (closure-2: nine diodes of a moved select mux's input
-    # stayed 1 mm away at its old place, 1.65 ns of slew). On each net over a limit, a diode more than 30 um
-    # from every gate of its net moves to the nearest one.
     set dbu [$block getDbUnitsPerMicron]
     set nets {}
     foreach {kind name} $violators {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} continue
         set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} { dict set nets [get_full_name $net] [sta::sta_to_db_net $net] }
+        if {$net ne ""} { lappend nets [sta::sta_to_db_net $net] }
     }
-    set diodes_moved 0
-    dict for {name dbnet} $nets {
-        set gates {}
-        set strays {}
-        foreach iterm [$dbnet getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[$iterm getInst] getMaster] eq $diode} { lappend strays [$iterm getInst] } else { lappend gates $iterm }
-        }
-        if {![llength $gates]} continue
-        foreach inst $strays {
-            lassign [$inst getLocation] x y
-            set nearest {}
-            set best -1
-            foreach iterm $gates {
-                lassign [$iterm getAvgXY] - gx gy
-                set distance [expr {abs($gx - $x) + abs($gy - $y)}]
-                if {$best < 0 || $distance < $best} { set best $distance; set nearest [$iterm getInst] }
-            }
-            if {$best <= 30 * $dbu} continue
-            $inst setLocation {*}[$nearest getLocation]
-            lappend moved_insts $inst
-            incr diodes_moved
-        }
-    }
-    puts "closure: $diodes_moved diodes moved back to their gates"
+    lappend moved_insts {*}[move_stray_diodes [lsort -unique $nets]]
 
     foreach {kind name} $violators {
         set pin [get_pins -quiet $name]
@@ -239,17 +322,31 @@ proc repair_leftovers {round} {
         if {$net eq ""} continue
         set dbnet [sta::sta_to_db_net $net]
         if {[get_property $cell ref_name] eq $sram} {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] - px py
+            lassign [macro_pin_target [sta::sta_to_db_pin $pin]] px py
+            # where no single buffer serves the pin, a new buf_8 at the pin does: it drives an input alone,
+            # or takes over all loads of an output (closure-3: IN1 dout1[14] ran 145 um to a mux4, 33 fF
+            # against 27.6)
+            set location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+            set name closure${round}_macro$buffered
             if {[get_property $pin direction] eq "input"} {
                 set driver [$dbnet getFirstOutput]
-                if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || ![single_load $dbnet]} continue
+                if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || ![single_load $dbnet]} {
+                    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list $pin] -location $location \
+                        -buffer_name $name -net_name $name
+                    incr buffered
+                    continue
+                }
                 set buffer [$driver getInst]
             } else {
                 set loads {}
                 foreach iterm [$dbnet getITerms] {
                     if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $diode} { lappend loads [$iterm getInst] }
                 }
-                if {[llength $loads] != 1 || ![is_buffer [lindex $loads 0]]} continue
+                if {[llength $loads] != 1 || ![is_buffer [lindex $loads 0]]} {
+                    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -location $location -buffer_name $name -net_name $name
+                    incr buffered
+                    continue
+                }
                 set buffer [lindex $loads 0]
             }
             $buffer setLocation $px $py
@@ -263,8 +360,214 @@ proc repair_leftovers {round} {
             incr buffered
         }
     }
-    puts "closure: $moved macro pin repeaters moved to their pins, $buffered cell outputs buffered,\
+    puts "closure: $moved macro pin repeaters moved to their pins, $buffered cell outputs and macro pins buffered,\
         [estimate_moved $moved_insts] nets estimated again"
+}
+
+# Cells that drive nothing but diodes, and the diodes on their outputs, are removed, again until none is
+# left, with the diodes on their inputs that then stand over 30 um from every gate of their net. Repair
+# that moves a gate's loads to a new buffer leaves the diodes on the old net, so the old driver and its
+# wire stay (closure-3: 45 such cells; a clkbuf_16 clone on the failing classifier net drove six diodes
+# and pulled the net 0.7 mm further west, 2.44 ns of slew at its input). This runs in a session of its
+# own before each round.
+proc remove_dead_cells {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set cells 0
+    set diodes 0
+    while 1 {
+        set dead {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || $master eq $diode} continue
+            set outputs 0
+            set live 0
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
+                incr outputs
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                if {[llength [$net getBTerms]]} { incr live; continue }
+                foreach other [$net getITerms] {
+                    if {$other ne $iterm && [[$other getInst] getMaster] ne $diode} { incr live }
+                }
+            }
+            if {$outputs && !$live} { lappend dead $inst }
+        }
+        if {![llength $dead]} break
+        foreach inst $dead {
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                    foreach other [$net getITerms] {
+                        if {[[$other getInst] getMaster] eq $diode} { odb::dbInst_destroy [$other getInst]; incr diodes }
+                    }
+                } else {
+                    lappend inputs $net
+                }
+            }
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { lappend outputs [$iterm getNet] }
+            }
+            puts "closure: [$inst getName] ([[$inst getMaster] getName]) drives nothing, removed"
+            odb::dbInst_destroy $inst
+            foreach net $outputs { odb::dbNet_destroy $net }
+            incr cells
+            foreach net [lsort -unique $inputs] {
+                set gates {}
+                foreach other [$net getITerms] {
+                    if {[$other isInputSignal] && [[$other getInst] getMaster] ne $diode} { lappend gates $other }
+                }
+                if {![llength $gates]} continue
+                foreach other [$net getITerms] {
+                    if {[[$other getInst] getMaster] ne $diode} continue
+                    lassign [[$other getInst] getLocation] x y
+                    set best -1
+                    foreach gate $gates {
+                        lassign [$gate getAvgXY] - gx gy
+                        set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+                        if {$best < 0 || $distance < $best} { set best $distance }
+                    }
+                    if {$best > 30 * $dbu} { odb::dbInst_destroy [$other getInst]; incr diodes }
+                }
+            }
+        }
+    }
+    puts "closure: $cells cells that drove nothing removed, with $diodes diodes"
+}
+
+# The antenna repair names its diodes ANTENNA_1, ANTENNA_2 and on, counting from the first free number, and
+# stops with signal 11 (grt::RepairAntennas::setDiodeLoc) when a later name is taken. After diodes have been
+# removed, the others are numbered again from 1 in their order, so that the names leave no gap.
+proc renumber_diodes {} {
+    set numbered {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} { lappend numbered [list $number $inst] }
+    }
+    set next 1
+    set renamed 0
+    foreach entry [lsort -integer -index 0 $numbered] {
+        lassign $entry number inst
+        if {$number != $next} {
+            if {![$inst rename ANTENNA_$next]} { error "closure: ANTENNA_$number can't be renamed ANTENNA_$next" }
+            incr renamed
+        }
+        incr next
+    }
+    puts "closure: [llength $numbered] diodes, $renamed of them numbered again"
+}
+
+# An antenna that a diode did not mend gets a buf_16 beside the gate: the gate is then joined by a short net,
+# and the long one ends on the buffer's input, whose gate area is 9 to 12 times a register's data input
+# (sky130_fd_sc_hd__buf_16 A 1.485 um2, sdfxtp_1 D 0.159). The nets left over the rule after the closure
+# rounds broke the side-area rule on met3 and met4 although their nets carried diodes, which the router had
+# joined through a higher layer (closure-3: lane_i[42] at g_lane[4].u_lane/operand_i[6]_reg/D, met3 side
+# area ratio 1,541 against 400). Reads the report of check_antennas; diode_nets holds the nets that had
+# diodes before this round's.
+proc protect_antenna_pins {round report diode_nets} {
+    set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    set violating {}
+    set net ""
+    set pin ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} { set net [string map {\\ ""} $net]; set pin ""; continue }
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} { set pin [string map {\\ ""} $pin]; continue }
+        if {[string match *VIOLATED* $line] && $pin ne ""} { dict set violating $pin $net }
+    }
+    set buffered 0
+    dict for {name net} $violating {
+        set stapin [get_pins -quiet $name]
+        if {$stapin eq ""} { puts "closure: antenna pin $name not found"; continue }
+        set dbnet [sta::sta_to_db_net [get_nets -of_objects $stapin]]
+        if {![dict exists $diode_nets [$dbnet getName]]} continue
+        set protected 0
+        foreach iterm [$dbnet getITerms] { if {[[$iterm getInst] getMaster] eq $diode} { incr protected } }
+        set cell [sta::sta_to_db_inst [get_cells -of_objects $stapin]]
+        if {[[$cell getMaster] isBlock]} continue
+        lassign [$cell getLocation] x y
+        set buffer closure${round}_antenna$buffered
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins [list $stapin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer -net_name $buffer
+        puts "closure: $name on $net ($protected diodes) gets $buffer"
+        incr buffered
+    }
+    puts "closure: round $round, [dict size $violating] pins over the antenna rule, $buffered given a buffer"
+}
+
+# A port register of the APB clock (one that a data port reaches through logic alone, or that reaches a port
+# so) whose clock arrives more than 0.6 ns after the mean of the clock's registers at the slow corner moves
+# to the nearest leaf within 200 um that reaches its registers no later than that mean plus 0.4 ns, two
+# registers a leaf at most, so that the leaf's own arrival stays. The specification's port skew allows
+# 0.75 ns (closure-3: u_regs.chip_shift[1]_reg at 0.784 ns; its group buffer drives four leaves over long
+# wires, and setup repair had resized the flops on them). The arrivals are the sign-off SDC helper's.
+proc rehome_late_registers {clock} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ports {}
+    # the data ports: not the clocks, resets and test controls, which reach every register
+    set data_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {rst|reset|^scan_en$|^test_mode$} [get_full_name $port]]} { lappend data_inputs $port }
+    }
+    foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        if {[get_property $pin is_port]} continue
+        dict set ports [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means slow]} { error "closure: no slow-corner clock arrivals of $clock" }
+    # each leaf net of the clock with the earliest arrival at its registers; the mean is that of all the
+    # clock's registers, as the helper gives it
+    set leaves [dict create]
+    set count 0
+    dict for {pin corners} $pins {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set time [dict get $corners slow]
+        if {![dict exists $leaves $net] || $time < [dict get $leaves $net]} { dict set leaves $net $time }
+        if {[dict exists $ports [get_full_name [$pin instance]]]} { incr count }
+    }
+    set mean [dict get $means slow]
+    set moved 0
+    set taken [dict create]
+    dict for {pin corners} $pins {
+        set time [dict get $corners slow]
+        if {$time <= $mean + 0.6e-9 || ![dict exists $ports [get_full_name [$pin instance]]]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [[$iterm getInst] getLocation] x y
+        set best {}
+        set best_distance -1
+        dict for {net leaf_time} $leaves {
+            if {$leaf_time > $mean + 0.4e-9 || ([dict exists $taken $net] && [dict get $taken $net] >= 2)} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [[$driver getInst] getLocation] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance > 200 * $dbu} continue
+            if {$best_distance < 0 || $distance < $best_distance} { set best $net; set best_distance $distance }
+        }
+        if {$best eq ""} {
+            puts [format "closure: %s at %.3f ns (port mean %.3f), no earlier leaf within 200 um" [get_full_name $pin] [expr {$time * 1e9}] [expr {$mean * 1e9}]]
+            continue
+        }
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $best
+        dict incr taken $best
+        foreach net [list $old $best] { est::estimate_parasitic_net [get_nets [$net getName]] }
+        puts [format "closure: %s at %.3f ns (port mean %.3f) moves from %s to %s (%.3f ns), %.0f um away" [get_full_name $pin] \
+            [expr {$time * 1e9}] [expr {$mean * 1e9}] [$old getName] [$best getName] [expr {[dict get $leaves $best] * 1e9}] \
+            [expr {double($best_distance) / $dbu}]]
+        incr moved
+    }
+    puts "closure: $count port registers of $clock, $moved moved to an earlier leaf"
 }
 
 proc move_read_selects {} {
@@ -326,7 +629,32 @@ proc move_read_selects {} {
     return $select_moves
 }
 
-for {set round $start} {$round <= $rounds} {incr round} {
+# First, in a session of its own, the cells that drive nothing leave the round's input; the nets whose pins
+# that changes keep their wires, and so their extracted load, until the round has repaired, and are then
+# routed again with the round's changes. The round runs in a session of its own: the antenna repair keeps
+# pointers to removed cells within a session, and nets without wires at the antenna repair came out of it
+# with empty wires, which the detailed router refuses (closure-4: signal 11 in
+# grt::RepairAntennas::setDiodeLoc; DRT-0310 on u_in_buf.selected_data[27]).
+if {[info exists ::env(CLOSURE_PRUNE)]} {
+    set round $::env(CLOSURE_ROUND)
+    load_corner_stage [expr {$round == 1 ? "build/antenna/$top.odb" : "build/closure/round[expr {$round - 1}].odb"}] 1
+    set pins_before [net_pins]
+    remove_dead_cells
+    set changed [changed_nets $pins_before]
+    set channel [open build/closure/round${round}_pruned.nets w]
+    puts $channel [join $changed \n]
+    close $channel
+    puts "closure: round $round, [llength $changed] nets changed by the removal of cells that drove nothing"
+    renumber_diodes
+    write_db build/closure/round${round}_pruned.odb
+    exit
+}
+
+if {[info exists ::env(CLOSURE_ROUND)]} {
+    set round $::env(CLOSURE_ROUND)
+    set input build/closure/round${round}_pruned.odb
+    load_corner_stage $input 1
+
     # nets that the repair adds or changes get Steiner estimates, which the SPEF overrides on every routed net
     estimate_parasitics -placement
     extract_corners $input build/closure/round${round}_in
@@ -344,6 +672,11 @@ for {set round $start} {$round <= $rounds} {incr round} {
     set diode sky130_fd_sc_hd__diode_2
     set antennas_before [check_antennas -report_file $reports/antennas_round${round}_in.rpt]
     set cells_before [llength [$block getInsts]]
+    set diode_nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $diode} continue
+        foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { dict set diode_nets [[$iterm getNet] getName] 1 } }
+    }
     if {$antennas_before > 0} { repair_antennas $diode -iterations 1 -allow_congestion }
     puts "closure: round $round, $antennas_before nets over the antenna rule, [expr {[llength [$block getInsts]] - $cells_before}] diodes added"
 
@@ -353,8 +686,11 @@ for {set round $start} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     foreach corner {slow fast} { read_spef -corner $corner build/closure/round${round}_in.$corner.spef }
 
+    protect_antenna_pins $round $reports/antennas_round${round}_in.rpt $diode_nets
     set select_moves [move_read_selects]
     chain_long_nets $round
+    rehome_late_registers pclk
+    estimate_moved [move_stray_diodes [$block getNets]]
     puts "closure: round $round, $select_moves select gates moved"
 
     # Repair on the sign-off corners' parasitics, with margins for the wires still to be routed. The test
@@ -370,6 +706,7 @@ for {set round $start} {$round <= $rounds} {incr round} {
     repair_leftovers $round
     set_case_analysis 0 [get_ports test_mode]
     report_figures closure "design repaired"
+    report_check_types -max_slew -max_capacitance -violators > $reports/electrical_round${round}_repaired.rpt
     repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin 0.05 -verbose
     set_case_analysis 0 [get_ports scan_en]
@@ -377,6 +714,9 @@ for {set round $start} {$round <= $rounds} {incr round} {
     set locked [legalize_changed $places]
     report_figures closure "round $round, repaired, changed nets estimated"
     set rerouted [remove_changed_wires $pins_before]
+    set channel [open build/closure/round${round}_pruned.nets r]
+    incr rerouted [remove_wires [split [string trim [read $channel]] \n]]
+    close $channel
     puts "closure: round $round, $locked cells locked, wires of $rerouted nets removed"
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_round$round.rpt
     puts "closure: round $round, wires of [release_failing_paths] nets on failing paths removed"
@@ -392,8 +732,25 @@ for {set round $start} {$round <= $rounds} {incr round} {
     set antennas_after [check_antennas -report_file $reports/antennas_round$round.rpt]
     puts "closure: round $round, $antennas_before nets over the antenna rule before, $antennas_after after"
     write_db build/closure/round$round.odb
-    set input build/closure/round$round.odb
+    exit
 }
+
+for {set round $start} {$round <= $rounds} {incr round} {
+    file delete build/closure/round${round}_pruned.odb build/closure/round${round}_pruned.nets build/closure/round$round.odb
+    set ::env(CLOSURE_ROUND) $round
+    set ::env(CLOSURE_PRUNE) 1
+    puts "closure: round $round, log build/closure/round${round}_pruned.log and round$round.log"
+    if {[catch {exec openroad -no_init -no_splash -exit [info script] >& build/closure/round${round}_pruned.log} message]} {
+        error "closure: round $round, removal of cells that drive nothing stopped: $message"
+    }
+    unset ::env(CLOSURE_PRUNE)
+    if {[catch {exec openroad -no_init -no_splash -exit [info script] >& build/closure/round$round.log} message]} {
+        error "closure: round $round stopped: $message"
+    }
+    if {![file exists build/closure/round$round.odb]} { error "closure: round $round wrote no database" }
+}
+unset -nocomplain ::env(CLOSURE_ROUND)
+load_corner_stage build/closure/round$rounds.odb 1
 
 check_constraints
 save_stage closure

@@ -100,19 +100,35 @@ proc legalize_changed {places} {
     return [llength $locked]
 }
 
-# a net whose pins changed or moved loses its wire and is routed again
-proc remove_changed_wires {pins_before} {
-    set block [ord::get_db_block]
-    set removed 0
+# the names of the nets whose pins changed or moved
+proc changed_nets {pins_before} {
+    set changed {}
     dict for {name pins} [net_pins] {
         if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-        set wire [[$block findNet $name] getWire]
+        lappend changed $name
+    }
+    return $changed
+}
+
+# the named nets that still stand lose their wires, to be routed again; returns their count
+proc remove_wires {names} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr removed
         }
     }
     return $removed
+}
+
+# a net whose pins changed or moved loses its wire and is routed again
+proc remove_changed_wires {pins_before} {
+    return [remove_wires [changed_nets $pins_before]]
 }
 
 # guides for a rerouted net: a minimum spanning tree over its pins' gcells, an L for each edge, horizontal
@@ -267,11 +283,9 @@ proc guide_net {net} {
     return 1
 }
 
-# The incremental global route sends some rerouted nets round the congested lanes (eco-2: a lane net of
-# 111 um came out 607 um long, and setup fell from +0.001 ns estimated to -2.49 ns extracted). A rerouted
-# net whose guides run over one and a half times its spanning tree gets straight guides instead, and the
-# detailed router makes the room.
-proc straighten_detours {stage margin alternatives} {
+# The gcell grid, the macros shrunk by a margin of gcells and the columns of the channels between them, for
+# straight guides and for paths through the channels
+proc guide_setup {margin alternatives} {
     global guide_grid run_macros stack_macros channel_columns guide_alternatives
     set guide_alternatives $alternatives
     set block [ord::get_db_block]
@@ -306,6 +320,16 @@ proc straighten_detours {stage margin alternatives} {
         }
         lappend channel_columns [expr {[lindex $spans end 1] / $gcell + 3}]
     }
+    return $gcell
+}
+
+# The incremental global route sends some rerouted nets round the congested lanes (eco-2: a lane net of
+# 111 um came out 607 um long, and setup fell from +0.001 ns estimated to -2.49 ns extracted). A rerouted
+# net whose guides run over one and a half times its spanning tree gets straight guides instead, and the
+# detailed router makes the room.
+proc straighten_detours {stage margin alternatives} {
+    set block [ord::get_db_block]
+    set gcell [guide_setup $margin $alternatives]
     set detoured {}
     set straightened 0
     foreach net [$block getNets] {
