@@ -61,7 +61,37 @@ The stage grew over the rounds, each run from the script as it then stood: round
 repair, the select moves (the first repeater a share of the way from the macro pin), the repair and
 straight guides with the other L; round 2 the same; round 3 added the estimates of moved nets, the
 repair of what the resizer leaves without the diodes, the first repeater at the macro pin, the release of
-failing paths and the channel paths; round 4 the diodes moved back to their gates.
+failing paths and the channel paths; the stopped round 4 on closure-3 (closure-4) the diodes moved back to
+their gates and straight repeater chains; the second round 4 on closure-3 (closure-4b)
+the sessions, the removal, the antenna buffers, the chains along a clear path and the pclk register moves
+below. The last two items below (every stray diode before the resizer, and cells aimed outside the macro
+row) came from closure-4b's report after repair and have not run yet.
+
+Since round 4 each round runs in OpenROAD sessions of its own, started by the stage's script: first a
+session that removes the cells that drive nothing but diodes, with their diodes (again until none is
+left) and the diodes that then stand over 30 um from every gate of their input nets, and numbers the
+remaining diodes again from 1; then the round. The repair had left such cells behind: ``repair_design``
+and ``repair_timing`` count diodes as loads, and when they move a net's gates to a new buffer, the old
+driver keeps the diodes and its wire (closure-3: 51 such cells, among them a clkbuf_16 clone on the
+classifier's failing net that pulled the net 0.7 mm further west, 2.44 ns of slew at its input). The
+removal runs apart from the round because the antenna repair keeps pointers to removed cells within a
+session (signal 11 in ``grt::RepairAntennas::setDiodeLoc``) and names its diodes from the first free
+number, so that a gap in the names made it create a name that was taken (signal 11 again); and because
+nets left without wires at the antenna repair came out of it with empty wires, which the detailed router
+refuses (DRT-0310). The nets whose pins the removal changed keep their wires, and so their extracted load,
+until the round's repair is done, and are then routed again with the round's own changes.
+
+New in the round itself: a pin over the antenna rule on a net that already carried diodes before the
+round gets a buf_16 beside its gate (its input's gate area is 9 to 12 times a register's data input), since
+the nets left broke the side-area rule on met3 and met4 with diodes that the router had joined through a
+higher layer; the repeater chain of a long net on a failing path follows an L clear of the macros, or the
+channel between two macros, instead of the straight line across the macro row; a port register of pclk
+whose clock arrives over 0.6 ns after the clock's mean moves to the nearest leaf within 200 um that
+arrives no later than the mean plus 0.4 ns, two registers a leaf at most (the port registers are those that
+a data port reaches through logic alone, or that reach a port so: 178, as sign-off counts them); every
+diode over 30 um from all gates of its net (10 um from a macro pin) moves back beside its gate before the
+resizer runs; and a cell aimed at a pin on the side of a macro, which stands in a channel without rows,
+is aimed at the row just outside the macro row instead.
 
 Round 1 (run closure-1, on ant-1)
 ---------------------------------
@@ -75,34 +105,40 @@ global-route trials).
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 30 14 14 14 14 14
 
    * - figure (slow corner setup and slew, fast corner hold)
      - ant-1
      - closure-1
      - closure-2
      - closure-3
+     - closure-4b
    * - setup WNS, TNS
      - -0.372, -4.271 ns
      - -0.390, -0.543 ns
      - -2.197, -2.197 ns
      - -1.205, -1.205 ns
+     - -0.549, -0.549 ns
    * - hold WNS
      - +0.101 ns
      - +0.084 ns
      - +0.083 ns
      - +0.081 ns
+     - +0.079 ns
    * - slew, capacitance pins
      - 321, 41
      - 64, 33
      - 54, 22
      - 44, 7
+     - 40, 1
    * - antenna nets
      - 214
      - 131
      - 43
      - 17
+     - 14
    * - detailed-route markers
+     - 0
      - 0
      - 0
      - 0
@@ -200,3 +236,66 @@ the 193 gcells at y = 600 to 650 um), so the change was not kept; the closure st
 selects of failing reads. The synthesis for the RTL proof (memory -nowiden, no fsm pass, -keepdc in the
 lanes) grew the global route's wire by 14% and its overflow 46-fold with the current placement (b1), so it
 is not taken either; run record "Synthesis for the RTL proof".
+
+Round 4 again (run closure-4b, on closure-3)
+--------------------------------------------
+
+With the committed stage of commit ec7e6c5 but for its last two additions, from closure-3
+(``CLOSURE_START=4``):
+
+- The first session removed 51 cells that drove nothing but diodes (3 xor2_1 from synthesis, 8 conb_1
+  tie cells, 13 clkbuf_1 ``load_slew`` buffers, 27 ``rebuffer``/``clone`` cells of the closure rounds,
+  among them ``clone5085``, whose input had 2.44 ns of slew on the classifier's failing net), with 218
+  diodes; 38 nets changed their pins, and 4,331 of the 4,985 diodes were numbered again.
+- The round's input read -1.177 ns, 41 slew and 7 capacitance pins (the changed nets still with their
+  old wires), and 17 antenna nets (19 pins). 43 diodes went onto them, and 8 of the 19 pins, whose nets
+  had carried diodes before (2 to 32 each), got a buf_16 beside their gate.
+- One select gate moved (598 um onto ``u_in_buf.near_data[23]``); the three nets of the classifier path
+  were chained with 6 buf_8: net357 along an L (1,195 um, 2), net5088 through the channel between IN3 and
+  TAP (1,526 um, 3) and net355 along an L (821 um, 1); the two pclk port registers over 0.6 ns late moved
+  to ``clock_leaf_1277`` (3.169 ns): ``u_regs.chip_shift[1]_reg`` from 3.600 ns (147 um) and
+  ``u_regs.config_set[20]_reg`` from 3.599 ns (180 um), against a mean of 2.822 ns.
+- ``repair_design`` found 46 slew and 45 capacitance pins, put in 5 buffers and resized 1 cell; 3 SRAM
+  input drivers sized up; 18 diodes moved back to their gates, 3 macro-pin repeaters moved and 3 pins
+  buffered. Setup was then -0.374 ns estimated; setup repair put in 3 buffers, resized 3 and swapped the
+  pins of 2, for +0.073 ns estimated, hold +0.081 ns, capacitance 0 and 38 slew pins. 104 nets lost their
+  wires, 52 of them detoured and all 52 got straight or channel guides.
+- The detailed router (14 threads) went from 3,631 violations to 83 in 21 passes (28 min), and then ran
+  the guides-tiles passes that it uses below 100 violations: 83 to 50 in 30 min, 50 to 24 in 25 min,
+  24 to 23 in 69 min and 23 to 10 in 9 min, each with one worker running alone on one thread for nearly
+  all of the pass, and a stubborn-tiles pass took the last 10 to 0: 28 passes, 3 h 02 min. Antenna nets
+  17 to 14 (check_antennas).
+
+The stage's extraction of the result (closure-4b): setup -0.549 ns on the same single endpoint, hold
++0.079 ns, 40 slew and 1 capacitance pin at ss. The classifier path is now a clean repeater chain: 11
+buffers carry the data 3.4 mm from the north band at x = 3.9 mm, through the channel, to the register at
+x = 0.55 mm in 3.7 ns, after 8.8 ns of the classifier's own logic and clock; what is left of the miss is
+the distance itself. Its register's own output paths have +3.8 ns, so a later clock at the register (a
+later leaf, as the pclk registers moved to an earlier one) or the register moved towards its data would
+close it; neither has been tried.
+
+What the round's report after repair showed, for the next round: of the 38 slew pins, 16 are SRAM
+address and write-enable inputs at 0.15 to 0.19 ns against 0.15. These pins stand on the macros' sides,
+up to 165 um into the 60 um channels, which hold no rows; a repeater aimed at the pin was legalized back
+to where it stood, 41 um east of the channel (SYM1 addr0[6]: buf_16 at 0.141 ns with 77 fF, of which 64
+fF is wire). Four are on net4807, 2.7 mm routed from the south band at x = 1,432 um to a mux2 and a nand2
+in the north band at x = 2,234 um, which the resizer judges by its pins and leaves; and 19 are diodes of
+net5049, which stand 1 mm from the net's only gate: ``repair_design`` had counted them as loads and put
+them on a buffer of their own before ``repair_leftovers`` could move them. Hence the two last additions:
+every stray diode moves beside its gate before the resizer runs, and a cell for a pin on a macro's side is
+aimed at the row just outside the macro row, under or over the pin.
+
+The detailed router's passes below 100 violations are now the limit of the stage: on this design they
+ran one worker alone for 25 min (closure-3), over 75 min (closure-4, stopped) and 30, 25, 69 and 9 min
+(closure-4b), two thirds of the stage's time. Which worker it is, and why, was not found: the router's log
+at verbose level 1 does not name the worker's box. A trial that stops the router after 21 passes and
+routes the nets of the remaining markers again was started on closure-4b's guided database and stopped
+unfinished when the round converged.
+
+The whole ``signoff run --record`` on closure-4b (build/signoff/full7, 2,564 s) gave SIGNOFF FAIL: its
+only failing check was clocks, on the pending row for the pclk port skew, which is now 0.433 ns against
+0.75 (the latest port register u_regs.config_set[20]_reg at 3.256 ns against a mean of 2.823; 0.784 on
+closure-3), so the row was removed; ``signoff run --only clocks`` then passed (404 s). Open: setup
+-0.549 ns on u_classifier.power[2] only, hold met (+0.079 ns at ff), 40 slew pins and 1 capacitance pin
+at ss and none at tt or ff, 14 antenna nets, and the rtl check as before. DRC, LVS, routing, IR drop
+(0.96%) and the other checks pass.

@@ -80,3 +80,5 @@ closure-2,Closure stage,closure round 2 on closure-1,-2.197,-2.197,0.083,,0,,,"5
 closure-3,Closure stage,closure round 3 on closure-2,-1.205,-1.205,0.081,,0,,,"127 diodes; repair_design 15 buffers and 4 resized, 10 SRAM drivers sized up, 12 macro-pin repeaters moved to their pins, 8 cell outputs given a buf_8; 67 nets rerouted (35 detoured, all given straight or channel guides); router 4,112 to 0 in 22 passes (1 h 08 min); antenna 43 to 17; 44 slew and 7 capacitance pins; u_classifier.power[2] still fails"
 closure-3 signoff,Closure stage,whole sign-off run,-1.205,-1.205,0.081,,,799354,,"signoff run --record on closure-3 (build/signoff/full6), 2,813 s: SIGNOFF OPEN; 24 pass incl. lock, DRC, LVS, routing, sdc, gatesim, mutants, IR (0.96%); open: slack (1 endpoint), electrical (44 slew and 7 capacitance pins at ss), antenna 17, clocks (pclk port skew 0.784 against 0.75, new), rtl; runs/signoff.csv rewritten"
 closure-4,Closure stage,closure round 4 on closure-3 (stopped),,,,,,,,"31 diodes, 2 long nets on the failing path chained with 3 buf_8, 18 diodes moved back to their gates, 3 macro-pin repeaters moved; estimated +0.101 after repair; 91 nets rerouted; router 1,564 to 100 in 4 passes, then one worker ran alone for over 75 min at 100 violations in the fifth pass; stopped, no database kept"
+closure-4b,Closure stage,closure round 4 on closure-3 again,-0.549,-0.549,0.079,,0,,,"stage of commit ec7e6c5 without its last two additions, CLOSURE_START=4: 51 cells that drove nothing removed with 218 diodes; 43 diodes and 8 buf_16 beside antenna pins; 1 select moved; classifier path chained with 6 buf_8 along an L and through the IN3/TAP channel; 2 pclk port registers moved to an earlier leaf; estimated +0.073 ns after repair; 104 nets rerouted; router 3,631 to 0 in 28 passes, 3 h 02 min on 14 threads (guides-tiles passes of 30, 25, 69 and 9 min with one worker alone); antenna nets 17 to 14; 40 slew and 1 capacitance pin at ss; setup misses on u_classifier.power[2] only"
+closure-4b signoff,Closure stage,whole sign-off run,-0.549,-0.549,0.079,,,799075,,"signoff run --record on closure-4b (build/signoff/full7), 2,564 s: SIGNOFF FAIL only on the clocks pending row, whose miss is gone (pclk port skew 0.433 ns against 0.75; row removed); open: slack (1 endpoint), electrical (40 slew and 1 capacitance pin at ss), antenna 14, rtl; DRC, LVS, routing, IR (0.96%) pass; runs/signoff.csv rewritten"
