@@ -631,10 +631,12 @@ proc move_read_selects {} {
 
 # First, in a session of its own, the cells that drive nothing leave the round's input; the nets whose pins
 # that changes keep their wires, and so their extracted load, until the round has repaired, and are then
-# routed again with the round's changes. The round runs in a session of its own: the antenna repair keeps
-# pointers to removed cells within a session, and nets without wires at the antenna repair came out of it
-# with empty wires, which the detailed router refuses (closure-4: signal 11 in
-# grt::RepairAntennas::setDiodeLoc; DRT-0310 on u_in_buf.selected_data[27]).
+# routed again with the round's changes (nets left without wires at the antenna repair came out of it with
+# empty wires, which the detailed router refuses: DRT-0310 on u_in_buf.selected_data[27] in closure-4b's
+# first attempt). The round then runs in a session of its own, on a database that the global router and
+# the antenna repair read fresh. The antenna repair's signal 11 in grt::RepairAntennas::setDiodeLoc came
+# with the removal in the same session and in a session of its own alike; its cause was the gap in the
+# diodes' names (renumber_diodes).
 if {[info exists ::env(CLOSURE_PRUNE)]} {
     set round $::env(CLOSURE_ROUND)
     load_corner_stage [expr {$round == 1 ? "build/antenna/$top.odb" : "build/closure/round[expr {$round - 1}].odb"}] 1

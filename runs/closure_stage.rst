@@ -70,15 +70,18 @@ row) came from closure-4b's report after repair and have not run yet.
 Since round 4 each round runs in OpenROAD sessions of its own, started by the stage's script: first a
 session that removes the cells that drive nothing but diodes, with their diodes (again until none is
 left) and the diodes that then stand over 30 um from every gate of their input nets, and numbers the
-remaining diodes again from 1; then the round. The repair had left such cells behind: ``repair_design``
-and ``repair_timing`` count diodes as loads, and when they move a net's gates to a new buffer, the old
-driver keeps the diodes and its wire (closure-3: 51 such cells, among them a clkbuf_16 clone on the
+remaining diodes again from 1; then the round. The repair had left such cells behind; as far as the
+nets show (this was read from the nets, not from the resizer's source), ``repair_design`` and
+``repair_timing`` count diodes as loads, and when they move a net's gates to a new buffer, the old driver
+keeps the diodes and its wire (closure-3: 51 such cells, among them a clkbuf_16 clone on the
 classifier's failing net that pulled the net 0.7 mm further west, 2.44 ns of slew at its input). The
-removal runs apart from the round because the antenna repair keeps pointers to removed cells within a
-session (signal 11 in ``grt::RepairAntennas::setDiodeLoc``) and names its diodes from the first free
-number, so that a gap in the names made it create a name that was taken (signal 11 again); and because
-nets left without wires at the antenna repair came out of it with empty wires, which the detailed router
-refuses (DRT-0310). The nets whose pins the removal changed keep their wires, and so their extracted load,
+antenna repair then stopped with signal 11 (``grt::RepairAntennas::setDiodeLoc``), with the removal in
+the round's session and in a session of its own alike: it names its diodes from the first free number,
+so a gap in the names made it create a name that was taken; hence the renumbering. Nets left without
+wires at the antenna repair came out of it with empty wires, which the detailed router refuses
+(DRT-0310); hence the wires kept until the repair is done. The removal stays in a session of its own, so
+that the round's global router and antenna repair read a database without the removed cells; whether
+that is needed was not tested. The nets whose pins the removal changed keep their wires, and so their extracted load,
 until the round's repair is done, and are then routed again with the round's own changes.
 
 New in the round itself: a pin over the antenna rule on a net that already carried diodes before the
