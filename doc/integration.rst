@@ -67,10 +67,10 @@ Edges
      - met5
 
 The *Dwina-MUD pin order* lists every pin with its position, layer and direction. It is generated from
-the final DEF of run closure-3 (identical to the ones of runs eco-4 and route-2), whose pins stand where the pin
-placement stage put them, and it fails to
-generate if a signal pin lies on the east edge or on no edge. The north and south orders are the ones that the front end and
-the demapper must agree to.
+the final database of run closure-4b, whose pins stand where the pin placement stage put them, as in
+runs closure-3, eco-4 and route-2, and it fails to generate if a signal pin lies on the east edge or on no
+edge. The north and south orders are the ones that the front end and the demapper
+must agree to.
 
 The one-bit ``tuser`` fields of the two slave streams are declared ``[0:0]`` in the RTL, but synthesis
 turns them into scalar ports, so the netlists and the layout name them ``s_axis_sample_tuser`` and
@@ -173,11 +173,10 @@ Views
 
 ``make views`` writes the hand-off views into ``build/views`` from the final routed database
 (``build/final/dwina_mud.odb``) and its GDS. The views described here come from the routed
-database of run closure-3, which is not signed off. Routing, DRC and LVS pass on it, while 17 antenna
-nets, slew and capacitance at ss, the pclk port skew and setup at ss on one endpoint (-1.205 ns) fail,
-as the targets and results table of the project README lists, so every view describes a layout that
-must still change. In the functional
-mode the scan ports' setup checks are cut and only their hold arcs are modelled.
+database of run closure-4b, which is not signed off. Routing, DRC and LVS pass on it, while 14 antenna
+nets, slew and capacitance at ss and setup at ss on one endpoint (-0.549 ns) fail, as the targets and
+results table of the project README lists, so every view describes a layout that must still change.
+In the functional mode the scan ports' setup checks are cut and only their hold arcs are modelled.
 
 Each mode and corner is written in an OpenROAD session of its own, since with several corners loaded
 every timing model takes the slow corner's clock-to-output. The functional session of a corner extracts
@@ -242,171 +241,12 @@ arrival for inputs and smaller by it for outputs, and hold slack moves the other
 hold slack of the inputs at the wrapper is that shift, because a minimum external delay of 0 ns from the
 clock pin lies a whole mean arrival before the reference of the block's budget. The residual is what
 remains after the shift. It is reported and does not fail the test. The figures below come from the
-views of run closure-3, built and tested by hand in the order of the ``views`` and ``views-check`` rules
-(1,131 s in all: flow/views.tcl 189 s, each corner and mode 58 to 265 s, the three checks included).
+views of run closure-4b, built and tested by hand with the recipes of the ``views`` and ``views-check``
+rules (636 s in all: flow/views.tcl 147 s, each corner and mode 52 to 112 s, the three checks included).
+The tables are generated from the logs of that run by scripts/integration_tables.py, which fails when a
+log or one of its figures is missing.
 
-.. list-table:: Worst port slack in ns, wrapper against block (functional mode, run closure-3)
-   :header-rows: 1
-
-   * - Ports
-     - Check
-     - ss wrapper
-     - ss block
-     - ss residual
-     - tt wrapper
-     - tt block
-     - tt residual
-     - ff wrapper
-     - ff block
-     - ff residual
-   * - north inputs
-     - setup
-     - 5.983
-     - 1.413
-     - +0.607
-     - 6.895
-     - 4.303
-     - +0.338
-     - 7.253
-     - 5.527
-     - +0.218
-   * - north inputs
-     - hold
-     - -3.037
-     - 0.454
-     - +0.472
-     - -1.821
-     - 0.177
-     - +0.256
-     - -1.236
-     - 0.109
-     - +0.163
-   * - north outputs
-     - setup
-     - 0.736
-     - 4.887
-     - -0.188
-     - 3.673
-     - 6.048
-     - -0.121
-     - 4.945
-     - 6.539
-     - -0.086
-   * - north outputs
-     - hold
-     - 5.342
-     - 1.582
-     - -0.203
-     - 2.941
-     - 0.796
-     - -0.109
-     - 1.911
-     - 0.463
-     - -0.060
-   * - south inputs
-     - setup
-     - 4.772
-     - 0.223
-     - +0.586
-     - 5.950
-     - 3.360
-     - +0.336
-     - 6.394
-     - 4.665
-     - +0.221
-   * - south inputs
-     - hold
-     - -2.617
-     - 0.867
-     - +0.479
-     - -1.611
-     - 0.375
-     - +0.268
-     - -1.146
-     - 0.186
-     - +0.176
-   * - south outputs
-     - setup
-     - 0.137
-     - 4.287
-     - -0.187
-     - 3.003
-     - 5.378
-     - -0.121
-     - 4.238
-     - 5.836
-     - -0.090
-   * - south outputs
-     - hold
-     - 4.716
-     - 0.961
-     - -0.208
-     - 2.647
-     - 0.498
-     - -0.105
-     - 1.756
-     - 0.310
-     - -0.062
-   * - apb inputs
-     - setup
-     - 6.028
-     - 2.522
-     - +0.684
-     - 10.145
-     - 8.183
-     - +0.346
-     - 11.639
-     - 10.334
-     - +0.227
-   * - apb inputs
-     - hold
-     - -1.872
-     - 0.607
-     - +0.343
-     - -1.163
-     - 0.243
-     - +0.210
-     - -0.815
-     - 0.128
-     - +0.135
-   * - apb outputs
-     - setup
-     - 8.578
-     - 11.543
-     - -0.143
-     - 10.858
-     - 12.553
-     - -0.079
-     - 11.817
-     - 12.961
-     - -0.066
-   * - apb outputs
-     - hold
-     - 3.991
-     - 1.314
-     - -0.145
-     - 2.155
-     - 0.626
-     - -0.087
-     - 1.402
-     - 0.369
-     - -0.045
-
-.. list-table:: Mean clock arrival at the registers in ns (functional mode, run closure-3)
-   :header-rows: 1
-
-   * - Clock
-     - ss
-     - tt
-     - ff
-   * - ``clk``
-     - 3.963
-     - 2.254
-     - 1.508
-   * - ``pclk``
-     - 2.822
-     - 1.616
-     - 1.078
+.. include:: integration_tables.rst
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -417,9 +257,10 @@ estimate, which the comment line of those Liberty files states.
 
 The timing models hold each setup and hold constraint as a single value, taken with an ideal transition
 at the input pin, and each port's wire inside the block is folded into that value. At the wrapper an
-input therefore looks up to 0.68 ns better for setup and 0.48 ns better for hold than in the block
-timed flat at ss (0.35 and 0.27 ns at tt, 0.23 and 0.18 ns at ff), while outputs agree within 0.21 ns
-(run closure-3). Chip timing of the inputs must keep that margin until
+input therefore looks up to |ss input setup residual| ns better for setup and |ss input hold residual|
+ns better for hold than in the block timed flat at ss (|tt input setup residual| and
+|tt input hold residual| ns at tt, |ff input setup residual| and |ff input hold residual| ns at ff),
+while outputs agree within |output residual| ns (run closure-4b). Chip timing of the inputs must keep that margin until
 the models are written with the drivers' transitions.
 
 The LEF abstract carries no antenna data for its pins, so antenna repair at the chip level cannot see

@@ -27,7 +27,11 @@ $(VIEWS)/.done: $(STAMPS)/views build/kit/.done
 # the views of each corner in a wrapper: the LEF's pins against the Liberty, every port constrained, and
 # the port slack against the block's own
 views-check: $(VIEWS)/.done
-	for corner in $(CORNERS); do CORNER=$$corner $(OPENROAD) scripts/views_check.tcl || exit 1; done
+	for corner in $(CORNERS); do \
+	    log=$(VIEWS)/logs/views_check_$$corner.log; \
+	    CORNER=$$corner $(OPENROAD) scripts/views_check.tcl > $$log 2>&1; status=$$?; \
+	    tail -14 $$log; [ $$status = 0 ] || exit 1; \
+	done
 
 # the flow from a clean checkout to GDS and views, then the sign-off command and the own checks on the final
 # layout; every check runs even when an earlier one fails
