@@ -12,7 +12,7 @@ source flow/post_route.tcl
 # keeps the routes of nets that a round removes, and the next round's incremental route stops on them) and
 # writes build/closure/roundN.odb; CLOSURE_START restarts at a later round from the database of the round
 # before.
-set rounds 4
+set rounds 5
 set start [expr {[info exists ::env(CLOSURE_START)] ? $::env(CLOSURE_START) : 1}]
 set reports build/closure/reports
 file mkdir $reports
@@ -152,66 +152,89 @@ proc polyline_length {points} {
     return $total
 }
 
-# A net on a failing path that runs far to a single load gets a chain of buf_8 repeaters, one for each
-# 500 um of its path, along the path that its wire can take: an L clear of the macros, or through the
-# channel between two of them. The resizer judges a routed net by its pins' spanning tree and leaves these
-# nets as they are (closure-3: the classifier's net to u_classifier.power[2] runs 1.2 mm on met1 from one
-# buf_16 to the next, 1.08 ns, and the next one 2.6 mm through the channel beside IN3). A chain on the
-# straight line between the pins put its repeaters on the macro row, from where legalization moved them to
-# either band (closure-4, stopped).
+# A net on a failing path that runs far to a single load, or to loads that stand together, gets a chain
+# of buf_8 repeaters, one for each 500 um of its path, along the path that its wire can take: an L clear
+# of the macros, or through the channel between two of them. The resizer judges a routed net by its pins'
+# spanning tree and leaves these nets as they are (closure-3: the classifier's net to
+# u_classifier.power[2] runs 1.2 mm on met1 from one buf_16 to the next, 1.08 ns, and the next one 2.6 mm
+# through the channel beside IN3). A chain on the straight line between the pins put its repeaters on the
+# macro row, from where legalization moved them to either band (closure-4, stopped).
 proc chain_long_nets {round} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set gcell [guide_setup 2 1]
     set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-    set chained 0
-    set inserted 0
-    set done {}
+    set candidates {}
     foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output"} continue
             set net [get_nets -quiet -of_objects $pin]
-            if {$net eq "" || [dict exists $done [get_full_name $net]]} continue
-            dict set done [get_full_name $net] 1
-            set dbnet [sta::sta_to_db_net $net]
-            if {[$dbnet getSigType] ne "SIGNAL"} continue
-            set loads {}
-            foreach iterm [$dbnet getITerms] {
-                if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $diode} { lappend loads $iterm }
-            }
-            set driver [$dbnet getFirstOutput]
-            if {[llength $loads] != 1 || $driver eq "NULL"} continue
-            lassign [$driver getAvgXY] - x0 y0
-            lassign [[lindex $loads 0] getAvgXY] - x1 y1
-            set a [list [expr {$x0 / $gcell}] [expr {$y0 / $gcell}]]
-            set b [list [expr {$x1 / $gcell}] [expr {$y1 / $gcell}]]
-            lassign [clear_path_bends $a $b] clear bends
-            set points [list [list $x0 $y0]]
-            foreach bend $bends {
-                lappend points [list [expr {([lindex $bend 0] + 0.5) * $gcell}] [expr {([lindex $bend 1] + 0.5) * $gcell}]]
-            }
-            lappend points [list $x1 $y1]
-            set span [polyline_length $points]
-            set count [expr {int($span / (500.0 * $dbu))}]
-            if {$count < 1} continue
-            set current $net
-            for {set k 1} {$k <= $count} {incr k} {
-                lassign [polyline_point $points [expr {double($k) / ($count + 1)}]] x y
-                set name closure${round}_chain${chained}_$k
-                insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $current -buffer_name $name -net_name $name \
-                    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
-                set current [get_nets -of_objects [get_pins -of_objects [get_cells $name*] -filter "direction == output"]]
-                incr inserted
-            }
-            # the first piece keeps the whole net's extracted wire in the timer until it is estimated
-            est::estimate_parasitic_net $net
-            puts [format "closure: %s, %.0f um %s, %d repeaters" [get_full_name $net] [expr {$span / $dbu}] \
-                [expr {$clear ? ([llength $bends] > 1 ? "through a channel" : "as an L") : "straight across the macros"}] $count]
-            incr chained
+            if {$net ne ""} { dict set candidates [get_full_name $net] $net }
         }
     }
-    puts "closure: round $round, $chained long nets on failing paths chained with $inserted repeaters"
+    # nets whose far loads are over the slew limit, from the same cause (closure-4b: net4807 runs 2.7 mm
+    # round the macro row from a buf_16 to a mux2 and a nand2 that stand 10 um apart, 1.84 ns)
+    foreach {kind name} [electrical_violators] {
+        set pin [get_pins -quiet $name]
+        if {$kind ne "slew" || $pin eq "" || [get_property $pin direction] ne "input"} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { dict set candidates [get_full_name $net] $net }
+    }
+    set gcell [guide_setup 2 1]
+    set chained 0
+    set inserted 0
+    dict for {name net} $candidates {
+        set dbnet [sta::sta_to_db_net $net]
+        if {[$dbnet getSigType] ne "SIGNAL"} continue
+        set loads {}
+        foreach iterm [$dbnet getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $diode} { lappend loads $iterm }
+        }
+        set driver [$dbnet getFirstOutput]
+        if {![llength $loads] || $driver eq "NULL"} continue
+        # the loads must stand together, within 50 um of their centre
+        set x1 0.0
+        set y1 0.0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] - x y
+            set x1 [expr {$x1 + $x / [llength $loads]}]
+            set y1 [expr {$y1 + $y / [llength $loads]}]
+        }
+        set spread 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] - x y
+            set spread [expr {max($spread, abs($x - $x1) + abs($y - $y1))}]
+        }
+        if {$spread > 50 * $dbu} continue
+        lassign [$driver getAvgXY] - x0 y0
+        set a [list [expr {int($x0 / $gcell)}] [expr {int($y0 / $gcell)}]]
+        set b [list [expr {int($x1 / $gcell)}] [expr {int($y1 / $gcell)}]]
+        lassign [clear_path_bends $a $b] clear bends
+        set points [list [list $x0 $y0]]
+        foreach bend $bends {
+            lappend points [list [expr {([lindex $bend 0] + 0.5) * $gcell}] [expr {([lindex $bend 1] + 0.5) * $gcell}]]
+        }
+        lappend points [list $x1 $y1]
+        set span [polyline_length $points]
+        set count [expr {int($span / (500.0 * $dbu))}]
+        if {$count < 1} continue
+        set current $net
+        for {set k 1} {$k <= $count} {incr k} {
+            lassign [polyline_point $points [expr {double($k) / ($count + 1)}]] x y
+            set buffer closure${round}_chain${chained}_$k
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $current -buffer_name $buffer -net_name $buffer \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+            set current [get_nets -of_objects [get_pins -of_objects [get_cells $buffer*] -filter "direction == output"]]
+            incr inserted
+        }
+        # the first piece keeps the whole net's extracted wire in the timer until it is estimated
+        est::estimate_parasitic_net $net
+        puts [format "closure: %s, %.0f um %s to %d loads, %d repeaters" $name [expr {$span / $dbu}] \
+            [expr {$clear ? ([llength $bends] > 1 ? "through a channel" : "as an L") : "straight across the macros"}] \
+            [llength $loads] $count]
+        incr chained
+    }
+    puts "closure: round $round, $chained long nets chained with $inserted repeaters"
 }
 
 # pins over their slew or load limit, from the report of the checks: a list of "slew" or "capacitance"
@@ -629,6 +652,117 @@ proc move_read_selects {} {
     return $select_moves
 }
 
+# The clock branch that a clock net hangs on: the first cell above it, through the tree's buffers and
+# inverters, that is neither (a clock gate, or the port's net when the tree reaches the port).
+proc clock_branch {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return [$net getName] }
+        set inst [$driver getInst]
+        if {![regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName]]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return [$inst getName] }
+    }
+}
+
+# A register whose data input fails setup at the end of a long repeater chain, while the paths from its
+# output have slack to spare, moves along the chain towards its data: its data input joins the chain at the
+# first repeater (counted from the register) that saves the miss and 0.8 ns more, at most half the sum of
+# the two slacks, and its clock pin joins the nearest leaf of its own clock branch. The repeaters after the
+# joint then drive nothing, and the removal of dead cells takes them. The slacks are those of the round's
+# input, extracted (closure-4b: u_classifier.power[2]_reg missed by 0.549 ns at the end of 11 repeaters,
+# 3.4 mm from the classifier's logic, with 3.8 ns to spare on its output). Runs in the session that removes
+# dead cells, before the removal; returns the moved registers.
+proc move_registers_towards_data {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved {}
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        dict incr leaves [$clock getNet]
+    }
+    set branches {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
+        set slack [get_property $path slack]
+        set end_pin [get_property $path endpoint]
+        set cell [get_cells -quiet -of_objects $end_pin]
+        if {$cell eq ""} continue
+        set register [sta::sta_to_db_inst $cell]
+        if {![[$register getMaster] isSequential] || [[$register getMaster] isBlock]} continue
+        set data [$register findITerm [get_property $end_pin lib_pin_name]]
+        set clock [$register findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        lassign [buffers_before $data] buffers gate
+        if {[llength $buffers] < 2} continue
+        set arrivals {}
+        foreach point [get_property $path points] {
+            dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+        }
+        set data_arrival [dict get $arrivals [get_full_name $end_pin]]
+        set output_slack {}
+        set clock_pin {}
+        foreach pin [get_pins -of_objects $cell] { if {[get_property $pin lib_pin_name] eq "CLK"} { set clock_pin $pin } }
+        if {$clock_pin eq ""} continue
+        foreach output [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1] {
+            set output_slack [get_property $output slack]
+        }
+        if {$output_slack eq ""} continue
+        set target [expr {min(-$slack + 0.8, ($output_slack - $slack) / 2.0)}]
+        if {$target < -$slack + 0.2} {
+            puts [format "closure: %s misses by %.3f ns, its output has %.3f ns: not moved" [$register getName] $slack $output_slack]
+            continue
+        }
+        set joint {}
+        foreach buffer $buffers {
+            set pin [$buffer getName]/X
+            if {![dict exists $arrivals $pin]} break
+            if {$data_arrival - [dict get $arrivals $pin] >= $target} { set joint $buffer; break }
+        }
+        if {$joint eq ""} {
+            puts [format "closure: %s misses by %.3f ns, no repeater saves %.3f ns" [$register getName] $slack $target]
+            continue
+        }
+        set saving [expr {$data_arrival - [dict get $arrivals [$joint getName]/X]}]
+        lassign [$register getLocation] x0 y0
+        lassign [$joint getLocation] x y
+        $data disconnect
+        $data connect [[$joint findITerm X] getNet]
+        $register setLocation $x $y
+        # the nearest leaf of the same branch, with room for one more register
+        set old_leaf [$clock getNet]
+        set branch [clock_branch $old_leaf]
+        set best {}
+        set best_distance -1
+        dict for {leaf count} $leaves {
+            if {$count >= 24} continue
+            set driver [$leaf getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [[$driver getInst] getLocation] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$best_distance >= 0 && $distance >= $best_distance} continue
+            if {![dict exists $branches $leaf]} { dict set branches $leaf [clock_branch $leaf] }
+            if {[dict get $branches $leaf] ne $branch} continue
+            set best $leaf
+            set best_distance $distance
+        }
+        if {$best ne "" && $best ne $old_leaf} {
+            $clock disconnect
+            $clock connect $best
+            dict incr leaves $best
+            dict incr leaves $old_leaf -1
+        }
+        puts [format "closure: %s (%.3f ns, output %.3f ns) moves %.0f um to %s, saving %.3f ns; clock from %s to %s, %.0f um away" \
+            [$register getName] $slack $output_slack [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}] [$joint getName] \
+            $saving [$old_leaf getName] [[$clock getNet] getName] [expr {$best_distance / double($dbu)}]]
+        lappend moved $register
+    }
+    puts "closure: [llength $moved] registers moved towards their data"
+    return $moved
+}
+
 # First, in a session of its own, the cells that drive nothing leave the round's input; the nets whose pins
 # that changes keep their wires, and so their extracted load, until the round has repaired, and are then
 # routed again with the round's changes (nets left without wires at the antenna repair came out of it with
@@ -639,9 +773,19 @@ proc move_read_selects {} {
 # diodes' names (renumber_diodes).
 if {[info exists ::env(CLOSURE_PRUNE)]} {
     set round $::env(CLOSURE_ROUND)
-    load_corner_stage [expr {$round == 1 ? "build/antenna/$top.odb" : "build/closure/round[expr {$round - 1}].odb"}] 1
+    set input [expr {$round == 1 ? "build/antenna/$top.odb" : "build/closure/round[expr {$round - 1}].odb"}]
+    load_corner_stage $input 1
     set pins_before [net_pins]
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set places [$inst getName] [cell_place $inst] }
+    estimate_parasitics -placement
+    extract_corners $input build/closure/round${round}_prune
+    set registers [move_registers_towards_data]
+    set channel [open build/closure/round${round}_moved.insts w]
+    puts $channel [join [lmap inst $registers { $inst getName }] \n]
+    close $channel
     remove_dead_cells
+    if {[llength $registers]} { legalize_changed $places }
     set changed [changed_nets $pins_before]
     set channel [open build/closure/round${round}_pruned.nets w]
     puts $channel [join $changed \n]
@@ -687,6 +831,11 @@ if {[info exists ::env(CLOSURE_ROUND)]} {
     global_route -start_incremental
     estimate_parasitics -placement
     foreach corner {slow fast} { read_spef -corner $corner build/closure/round${round}_in.$corner.spef }
+    # the registers moved in the removal's session still have the wires of their old places
+    set channel [open build/closure/round${round}_moved.insts r]
+    set registers [lmap name [split [string trim [read $channel]] \n] { $block findInst $name }]
+    close $channel
+    puts "closure: round $round, [estimate_moved $registers] nets of [llength $registers] moved registers estimated"
 
     protect_antenna_pins $round $reports/antennas_round${round}_in.rpt $diode_nets
     set select_moves [move_read_selects]
@@ -734,6 +883,23 @@ if {[info exists ::env(CLOSURE_ROUND)]} {
     set antennas_after [check_antennas -report_file $reports/antennas_round$round.rpt]
     puts "closure: round $round, $antennas_before nets over the antenna rule before, $antennas_after after"
     write_db build/closure/round$round.odb
+    # The nets that the round routed again bring antennas of their own (closure-4b: 14 after the round, on
+    # nets rerouted in it), so up to two more repairs follow on the routed wires, each with its own detailed
+    # route, as the stock route step does after detailed routing.
+    for {set pass 1} {$pass <= 2 && $antennas_after > 0} {incr pass} {
+        set cells_before [llength [$block getInsts]]
+        # without -allow_congestion the new guides are marked congested, and the router refuses them (DRT-0352)
+        repair_antennas $diode -iterations 1 -allow_congestion
+        puts "closure: round $round, antenna pass $pass, [expr {[llength [$block getInsts]] - $cells_before}] diodes added"
+        set_thread_count 14
+        detailed_route -output_drc $reports/drc_round${round}_antenna$pass.rpt -verbose 1
+        set_thread_count 8
+        set markers [count_markers closure $reports/drc_round${round}_antenna$pass.rpt]
+        if {![design_is_routed -verbose]} { puts "closure: nets are left unrouted" }
+        set antennas_after [check_antennas -report_file $reports/antennas_round${round}_antenna$pass.rpt]
+        puts "closure: round $round, antenna pass $pass, $antennas_after nets over the antenna rule after"
+        write_db build/closure/round$round.odb
+    }
     exit
 }
 

@@ -302,3 +302,64 @@ closure-3), so the row was removed; ``signoff run --only clocks`` then passed (4
 -0.549 ns on u_classifier.power[2] only, hold met (+0.079 ns at ff), 40 slew pins and 1 capacitance pin
 at ss and none at tt or ff, 14 antenna nets, and the rtl check as before. DRC, LVS, routing, IR drop
 (0.96%) and the other checks pass.
+
+Round 5 (run closure-5, on closure-4b)
+--------------------------------------
+
+The stage of this commit, from closure-4b (``CLOSURE_START=5``), with two additions run for the first
+time: a register that fails setup at the end of a long repeater chain moves along the chain, and every
+stray diode moves beside its gate before the resizer runs.
+
+- The first session extracted its input and moved ``u_classifier.power[2]_reg`` (-0.549 ns, +3.796 ns
+  on its output paths) 1,959 um east, onto the chain at ``closure4_chain1_15122``, where the data arrives
+  1.617 ns earlier; its clock pin went from ``clock_leaf_1045`` to ``clock_leaf_676`` of the same branch,
+  11 um away. The four repeaters after the joint and a ``max_cap`` buffer then drove nothing and were
+  removed with 6 diodes.
+- The round's input read +0.050 ns, 41 slew pins and 14 antenna nets. 22 diodes went onto them and 4
+  pins got a buf_16. In the log, the buf_16 on ``_31755_/A3`` comes just before the select gate
+  ``_31755_`` was moved 538 um onto ``u_in_buf.near_data[0]``, with the 26 repeaters on its inputs
+  spread; a path through it was then failing in the estimate. 595 diodes moved back to their gates.
+- ``repair_design`` found 30 slew and 39 capacitance pins, put in 7 buffers and resized 3 cells; 3 SRAM
+  input drivers were sized up. Setup repair gave +0.119 ns estimated, and 184 nets lost their wires (131
+  with straight or channel guides).
+- The detailed router went from 10,192 violations to 0 in 43 passes, 1 h 34 min on 14 threads; its
+  guides-tiles passes below 100 violations took 20, 9, 6, 6 and 7 min. Antenna nets went from 14 to 28:
+  among the new ones are six inputs of the moved select gate and the scan enable of the moved register.
+- The first antenna pass after the route put in 92 diodes, and the router then stopped with DRT-0352
+  (input route guides are congested): without ``-allow_congestion`` the antenna repair's incremental
+  global route marks its guides congested, and the router refuses them. The round's database had been
+  written before the pass, and the stage's last part was run on it alone (``CLOSURE_START=6`` with five
+  rounds). The pass now runs the repair with ``-allow_congestion``.
+
+.. list-table:: The stage's extraction at ss, closure-4b against closure-5
+   :header-rows: 1
+
+   * - Run
+     - Setup (ns)
+     - Hold (ns)
+     - Slew pins
+     - Capacitance pins
+     - Antenna nets
+   * - closure-4b
+     - -0.549
+     - +0.079
+     - 40
+     - 1
+     - 14
+   * - closure-5
+     - +0.021
+     - +0.078
+     - 23
+     - 1
+     - 28
+
+What is left on closure-5: four pins of net4807 (1.83 ns), the moved register's scan enable (1.62 ns,
+whose leaf of the scan-enable tree stayed at the old place) and its output (1.53 ns, 346 fF against
+342), and 17 SRAM address inputs at up to 0.19 ns against 0.15, as before. The chains now also serve a
+net whose loads stand together and are over the slew limit, which takes net4807.
+
+The whole ``signoff run --record`` on closure-5 (build/signoff/full8, 2,547 s) gave SIGNOFF FAIL: its
+only failing check was slack, on the pending row for the setup miss, which is gone (setup +0.021 ns at
+ss in func, hold +0.078 ns at ff), so the row was removed; ``signoff run --only slack`` then passed
+(335 s). Open: 23 slew pins and 1 capacitance pin at ss and none at tt or ff, 28 antenna nets, and the
+rtl check as before. DRC, LVS, routing, clocks, IR drop and the other checks pass.

@@ -82,3 +82,5 @@ closure-3 signoff,Closure stage,whole sign-off run,-1.205,-1.205,0.081,,,799354,
 closure-4,Closure stage,closure round 4 on closure-3 (stopped),,,,,,,,"31 diodes, 2 long nets on the failing path chained with 3 buf_8, 18 diodes moved back to their gates, 3 macro-pin repeaters moved; estimated +0.101 after repair; 91 nets rerouted; router 1,564 to 100 in 4 passes, then one worker ran alone for over 75 min at 100 violations in the fifth pass; stopped, no database kept"
 closure-4b,Closure stage,closure round 4 on closure-3 again,-0.549,-0.549,0.079,,0,,,"stage of commit ec7e6c5 without its last two additions, CLOSURE_START=4: 51 cells that drove nothing removed with 218 diodes; 43 diodes and 8 buf_16 beside antenna pins; 1 select moved; classifier path chained with 6 buf_8 along an L and through the IN3/TAP channel; 2 pclk port registers moved to an earlier leaf; estimated +0.073 ns after repair; 104 nets rerouted; router 3,631 to 0 in 28 passes, 3 h 02 min on 14 threads (guides-tiles passes of 30, 25, 69 and 9 min with one worker alone); antenna nets 17 to 14; 40 slew and 1 capacitance pin at ss; setup misses on u_classifier.power[2] only"
 closure-4b signoff,Closure stage,whole sign-off run,-0.549,-0.549,0.079,,,799075,,"signoff run --record on closure-4b (build/signoff/full7), 2,564 s: SIGNOFF FAIL only on the clocks pending row, whose miss is gone (pclk port skew 0.433 ns against 0.75; row removed); open: slack (1 endpoint), electrical (40 slew and 1 capacitance pin at ss), antenna 14, rtl; DRC, LVS, routing, IR (0.96%) pass; runs/signoff.csv rewritten"
+closure-5,Closure stage,closure round 5 on closure-4b,0.021,0.000,0.078,,0,,,"stage of this commit before the antenna pass's fix, CLOSURE_START=5: u_classifier.power[2]_reg moved 1,959 um along its chain (1.617 ns earlier data) onto clock_leaf_676, 4 repeaters and 1 buffer removed with 6 diodes; 22 diodes and 4 buf_16 for 14 antenna nets; 1 select gate moved with 26 repeaters; 595 diodes moved back to their gates; repair_design 7 buffers, 3 resized; 184 nets rerouted (131 straight or channel guides); router 10,192 to 0 in 43 passes, 1 h 34 min on 14 threads; antenna nets 14 to 28; the antenna pass after the route stopped with DRT-0352 (repair without -allow_congestion) and the stage's last part ran alone on the round's database; stage extraction: +0.021 ns, hold +0.078, 23 slew and 1 capacitance pin at ss"
+closure-5 signoff,Closure stage,whole sign-off run,0.021,0.000,0.078,,,799318,,"signoff run --record on closure-5 (build/signoff/full8), 2,547 s: SIGNOFF FAIL only on the slack pending row, whose miss is gone (setup +0.021 ns at ss in func, hold +0.078 at ff; row removed); 25 pass incl. lock, DRC, LVS, routing, clocks, sdc, gatesim, mutants, IR; open: electrical 23 slew and 1 capacitance pin at ss only, antenna 28 nets, rtl 2,028 registers; views rebuilt (871 s, views-check passes at ss, tt and ff); own checks on closure-5 by hand: scan shift 259 s, clock slew 448 s (worst 611 ps at ss), reset 16 s, targets 29 s, withdrawn on the GDS: pass"

@@ -12,28 +12,28 @@ the memory release withdraws the 512x32 macro that the first architecture used.
 
 ![routed layout](runs/route.png)
 
-The picture is the metal of the GDS of the current flow's final design (run closure-4b, west to the
+The picture is the metal of the GDS of the current flow's final design (run closure-5, west to the
 left; the macro row is IN0 to IN3, TAP, RES0, RES1, SYM0 and SYM1, with met5 supply straps along the
 length).
 
 ## Targets and results
 
-Figures marked closure-4b come from the whole `signoff run --record` on the current final design
-(build/signoff/full7): route-4 and eco-4 (flow of commit 18e0a1f), one round of the antenna stage as
+Figures marked closure-5 come from the whole `signoff run --record` on the current final design
+(build/signoff/full8): route-4 and eco-4 (flow of commit 18e0a1f), one round of the antenna stage as
 run ant-1 (commit 3f12a9a), three rounds of the closure stage as runs closure-1 to closure-3, each run
-from flow/closure.tcl as it then stood, and a fourth round as run closure-4b, from the stage of commit
-ec7e6c5 without its last two additions (run record "Closure stage"; the committed script runs four
-rounds, which have not been run in one piece, and a first attempt at round 4, closure-4, was stopped
-while the detailed router ran one worker alone). closure-3 marks the whole run on closure-3
-(build/signoff/full6, commit 4ea684a). ant-1 marks the whole run on ant-1 (commit 3f12a9a),
-eco-4 the one on eco-4, eco-2 the run on the same route before the straight guides (commit 40cb959,
-run record "Rail stacks and the met3 tracks"), and route-2 the first whole run on the first routed
-design (run record "First routed design"), all on the frozen RTL.
+from flow/closure.tcl as it then stood, a fourth round as run closure-4b (the stage of commit ec7e6c5
+without its last two additions) and a fifth as run closure-5, from the stage of this commit but for the
+antenna pass after its route, which stopped and now runs with its fix (run record "Closure stage"; the
+committed script has not been run in one piece). closure-4b marks the whole run on closure-4b
+(build/signoff/full7, commit dcf340c), closure-3 the one on closure-3 (commit 4ea684a), ant-1 the one on
+ant-1 (commit 3f12a9a), eco-4 the one on eco-4, eco-2 the run on the same route before the straight
+guides (commit 40cb959, run record "Rail stacks and the met3 tracks"), and route-2 the first whole run on
+the first routed design (run record "First routed design"), all on the frozen RTL.
 
 | target | specification | result |
 |---|---|---|
-| core clock at ss, routed, extracted, OCV | 13.0208 ns | setup -0.549 ns at ss in func on one endpoint (u_classifier.power[2], a 3.4 mm repeater chain across the macro row; every other endpoint met, closure-4b); closure-3: -1.205 ns on the same endpoint; ant-1: -0.372 ns (29 endpoints, TNS -4.27 ns); eco-4: -0.422 ns; eco-2: -2.826 ns; route-2: -1.053 ns (108 endpoints) |
-| hold at every corner | not negative | met at every corner and mode (closure-4b, closure-3, ant-1, eco-4, eco-2); route-2: +0.033 ns at ff, +0.094 at tt, +0.260 at ss |
+| core clock at ss, routed, extracted, OCV | 13.0208 ns | met: setup +0.021 ns at ss in func, every endpoint (closure-5, after u_classifier.power[2]_reg moved 1.96 mm along its repeater chain); closure-4b: -0.549 ns on that endpoint; closure-3: -1.205 ns on the same endpoint; ant-1: -0.372 ns (29 endpoints, TNS -4.27 ns); eco-4: -0.422 ns; eco-2: -2.826 ns; route-2: -1.053 ns (108 endpoints) |
+| hold at every corner | not negative | met at every corner and mode (+0.078 ns at ff, closure-5; closure-4b, closure-3, ant-1, eco-4, eco-2); route-2: +0.033 ns at ff, +0.094 at tt, +0.260 at ss |
 | APB clock, scan shift | 25 ns, 40 ns | met (shift setup +13.1 ns at ss) |
 | withdrawn 512x32 macro | none in netlist, database, GDS, LEF | none in the synthesized and final netlists, final database and GDS |
 | buffer read latency | 4 cycles | 4 in every configuration (`make -f tb/tb.mk buffer_tb`) |
@@ -44,10 +44,10 @@ design (run record "First routed design"), all on the frozen RTL.
 | signal layers | met1 to met4 | met1 to met4, met5 supplies only (`scripts/check_targets.tcl`) |
 | static IR drop | at most 3% per rail | 0.96% (15.3 mV) with one rail stack in four (eco-2); 0.90% (14.4 mV) with every stack (route-2), fed at the met5 supply pins |
 | global-route overflow | none | 91 units, one listed gcell (route-2); 128 units in 3 gcells on the current flow with the thinned rail stacks (route-4), 205 units in 78 gcells before (cts-3) |
-| routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command) and LVS pass (closure-4b); 14 antenna nets after the antenna stage and four closure rounds (closure-4b; 998 before the antenna stage, 214 after it, 17 on closure-3): not met; route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
+| routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command) and LVS pass (closure-5); 28 antenna nets after the antenna stage and five closure rounds (closure-5; 998 before the antenna stage, 214 after it, 17 on closure-3, 14 on closure-4b): not met; route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
 | bench, all twelve runs | at most 40 s | 27.5 s (`signoff run --only bench,coverage,mutants` at commit 5d25839; 52.2 s in the first whole run) |
-| scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of closure-4b (the scan-shift recipe run by hand, 311 s, scan isolation proof included); first routed design: 140 s |
-| clock-tree slew, every corner and mode | within each cell's limit | none over on closure-4b; worst 604 ps at ss, 385 ps at tt, 265 ps at ff, on pclk's clock_leaf_1280 (the clock-slew recipe run by hand, 478 s); first routed design: 601 ps at ss on clk |
+| scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of closure-5 (the scan-shift recipe run by hand, 259 s, scan isolation proof included); first routed design: 140 s |
+| clock-tree slew, every corner and mode | within each cell's limit | none over on closure-5; worst 611 ps at ss, 389 ps at tt, 267 ps at ff, on pclk's clock_leaf_1280 (the clock-slew recipe run by hand, 448 s); first routed design: 601 ps at ss on clk |
 
 
 ## Status
@@ -58,20 +58,22 @@ whole vectors, because that function took half of the bench's simulation time; y
 new function equal to the old one.
 
 The design is not signed off. The whole `signoff run --record` on the current final design
-(closure-4b) gives SIGNOFF FAIL in 2,564 s, and the only check that fails is clocks, on its pending
-row: the pclk port skew that the row was for is back within its limit (0.433 ns against 0.75; 0.784 on closure-3), the
-row was removed, and `signoff run --only clocks` then passes (404 s). Every other miss is OPEN on
-the pending list. The run passes lock, design, size, bench, coverage, mutants, gatesim, equivalence,
-structure, crossings, placement, macros, grid, power, IR drop, corners, parasitics, constrained,
-exceptions, sdc, routing, LVS and DRC (density not checked by the command). It misses where
-signoff/pending says: setup at ss in func by 0.549 ns on one endpoint, u_classifier.power[2], whose data
-comes 3.4 mm from the classifier in the north band across the macro row through a chain of 11 repeaters;
-40 slew pins and 1 capacitance pin at ss (none at tt and ff): SRAM address inputs on the macros' sides,
-19 diodes left far from their gate, one 2.7 mm net, and one SRAM output at 28.8 fF against 27.6; 14
-nets still break the antenna rule; and the RTL check cannot pair about 2,000 registers that synthesis
-merged or renamed (run record "Synthesis for the RTL proof": the synthesis that pairs them raised the
-route stage's global-route overflow from 3 to 5,430 gcells, so it is not taken). The level is flat, so
-no timing across a hierarchy applies.
+(closure-5) gives SIGNOFF FAIL in 2,547 s, and the only check that fails is slack, on its pending row:
+setup and hold now pass in every mode and corner (setup +0.021 ns at ss, hold +0.078 ns at ff), the row
+was removed, and `signoff run --only slack` then passes. Every other miss is OPEN on the pending list.
+The run passes lock, design, size, bench, coverage, mutants, gatesim, equivalence, structure,
+crossings, placement, macros, grid, power, IR drop, corners, parasitics, constrained, exceptions, sdc,
+clocks, routing, LVS and DRC (density not checked by the command). It misses where signoff/pending says:
+23 slew pins and 1 capacitance pin at ss (none at tt and ff): 17 SRAM address inputs on the macros'
+sides, the 2.7 mm net4807, and the scan enable and output of the register that round 5 moved; 28 nets
+still break the antenna rule, most of them on nets that round 5 rerouted; and the RTL check cannot pair
+about 2,000 registers that synthesis merged or renamed (run record "Synthesis for the RTL proof": the
+synthesis that pairs them raised the route stage's global-route overflow from 3 to 5,430 gcells, so it
+is not taken). The level is flat, so no timing across a hierarchy applies.
+
+No release run has been made. `make signoff` from a clean checkout runs the whole flow, which by the
+recorded stage times takes over 14 hours (route stage 3.5 h, antenna stage 2 h, each closure round 1.5
+to 3 h), and no figure here comes from such a run.
 
 The closure stage (run record "Closure stage") repairs on the parasitics of the sign-off corners, which
 the flow now extracts as sign-off does and which read ant-1 exactly as sign-off had. Its cause-level fix
@@ -84,7 +86,11 @@ chains the classifier path's three nets along an L or through the channel, buffe
 diodes did not mend and moves the two late pclk port registers to an earlier leaf: setup -0.549 ns on the
 same endpoint, the pclk port skew back within its limit, 40 slew and 1 capacitance pin at ss and 14
 antenna nets. Its detailed router took 3 h 02 min, two thirds of it in passes below 100 violations that
-ran one worker alone for up to 69 min. Fixing the selects on their registers at
+ran one worker alone for up to 69 min. A fifth round (closure-5) moved the failing register
+u_classifier.power[2]_reg 1.96 mm along its repeater chain towards its data, where the data arrives
+1.6 ns earlier, onto a leaf of its own clock branch there (its output paths had 3.8 ns to spare): setup
++0.021 ns, 23 slew and 1 capacitance pin at ss, but 28 antenna nets, since the nets that it rerouted
+brought new ones. Its router took 1 h 34 min. Fixing the selects on their registers at
 placement instead (run b2) raised the placed read slack from +0.05 to +1.87 ns but also the route stage's
 global-route overflow from 3 to 193 gcells in the thin north band, so it is not kept.
 
@@ -118,12 +124,12 @@ it fails with scan_en tied high in func). For scan_out the cut rests on the spec
 tester samples it only in shift. `signoff run --only sdc,constrained,exceptions` on eco-2 passes with it. The placement stage buffers every switching port at its pin; no routed database has these
 changes yet.
 
-Own checks on the final layout of closure-4b, run by hand in the order of the final-checks rule (the
+Own checks on the final layout of closure-5, run by hand in the order of the final-checks rule (the
 rule itself would first rebuild the stages whose scripts changed since): the scan shift simulation
-(311 s), the clock-slew readout at every corner and mode (478 s), the four-state reset simulation
-(17 s), the target check (31 s) and the withdrawn-macro check of the GDS pass. The views and their
-views-check were not rebuilt on closure-4b: build/views and doc/integration.rst still describe closure-3
-(views-check passed there at ss, tt and ff). The floorplan check of `make check` reads the placed
+(259 s), the clock-slew readout at every corner and mode (448 s), the four-state reset simulation
+(16 s), the target check (29 s) and the withdrawn-macro check of the GDS pass. The views were rebuilt on
+closure-5 by the recipes of the views and views-check rules (871 s), views-check passes at ss, tt and ff,
+and doc/integration.rst describes them. The floorplan check of `make check` reads the placed
 database and was not rerun.
 
 Known weaknesses: mutant survivors 92, 95, 98 and 111 have no test (each changes nothing that an input
@@ -146,7 +152,7 @@ PDK in `$PDK_ROOT`.
 | `make route` | scan stitching, clock tree and routing after placement |
 | `make eco` | the post-route repair on the parasitics of the sign-off corners, with an incremental detailed route; rerouted nets that the global route sent on detours get straight guides (run record "Straight guides for the post-route stage") |
 | `make antenna` | antenna repair on the routed design: diodes by `repair_antennas -allow_congestion`, legalized with every other cell locked, and the nets that gained one routed again (run record "Antenna repair after detailed routing") |
-| `make closure` | repair rounds on the parasitics of the sign-off corners (maximum and minimum RC rules with the kit's cut resistances), each in OpenROAD sessions of its own: removal of cells that drive nothing, antenna diodes and buffers, bank selects of failing reads moved onto their registers, repeater chains on long nets of failing paths, late pclk port registers moved to earlier leaves, slew, load, setup and hold repair, and an incremental detailed route after each round (run record "Closure stage") |
+| `make closure` | repair rounds on the parasitics of the sign-off corners (maximum and minimum RC rules with the kit's cut resistances), each in OpenROAD sessions of its own: removal of cells that drive nothing, antenna diodes and buffers, registers at the end of long repeater chains on failing paths moved along the chain, bank selects of failing reads moved onto their registers, repeater chains on long nets of failing paths and on long nets whose gathered loads are over the slew limit, late pclk port registers moved to earlier leaves, stray diodes moved to their gates, slew, load, setup and hold repair, an incremental detailed route after each round and up to two antenna repairs with their routes after it (run record "Closure stage") |
 | `make gds` | fill, the final database, DEF and netlist, and the GDS streamed by KLayout |
 | `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for each corner, netlists, SDC for each mode |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/dwina_mud.toml` and every own check; it takes hours and runs outside CI |
@@ -154,6 +160,7 @@ PDK in `$PDK_ROOT`.
 | `make check` | withdrawn-macro check and the floorplan and scan rules on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make final-checks` | the own checks on the final layout: scan shift through every chain, clock-tree slew at every corner and mode, four-state reset simulation, withdrawn macro, targets |
+| `python3 scripts/integration_tables.py RUN` | writes the port-slack and clock-arrival tables of the integration notes from the logs of `make views` and `make views-check` |
 | `python3 model/gen_cases.py --check tests/cases` | regenerates the model's cases and compares them |
 
 `.ci/run` calls `make ci` with an empty HOME. A stage is redone when the content of its inputs
