@@ -12,7 +12,7 @@ source flow/post_route.tcl
 # keeps the routes of nets that a round removes, and the next round's incremental route stops on them) and
 # writes build/closure/roundN.odb; CLOSURE_START restarts at a later round from the database of the round
 # before.
-set rounds 5
+set rounds 6
 set start [expr {[info exists ::env(CLOSURE_START)] ? $::env(CLOSURE_START) : 1}]
 set reports build/closure/reports
 file mkdir $reports

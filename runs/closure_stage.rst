@@ -363,3 +363,57 @@ only failing check was slack, on the pending row for the setup miss, which is go
 ss in func, hold +0.078 ns at ff), so the row was removed; ``signoff run --only slack`` then passed
 (335 s). Open: 23 slew pins and 1 capacitance pin at ss and none at tt or ff, 28 antenna nets, and the
 rtl check as before. DRC, LVS, routing, clocks, IR drop and the other checks pass.
+
+Round 6 (run closure-6, on closure-5)
+-------------------------------------
+
+The stage of this commit, from closure-5 (``CLOSURE_START=6``):
+
+- The first session found no failing register to move and no cell that drove nothing.
+- The round's input read +0.021 ns and 28 antenna nets (36 pins). 92 diodes went onto them, and 14 pins
+  whose nets had carried diodes before got a buf_16. net4807 was chained with 2 buf_8 through the channel
+  (1,260 um to its 2 loads), and 216 diodes moved back to their gates.
+- ``repair_design`` found 27 slew and 37 capacitance pins, put in 2 buffers and resized 2 cells; 1 SRAM
+  input driver was sized up and 1 cell output (the moved register's) got a buf_8. Setup repair left
+  +0.081 ns estimated, and 31 nets lost their wires (43 detoured nets got straight guides).
+- The detailed router went from 3,866 violations to 0 in 28 passes, 1 h 45 min on 14 threads; the
+  guides-tiles passes at 53 and 50 violations took 22 and 20 min with one worker. Antenna nets went from
+  28 to 12.
+- The antenna pass after the route put in 45 diodes, and its route went from 2,092 violations to 96 in 7
+  passes (8 min), then ran a guides-tiles pass alone for 15 min. It was stopped by hand so that the
+  whole sign-off could run on the round's database, which had been written before the pass; the stage's
+  last part was run on it alone (``CLOSURE_START=7``).
+
+.. list-table:: The stage's extraction at ss, closure-5 against closure-6
+   :header-rows: 1
+
+   * - Run
+     - Setup (ns)
+     - Hold (ns)
+     - Slew pins
+     - Capacitance pins
+     - Antenna nets
+   * - closure-5
+     - +0.021
+     - +0.078
+     - 23
+     - 1
+     - 28
+   * - closure-6
+     - +0.042
+     - +0.080
+     - 16
+     - 0
+     - 12
+
+The 16 slew pins left are SRAM address inputs at 0.15 to 0.18 ns against 0.15. On closure-5, IN2
+addr0[6] stands 146 um down the channel between two macros; its buf_16 stands in the north band 185 um
+away, with 60 fF of wire and 0.176 ns at its own input from a buf_4 that also drives 11 diodes, and
+gives 0.125 ns at its output and 0.17 ns at the pin. A stronger stage ahead of that buffer, or rows in
+the channels, are the remaining fixes; neither has been tried.
+
+The whole ``signoff run --record`` on closure-6 (build/signoff/full9, 2,814 s) gave SIGNOFF OPEN: no
+check fails, 26 pass (slack with setup +0.042 ns at ss and hold +0.080 ns at ff, DRC, LVS, routing,
+clocks, IR drop and the rest), and three are open on the pending list: 16 slew pins at ss, all SRAM
+address inputs, and 1 capacitance pin (IN3 dout1[1], 28.3 fF against 27.6), none at tt or ff; 12
+antenna nets; and the rtl check as before.

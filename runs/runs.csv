@@ -84,3 +84,5 @@ closure-4b,Closure stage,closure round 4 on closure-3 again,-0.549,-0.549,0.079,
 closure-4b signoff,Closure stage,whole sign-off run,-0.549,-0.549,0.079,,,799075,,"signoff run --record on closure-4b (build/signoff/full7), 2,564 s: SIGNOFF FAIL only on the clocks pending row, whose miss is gone (pclk port skew 0.433 ns against 0.75; row removed); open: slack (1 endpoint), electrical (40 slew and 1 capacitance pin at ss), antenna 14, rtl; DRC, LVS, routing, IR (0.96%) pass; runs/signoff.csv rewritten"
 closure-5,Closure stage,closure round 5 on closure-4b,0.021,0.000,0.078,,0,,,"stage of this commit before the antenna pass's fix, CLOSURE_START=5: u_classifier.power[2]_reg moved 1,959 um along its chain (1.617 ns earlier data) onto clock_leaf_676, 4 repeaters and 1 buffer removed with 6 diodes; 22 diodes and 4 buf_16 for 14 antenna nets; 1 select gate moved with 26 repeaters; 595 diodes moved back to their gates; repair_design 7 buffers, 3 resized; 184 nets rerouted (131 straight or channel guides); router 10,192 to 0 in 43 passes, 1 h 34 min on 14 threads; antenna nets 14 to 28; the antenna pass after the route stopped with DRT-0352 (repair without -allow_congestion) and the stage's last part ran alone on the round's database; stage extraction: +0.021 ns, hold +0.078, 23 slew and 1 capacitance pin at ss"
 closure-5 signoff,Closure stage,whole sign-off run,0.021,0.000,0.078,,,799318,,"signoff run --record on closure-5 (build/signoff/full8), 2,547 s: SIGNOFF FAIL only on the slack pending row, whose miss is gone (setup +0.021 ns at ss in func, hold +0.078 at ff; row removed); 25 pass incl. lock, DRC, LVS, routing, clocks, sdc, gatesim, mutants, IR; open: electrical 23 slew and 1 capacitance pin at ss only, antenna 28 nets, rtl 2,028 registers; views rebuilt (871 s, views-check passes at ss, tt and ff); own checks on closure-5 by hand: scan shift 259 s, clock slew 448 s (worst 611 ps at ss), reset 16 s, targets 29 s, withdrawn on the GDS: pass"
+closure-6,Closure stage,closure round 6 on closure-5,0.042,0.000,0.080,,0,,,"stage of this commit, CLOSURE_START=6: no register moved, no dead cell; 92 diodes and 14 buf_16 for 28 antenna nets (36 pins); net4807 chained with 2 buf_8 through the channel (1,260 um); 216 diodes moved back to their gates; repair_design 2 buffers, 2 resized, 1 SRAM driver sized up, 1 output buffered; 31 nets rerouted (43 detoured nets given straight guides); router 3,866 to 0 in 28 passes, 1 h 45 min on 14 threads; antenna nets 28 to 12; the antenna pass after the route (45 diodes, its route 2,092 to 96 in 7 passes) was stopped by hand and the stage's last part ran alone on the round's database; stage extraction: +0.042 ns, hold +0.080, 16 slew and 0 capacitance pins at ss"
+closure-6 signoff,Closure stage,whole sign-off run,0.042,0.000,0.080,,,800029,,"signoff run --record on closure-6 (build/signoff/full9), 2,814 s: SIGNOFF OPEN, no check fails; 26 pass incl. lock, slack (setup +0.042 ns at ss in func, hold +0.080 at ff), DRC, LVS, routing, clocks, sdc, gatesim, mutants, IR; open: electrical 16 slew pins (SRAM address inputs) and 1 capacitance pin (IN3 dout1[1]) at ss only, antenna 12 nets, rtl 2,028 registers; views rebuilt (800 s, views-check passes at ss, tt and ff); own checks on closure-6 by hand: scan shift 286 s, clock slew 573 s (worst 606 ps at ss), reset 17 s, targets 33 s, withdrawn on the GDS: pass"

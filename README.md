@@ -12,28 +12,29 @@ the memory release withdraws the 512x32 macro that the first architecture used.
 
 ![routed layout](runs/route.png)
 
-The picture is the metal of the GDS of the current flow's final design (run closure-5, west to the
+The picture is the metal of the GDS of the current flow's final design (run closure-6, west to the
 left; the macro row is IN0 to IN3, TAP, RES0, RES1, SYM0 and SYM1, with met5 supply straps along the
 length).
 
 ## Targets and results
 
-Figures marked closure-5 come from the whole `signoff run --record` on the current final design
-(build/signoff/full8): route-4 and eco-4 (flow of commit 18e0a1f), one round of the antenna stage as
-run ant-1 (commit 3f12a9a), three rounds of the closure stage as runs closure-1 to closure-3, each run
-from flow/closure.tcl as it then stood, a fourth round as run closure-4b (the stage of commit ec7e6c5
-without its last two additions) and a fifth as run closure-5, from the stage of this commit but for the
-antenna pass after its route, which stopped and now runs with its fix (run record "Closure stage"; the
-committed script has not been run in one piece). closure-4b marks the whole run on closure-4b
-(build/signoff/full7, commit dcf340c), closure-3 the one on closure-3 (commit 4ea684a), ant-1 the one on
-ant-1 (commit 3f12a9a), eco-4 the one on eco-4, eco-2 the run on the same route before the straight
-guides (commit 40cb959, run record "Rail stacks and the met3 tracks"), and route-2 the first whole run on
-the first routed design (run record "First routed design"), all on the frozen RTL.
+Figures marked closure-6 come from the whole `signoff run --record` on the current final design
+(build/signoff/full9): route-4 and eco-4 (flow of commit 18e0a1f), one round of the antenna stage as
+run ant-1 (commit 3f12a9a), and six rounds of the closure stage, each run from flow/closure.tcl as it
+then stood: closure-1 to closure-3, closure-4b (the stage of commit ec7e6c5 without its last two
+additions), closure-5 (the stage of commit 8ecb678 before its antenna pass's fix) and closure-6 (the
+stage of this commit, whose antenna pass after the route was stopped by hand; run record "Closure
+stage"). The committed script has not been run in one piece. closure-5 marks the whole run on closure-5
+(build/signoff/full8, commit 8ecb678), closure-4b the one on closure-4b (commit dcf340c), closure-3 the
+one on closure-3 (commit 4ea684a), ant-1 the one on ant-1 (commit 3f12a9a), eco-4 the one on eco-4,
+eco-2 the run on the same route before the straight guides (commit 40cb959, run record "Rail stacks and
+the met3 tracks"), and route-2 the first whole run on the first routed design (run record "First routed
+design"), all on the frozen RTL.
 
 | target | specification | result |
 |---|---|---|
-| core clock at ss, routed, extracted, OCV | 13.0208 ns | met: setup +0.021 ns at ss in func, every endpoint (closure-5, after u_classifier.power[2]_reg moved 1.96 mm along its repeater chain); closure-4b: -0.549 ns on that endpoint; closure-3: -1.205 ns on the same endpoint; ant-1: -0.372 ns (29 endpoints, TNS -4.27 ns); eco-4: -0.422 ns; eco-2: -2.826 ns; route-2: -1.053 ns (108 endpoints) |
-| hold at every corner | not negative | met at every corner and mode (+0.078 ns at ff, closure-5; closure-4b, closure-3, ant-1, eco-4, eco-2); route-2: +0.033 ns at ff, +0.094 at tt, +0.260 at ss |
+| core clock at ss, routed, extracted, OCV | 13.0208 ns | met: setup +0.042 ns at ss in func, every endpoint (closure-6); closure-5: +0.021 ns, after u_classifier.power[2]_reg moved 1.96 mm along its repeater chain; closure-4b: -0.549 ns on that endpoint; closure-3: -1.205 ns on the same endpoint; ant-1: -0.372 ns (29 endpoints, TNS -4.27 ns); eco-4: -0.422 ns; eco-2: -2.826 ns; route-2: -1.053 ns (108 endpoints) |
+| hold at every corner | not negative | met at every corner and mode (+0.080 ns at ff, closure-6; closure-5, closure-4b, closure-3, ant-1, eco-4, eco-2); route-2: +0.033 ns at ff, +0.094 at tt, +0.260 at ss |
 | APB clock, scan shift | 25 ns, 40 ns | met (shift setup +13.1 ns at ss) |
 | withdrawn 512x32 macro | none in netlist, database, GDS, LEF | none in the synthesized and final netlists, final database and GDS |
 | buffer read latency | 4 cycles | 4 in every configuration (`make -f tb/tb.mk buffer_tb`) |
@@ -44,10 +45,10 @@ the first routed design (run record "First routed design"), all on the frozen RT
 | signal layers | met1 to met4 | met1 to met4, met5 supplies only (`scripts/check_targets.tcl`) |
 | static IR drop | at most 3% per rail | 0.96% (15.3 mV) with one rail stack in four (eco-2); 0.90% (14.4 mV) with every stack (route-2), fed at the met5 supply pins |
 | global-route overflow | none | 91 units, one listed gcell (route-2); 128 units in 3 gcells on the current flow with the thinned rail stacks (route-4), 205 units in 78 gcells before (cts-3) |
-| routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command) and LVS pass (closure-5); 28 antenna nets after the antenna stage and five closure rounds (closure-5; 998 before the antenna stage, 214 after it, 17 on closure-3, 14 on closure-4b): not met; route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
+| routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command) and LVS pass (closure-6); 12 antenna nets after the antenna stage and six closure rounds (closure-6; 998 before the antenna stage, 214 after it, 17 on closure-3, 14 on closure-4b, 28 on closure-5): not met; route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
 | bench, all twelve runs | at most 40 s | 27.5 s (`signoff run --only bench,coverage,mutants` at commit 5d25839; 52.2 s in the first whole run) |
-| scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of closure-5 (the scan-shift recipe run by hand, 259 s, scan isolation proof included); first routed design: 140 s |
-| clock-tree slew, every corner and mode | within each cell's limit | none over on closure-5; worst 611 ps at ss, 389 ps at tt, 267 ps at ff, on pclk's clock_leaf_1280 (the clock-slew recipe run by hand, 448 s); first routed design: 601 ps at ss on clk |
+| scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of closure-6 (the scan-shift recipe run by hand, 286 s, scan isolation proof included); first routed design: 140 s |
+| clock-tree slew, every corner and mode | within each cell's limit | none over on closure-6; worst 606 ps at ss, 386 ps at tt, 265 ps at ff, on pclk's clock_leaf_1280 (the clock-slew recipe run by hand, 573 s); first routed design: 601 ps at ss on clk |
 
 
 ## Status
@@ -58,18 +59,17 @@ whole vectors, because that function took half of the bench's simulation time; y
 new function equal to the old one.
 
 The design is not signed off. The whole `signoff run --record` on the current final design
-(closure-5) gives SIGNOFF FAIL in 2,547 s, and the only check that fails is slack, on its pending row:
-setup and hold now pass in every mode and corner (setup +0.021 ns at ss, hold +0.078 ns at ff), the row
-was removed, and `signoff run --only slack` then passes. Every other miss is OPEN on the pending list.
-The run passes lock, design, size, bench, coverage, mutants, gatesim, equivalence, structure,
-crossings, placement, macros, grid, power, IR drop, corners, parasitics, constrained, exceptions, sdc,
-clocks, routing, LVS and DRC (density not checked by the command). It misses where signoff/pending says:
-23 slew pins and 1 capacitance pin at ss (none at tt and ff): 17 SRAM address inputs on the macros'
-sides, the 2.7 mm net4807, and the scan enable and output of the register that round 5 moved; 28 nets
-still break the antenna rule, most of them on nets that round 5 rerouted; and the RTL check cannot pair
-about 2,000 registers that synthesis merged or renamed (run record "Synthesis for the RTL proof": the
-synthesis that pairs them raised the route stage's global-route overflow from 3 to 5,430 gcells, so it
-is not taken). The level is flat, so no timing across a hierarchy applies.
+(closure-6) gives SIGNOFF OPEN in 2,814 s: no check fails, and three are OPEN on the pending list. Setup and
+hold pass in every mode and corner (setup +0.042 ns at ss in func, hold +0.080 ns at ff), and the run
+passes lock, design, size, bench, coverage, mutants, gatesim, equivalence, structure, crossings,
+placement, macros, grid, power, IR drop, corners, parasitics, slack, constrained, exceptions, sdc,
+clocks, routing, LVS and DRC (density not checked by the command). It misses where signoff/pending
+says: 16 slew pins and 1 capacitance pin at ss (none at tt and ff), all of them SRAM pins, the address
+inputs on the macros' sides up to 0.181 ns against 0.15 and one data output at 28.3 fF against 27.6;
+12 nets still break the antenna rule, on nets that the last rounds routed again; and the RTL check
+cannot pair about 2,000 registers that synthesis merged or renamed (run record "Synthesis for the RTL
+proof": the synthesis that pairs them raised the route stage's global-route overflow from 3 to 5,430
+gcells, so it is not taken). The level is flat, so no timing across a hierarchy applies.
 
 No release run has been made. `make signoff` from a clean checkout runs the whole flow, which by the
 recorded stage times takes over 14 hours (route stage 3.5 h, antenna stage 2 h, each closure round 1.5
@@ -90,7 +90,10 @@ ran one worker alone for up to 69 min. A fifth round (closure-5) moved the faili
 u_classifier.power[2]_reg 1.96 mm along its repeater chain towards its data, where the data arrives
 1.6 ns earlier, onto a leaf of its own clock branch there (its output paths had 3.8 ns to spare): setup
 +0.021 ns, 23 slew and 1 capacitance pin at ss, but 28 antenna nets, since the nets that it rerouted
-brought new ones. Its router took 1 h 34 min. Fixing the selects on their registers at
+brought new ones. Its router took 1 h 34 min. A sixth round (closure-6) mended most of those antennas with 92 diodes and
+14 buffers and chained the 2.7 mm net4807: setup +0.042 ns, 16 slew pins at ss, all SRAM address inputs,
+and 12 antenna nets; its router took 1 h 45 min, and the antenna repair after it was stopped in its
+route. Fixing the selects on their registers at
 placement instead (run b2) raised the placed read slack from +0.05 to +1.87 ns but also the route stage's
 global-route overflow from 3 to 193 gcells in the thin north band, so it is not kept.
 
@@ -124,11 +127,11 @@ it fails with scan_en tied high in func). For scan_out the cut rests on the spec
 tester samples it only in shift. `signoff run --only sdc,constrained,exceptions` on eco-2 passes with it. The placement stage buffers every switching port at its pin; no routed database has these
 changes yet.
 
-Own checks on the final layout of closure-5, run by hand in the order of the final-checks rule (the
+Own checks on the final layout of closure-6, run by hand in the order of the final-checks rule (the
 rule itself would first rebuild the stages whose scripts changed since): the scan shift simulation
-(259 s), the clock-slew readout at every corner and mode (448 s), the four-state reset simulation
-(16 s), the target check (29 s) and the withdrawn-macro check of the GDS pass. The views were rebuilt on
-closure-5 by the recipes of the views and views-check rules (871 s), views-check passes at ss, tt and ff,
+(286 s), the clock-slew readout at every corner and mode (573 s), the four-state reset simulation
+(17 s), the target check (33 s) and the withdrawn-macro check of the GDS pass. The views were rebuilt on
+closure-6 by the recipes of the views and views-check rules (800 s), views-check passes at ss, tt and ff,
 and doc/integration.rst describes them. The floorplan check of `make check` reads the placed
 database and was not rerun.
 
