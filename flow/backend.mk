@@ -1,7 +1,7 @@
 PYTHON_EXE ?= python3
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-.PHONY: stitch cts route eco antenna closure finish gds backend-checks scan-shift clock-slew reset-xcheck
+.PHONY: stitch cts route eco antenna closure trim finish gds backend-checks scan-shift clock-slew reset-xcheck
 
 stitch: build/stitch/$(TOP).odb
 cts: build/cts/$(TOP).odb
@@ -9,6 +9,7 @@ route: build/route/$(TOP).odb
 eco: build/eco/$(TOP).odb
 antenna: build/antenna/$(TOP).odb
 closure: build/closure/$(TOP).odb
+trim: build/trim/$(TOP).odb
 finish: build/final/$(TOP).odb
 gds: build/final/$(TOP).gds
 
@@ -24,12 +25,14 @@ $(STAMPS)/antenna: build/eco/$(TOP).odb FORCE
 	@scripts/stamp $@ flow/antenna.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/eco/$(TOP).odb build/eco/$(TOP).slow.spef build/eco/$(TOP).fast.spef
 $(STAMPS)/closure: build/antenna/$(TOP).odb FORCE
 	@scripts/stamp $@ flow/closure.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/antenna/$(TOP).odb
-$(STAMPS)/finish: build/closure/$(TOP).odb FORCE
-	@scripts/stamp $@ flow/finish.tcl $(SETUP) build/closure/$(TOP).odb
+$(STAMPS)/trim: build/closure/$(TOP).odb FORCE
+	@scripts/stamp $@ flow/trim.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/closure/$(TOP).odb build/closure/$(TOP).slow.spef build/closure/$(TOP).fast.spef
+$(STAMPS)/finish: build/trim/$(TOP).odb FORCE
+	@scripts/stamp $@ flow/finish.tcl $(SETUP) build/trim/$(TOP).odb
 $(STAMPS)/gds: build/final/$(TOP).def build/kit/.done FORCE
 	@scripts/stamp $@ flow/gds.py build/final/$(TOP).def
 
-# stitch, cts, route, eco, antenna and closure are built by the stage rule of the Makefile; the last stage writes the hand-off views
+# stitch, cts, route, eco, antenna, closure and trim are built by the stage rule of the Makefile; the last stage writes the hand-off views
 build/final/$(TOP).odb build/final/$(TOP).def build/final/$(TOP).v &: $(STAMPS)/finish
 	mkdir -p build/final
 	$(OPENROAD) flow/finish.tcl > build/final/finish.log 2>&1 || (grep -E 'ERROR|Error' build/final/finish.log | tail -5; exit 1)

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_views
-read_db build/closure/$top.odb
+read_db build/trim/$top.odb
 
 # filler in every free site, joined to the rails like the other cells
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

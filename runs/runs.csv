@@ -92,3 +92,21 @@ closure-7,Closure stage,session after round 7's route on closure-7a,0.066,0.000,
 closure-7 signoff,Closure stage,whole sign-off run,0.066,0.000,0.080,,,800192,,"signoff run --record on closure-7 (build/signoff/full11), 2,451 s: SIGNOFF OPEN, no check fails; 26 pass; open: electrical (1 slew pin, IN1 addr0[2] 0.157 ns; 3 capacitance pins at ss, IN1 dout1[6] 33.2 fF against 27.56, and 2 at tt), antenna 2 nets, rtl"
 closure-7b,Closure stage,session after round 7's route run again on closure-7,0.066,0.000,0.079,,0,,,"stage of this commit (CLOSURE_ROUND=7 CLOSURE_AFTER=1, 16 min): 14 SRAM pin nets (11 address inputs over 0.14 ns, 3 data outputs over 97% of their load limit) lost 4 diodes; the 3 outputs' buffers moved beside their pins and their onward nets got straight guides; antenna pass 1: 1 diode, router 509 to 0 in 9 passes, antenna 1; pass 2: 1 diode, antenna 1"
 closure-7b signoff,Closure stage,whole sign-off run,0.066,0.000,0.079,,,800187,,"signoff run --record on closure-7b (build/signoff/full12), 2,247 s: SIGNOFF OPEN, no check fails; 26 pass; open: electrical (SYM0 addr0[3] 0.150037 ns against 0.15; _39270_/Y 137.66 fF against 137.34; ss only), antenna 1 net (SYM0 addr0[3], met4 ratio 5,221 against 4,373), rtl"
+trim-a,Trim stage,trim stage on closure-7b (first form),0.066,0.000,0.080,,0,,,"net2069 cleared of 2 diodes, its sdfxtp_1 to sdfxtp_4, straight guides with met2 on the half nearest the pin; buf_8 halfway on _07097_ and, by a loop that read the worst load pin again, on in_word[21]; 21 min, router 34 to 0; net2069 0.1226 ns, antenna 0; in_word[21]'s first half 666 um for 268 um (152 fF), so _31254_/Y 1.53 ns and 0.159 pF, and SYM1 addr0[6] at the limit"
+trim-b,Trim stage,trim stage on closure-7b (stopped),,,,,79,,,"5 SRAM inputs over 0.145 ns cleared and routed with met2 at the pin, both load pins split, straight guides for the split nets; router 576, 338, 174, 87, then 79 after a 30-minute one-worker pass; stopped"
+trim-c,Trim stage,trim stage on closure-7b,0.066,0.000,0.080,,0,,,"near-limit threshold from the environment (0.145 ns), the first load pin only, split at the straight midpoint: 5 SRAM inputs (SYM0 addr0[3], addr0[4], SYM1 addr0[6], RES0 addr0[5], addr0[6]) lost 6 diodes, 2 sdfxtp_1 to sdfxtp_4, met2 on the half nearest each pin; buf_8 halfway on _07097_; 17 min, router 236, 93, 37, 0; antenna 0; the 5 pins 0.1253 to 0.1410 ns"
+trim-d,Trim stage,trim stage on closure-7b (stopped),,,,,,,,"net2069 only and the first load pin; stopped once trim-c had converged"
+syn-a,Synthesis for the RTL proof,route stage global route (stopped),,,,219,,,53.3,"memory -nowiden alone; place -0.393, CTS +0.003; global route 5.78 m, 85 gcells over capacity, north band and 16 over IN2 and IN3; rtl check on the synthesized netlist 510 registers and 7 macro inputs fail"
+syn-b,Synthesis for the RTL proof,route stage global route (stopped),,,,163,,,53.5,"-nofsm and -keepdc in the lanes; place +0.037, CTS +0.022; global route 5.95 m, 54 gcells over capacity in the north band; rtl check 2,832 registers and 7 macro inputs fail"
+syn-c,Synthesis for the RTL proof,route stage global route (stopped),,,,5915,,,54.0,"all three parts, repeats b1 exactly; place +0.013, CTS +0.023; global route 6.66 m, 5,430 gcells over capacity, 4,302 of them over IN2 and IN3; 1,123 window cells west of x 1.75 mm; rtl check passes"
+syn-d,Synthesis for the RTL proof,route stage global route (stopped),,,,0,,,53.1,"memory -nowiden and -nofsm; place -0.099, CTS +0.012; global route 5.52 m, no overflow; rtl check 80 registers fail"
+syn-e,Synthesis for the RTL proof,route stage global route (stopped),,,,0,,,53.3,"memory -nowiden and -keepdc in the lanes; place +0.230, CTS +0.003; global route 5.51 m, no overflow; rtl check 384 registers and 7 macro inputs fail"
+syn-c51,Synthesis for the RTL proof,route stage global route (stopped),,,,2392,,,53.9,"syn-c netlist at placement density 0.51; place +0.175, CTS +0.063; global route 6.39 m, 2,115 gcells over capacity; 729 window cells west of x 1.75 mm"
+syn-base51,Synthesis for the RTL proof,route stage global route (stopped),,,,49,,,53.0,"current netlist at placement density 0.51; place +0.056, CTS -0.000; global route 5.80 m, 5 gcells over capacity"
+syn-d51,Synthesis for the RTL proof,route stage global route (stopped),,,,223,,,53.4,"syn-d netlist at density 0.51; place -0.346, CTS +0.002; global route 5.90 m, 107 gcells over capacity; 173 window cells west of x 1.75 mm"
+syn-e51,Synthesis for the RTL proof,route stage global route (stopped),,,,63,,,53.3,"syn-e netlist at density 0.51; place -0.016, CTS +0.076; global route 5.55 m, 1 gcell over capacity"
+trim-c signoff,Trim stage,whole sign-off run,0.066,0.000,0.079,,,800195,,"signoff run --record on trim-c (build/signoff/full13), 3,619 s: SIGNOFF FAIL only on the stale antenna pending row (no antenna net left); open: electrical (_31254_/Y 155.00 fF against 154.73 at ss, in func and shift), rtl; 26 pass"
+trim-e,Trim stage,trim stage on closure-7b (not used),0.066,0.000,0.080,,0,,,"as trim-c, but the buffer load of each of the two load pins moved towards its driver (wire461 12.4 um, wire1585 12.9 um); 16 min, router to 0; 3 antenna nets (the moved buffers' onward nets and one more) and _39270_/Y 0.16 pF after its reroute"
+trim-f,Trim stage,trim stage on closure-7b (not used),0.066,0.000,0.079,,0,,,"as trim-c, the worst load pin read again after each buffer and each buffer on the old wire (_07097_, in_word[21]); 18 min, router 299, 111, 58, 15, 15, 0; antenna 0; the second buffer and its net both named trim_split5175, so neither the flow nor sign-off read that net's parasitics (whole run build/signoff/full14 stopped: parasitics, power, IR, structure, crossings, equiv and gatesim stopped on the name; electrical and antenna clean only for that reason)"
+trim-g,Trim stage,trim stage on closure-7b (not used),0.066,0.000,0.079,,0,,,"trim-f with the buffer and net names apart; 17 min, router as in trim-f; in_word[21]'s first half 655 um for 288 um (341 um met4), _31254_/Y over its load limit again in the flow"
+trim-h,Trim stage,trim stage on closure-7b,0.066,0.000,0.080,,0,,,"stage of this commit: 5 SRAM inputs lose 6 diodes, 2 sdfxtp_1 to sdfxtp_4, met2 on the half nearest each pin (0.1253 to 0.1410 ns after); buf_8 on the old wire of _07097_ and in_word[21], each half guided along the old wire (71/63 and 77/65 fF); 12 min, router 269, 126, 38, 0; antenna 0"

@@ -122,5 +122,165 @@ route on the current flow otherwise (run b1, beside the closure stage's first ro
 for route-4 and ended with 5,915 units of overflow in 5,430 gcells (route-4: 128 in 3), so the stage
 stopped on its rule of at most 10 gcells over capacity. With the bank selects also fixed on their
 registers (run b, run record "Closure stage") it needed 6.31 m and ended with 511 units in 362 gcells.
-The change therefore stays out of the flow; which of its three parts (memory -nowiden, no fsm pass,
--keepdc) costs the wire was not measured.
+The change therefore stays out of the flow. Which of its three parts costs the wire was measured
+afterwards (below).
+
+Parts of the change
+-------------------
+
+Each part of the change alone, and each pair with ``memory -nowiden``, was taken through synthesis,
+placement, scan stitching, the clock tree and the route stage's global route on the current flow, and
+stopped after the global route (runs syn-a to syn-e, 3 threads a session). The rtl check ran on each
+synthesized netlist as above. The three parts together (syn-c) repeated b1 to the last figure, so these
+runs compare directly with b1 and route-4.
+
+.. list-table:: Parts of the change (setup is the slow corner's estimate, worst slack)
+   :header-rows: 1
+   :widths: 14 22 8 18 8 8 8 8 8 18
+
+   * - run
+     - synthesis
+     - logic cells
+     - rtl check on the synthesized netlist
+     - placed setup
+     - setup after the tree
+     - global-route wire
+     - overflow
+     - gcells over capacity
+     - where
+   * - route-4
+     - current flow
+     - 50,122
+     - 2,028 registers and 7 macro inputs fail
+     - +0.048 ns
+     - +0.013 ns
+     - 5.84 m
+     - 128
+     - 3
+     - north band
+   * - syn-a
+     - ``memory -nowiden``
+     - 50,067
+     - 510 registers and 7 macro inputs fail
+     - -0.393 ns
+     - +0.003 ns
+     - 5.78 m
+     - 219
+     - 85
+     - north band at x 0 to 2.0 mm (65), macro row at x 1.5 to 2.0 mm (16)
+   * - syn-b
+     - ``-nofsm`` and ``-keepdc`` in the lanes
+     - 50,466
+     - 2,832 registers and 7 macro inputs fail
+     - +0.037 ns
+     - +0.022 ns
+     - 5.95 m
+     - 163
+     - 54
+     - north band at x 0 to 2.0 mm (53)
+   * - syn-d
+     - ``memory -nowiden`` and ``-nofsm``
+     - 49,996
+     - 80 registers fail
+     - -0.099 ns
+     - +0.012 ns
+     - 5.52 m
+     - 0
+     - 0
+     - none
+   * - syn-e
+     - ``memory -nowiden`` and ``-keepdc`` in the lanes
+     - 50,365
+     - 384 registers and 7 macro inputs fail
+     - +0.230 ns
+     - +0.003 ns
+     - 5.51 m
+     - 0
+     - 0
+     - none
+   * - syn-c
+     - all three (synth-rtl, as b1)
+     - 50,453
+     - pass
+     - +0.013 ns
+     - +0.023 ns
+     - 6.66 m
+     - 5,915
+     - 5,430
+     - over IN2 and IN3 (4,302 at x 1.0 to 2.5 mm), south band at x 1.5 to 2.0 mm (762), north band (347)
+
+No part costs the wire by itself. Each part alone stayed within 0.11 m of route-4, and both pairs with
+``memory -nowiden`` needed less wire than route-4 and ended without overflow. Only the three parts
+together overflowed. The rtl check figures of syn-a and syn-d repeat the candidates above, syn-c passed
+with the same 13,377 of 13,427 registers proved, and syn-b and syn-e are new.
+
+In the south band the lanes stand west of the window (``u_window``), and the regenerator and the
+despreader stand east of it. The window's nets into its own cells and into the lanes, the lanes' results
+on their way to the despreader and the regenerator's 460 nets into the window all run along the band
+under IN2 and IN3. In route-4, syn-b, syn-d and syn-e at most 10 of the window's 4,416 to 4,482 cells in
+that band stood west of x = 1.75 mm, the channel between IN2 and IN3. In syn-c the placer put 1,123 of
+them there, and 3,405 cells of lanes 0 and 1 east of it (1,897 in route-4, 2,353 to 2,848 in the other
+runs). So 697 signal nets of the south band span x = 1.75 mm, 201 of them driven by the window, against
+479 in route-4 and 404 to 535 in the other runs. The global router took what the band could not carry
+over the two macros, where only met5 is free. syn-a shows the same move on a smaller scale (180 window
+cells west of 1.75 mm, 535 nets, 16 overflowed gcells over IN2 and IN3).
+
+The netlists do not explain the move by themselves. The window has the same 1,380 flops and 4,680 to
+4,733 cells in every run. syn-c has 88 logic cells more than syn-e, which differs from it only by the fsm
+pass, and 457 more than syn-d, 265 of them the flops and gates that ``-keepdc`` keeps in the five lanes.
+The arrangement is set in placement (1,124 window cells west of 1.75 mm in syn-c's placed database) and
+the clock tree stage keeps it.
+
+Against syn-d, syn-c needed 1.14 m more wire. About 0.47 m of it comes from longer placed nets
+(half-perimeter 3.90 m to 4.23 m) and 0.67 m from detours (routed length 1.42 to 1.57 times the
+half-perimeter). By driver, 0.68 m of the growth lies on nets of cells that placement and the tree stage
+inserted (repeaters, the scan enable and reset trees, port and hold buffers), 0.15 m on the lanes' nets,
+0.08 m on the window's and 0.05 m on the clock nets.
+
+.. list-table:: The same netlists placed at density 0.51 instead of 0.50
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - run
+     - placed setup
+     - global-route wire
+     - overflow
+     - gcells over capacity
+     - window cells west of 1.75 mm
+   * - syn-c51 (all three)
+     - +0.175 ns
+     - 6.39 m
+     - 2,392
+     - 2,115
+     - 729
+   * - syn-base51 (current flow)
+     - +0.056 ns
+     - 5.80 m
+     - 49
+     - 5
+     - 0
+   * - syn-d51
+     - -0.346 ns
+     - 5.90 m
+     - 223
+     - 107
+     - 173
+   * - syn-e51
+     - -0.016 ns
+     - 5.55 m
+     - 63
+     - 1
+     - 0
+
+At 0.51 the synthesis for the RTL proof again spread the window west and overflowed over IN2 and IN3
+(1,488 gcells in the macro row at x 1.5 to 2.5 mm), while the current synthesis routed as before, so the
+outcome does not hang on one density setting. syn-d51 moved 173 window cells west and overflowed in 107
+gcells, 22 of them over IN2 and IN3 and 79 in the north band, as syn-a did. syn-e51 kept the window east
+and ended with 1 gcell over capacity. The three runs with more than 100 gcells over capacity had 173 to
+1,123 window cells west of x = 1.75 mm, and the five runs with 5 or fewer had at most 10. syn-b's 54
+gcells lie in the north band alone.
+
+Not run: the detailed route of any of these runs, and a placement of syn-c's netlist with the window held
+east of x = 1.75 mm (for example by a region), which would show whether that netlist routes once the
+arrangement is fixed. The runs used 3 threads a session against the flow's 8. syn-c repeated b1, which
+ran on 8, exactly, but no other run was repeated at 8 threads.
