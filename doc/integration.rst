@@ -67,8 +67,8 @@ Edges
      - met5
 
 The *Dwina-MUD pin order* lists every pin with its position, layer and direction. It is generated from
-the final database of run closure-7b, whose pins stand where the pin placement stage put them, as in
-runs closure-5, closure-4b, closure-3, eco-4 and route-2, and it fails to generate if a signal pin lies
+the final database of run trim-h, whose pins stand where the pin placement stage put them, as in
+runs closure-7b, closure-5, closure-4b, closure-3, eco-4 and route-2, and it fails to generate if a signal pin lies
 on the east edge or on no edge. The north and south orders are the ones that the front end and the
 demapper must agree to.
 
@@ -173,10 +173,11 @@ Views
 
 ``make views`` writes the hand-off views into ``build/views`` from the final routed database
 (``build/final/dwina_mud.odb``) and its GDS. The views described here come from the routed
-database of run closure-7b, which is not signed off. Routing, DRC, LVS and setup and hold in every mode
-and corner pass on it, while 1 antenna net, 1 slew pin at ss and 1 capacitance pin at ss fail, as
-the targets and
-results table of the project README lists, so every view describes a layout that must still change.
+database of run trim-h, which is not signed off. Routing, DRC, LVS, antennas, slew and load limits
+and setup and hold in every mode and corner pass on it. Only the RTL check is open, as the targets and
+results table of the project README lists, since the netlist is not yet proved equal to the RTL for
+about 2,000 registers.
+
 In the functional mode the scan ports' setup checks are cut and only their hold arcs are modelled.
 
 Each mode and corner is written in an OpenROAD session of its own, since with several corners loaded
@@ -242,9 +243,9 @@ arrival for inputs and smaller by it for outputs, and hold slack moves the other
 hold slack of the inputs at the wrapper is that shift, because a minimum external delay of 0 ns from the
 clock pin lies a whole mean arrival before the reference of the block's budget. The residual is what
 remains after the shift. It is reported and does not fail the test. The figures below come from the
-views of run closure-7b, built and tested by hand with the recipes of the ``views`` and ``views-check``
-rules (670 s in all while the sign-off command ran beside them: flow/views.tcl 155 s, each corner and
-mode 57 to 115 s, the three checks included).
+views of run trim-h, built and tested by hand with the recipes of the ``views`` and ``views-check``
+rules (845 s in all while the sign-off command ran beside them: flow/views.tcl 188 s, each corner and
+mode 60 to 168 s, the three checks included).
 The tables are generated from the logs of that run by scripts/integration_tables.py, which fails when a
 log or one of its figures is missing.
 
@@ -262,7 +263,7 @@ at the input pin, and each port's wire inside the block is folded into that valu
 input therefore looks up to |ss input setup residual| ns better for setup and |ss input hold residual|
 ns better for hold than in the block timed flat at ss (|tt input setup residual| and
 |tt input hold residual| ns at tt, |ff input setup residual| and |ff input hold residual| ns at ff),
-while outputs agree within |output residual| ns (run closure-7b). Chip timing of the inputs must keep that margin until
+while outputs agree within |output residual| ns (run trim-h). Chip timing of the inputs must keep that margin until
 the models are written with the drivers' transitions.
 
 The LEF abstract carries no antenna data for its pins, so antenna repair at the chip level cannot see

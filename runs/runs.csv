@@ -110,3 +110,5 @@ trim-e,Trim stage,trim stage on closure-7b (not used),0.066,0.000,0.080,,0,,,"as
 trim-f,Trim stage,trim stage on closure-7b (not used),0.066,0.000,0.079,,0,,,"as trim-c, the worst load pin read again after each buffer and each buffer on the old wire (_07097_, in_word[21]); 18 min, router 299, 111, 58, 15, 15, 0; antenna 0; the second buffer and its net both named trim_split5175, so neither the flow nor sign-off read that net's parasitics (whole run build/signoff/full14 stopped: parasitics, power, IR, structure, crossings, equiv and gatesim stopped on the name; electrical and antenna clean only for that reason)"
 trim-g,Trim stage,trim stage on closure-7b (not used),0.066,0.000,0.079,,0,,,"trim-f with the buffer and net names apart; 17 min, router as in trim-f; in_word[21]'s first half 655 um for 288 um (341 um met4), _31254_/Y over its load limit again in the flow"
 trim-h,Trim stage,trim stage on closure-7b,0.066,0.000,0.080,,0,,,"stage of this commit: 5 SRAM inputs lose 6 diodes, 2 sdfxtp_1 to sdfxtp_4, met2 on the half nearest each pin (0.1253 to 0.1410 ns after); buf_8 on the old wire of _07097_ and in_word[21], each half guided along the old wire (71/63 and 77/65 fF); 12 min, router 269, 126, 38, 0; antenna 0"
+trim-h signoff,Trim stage,whole sign-off run,0.066,0.000,0.080,,,800210,,"signoff run --record on trim-h (build/signoff/full15), 2,423 s: SIGNOFF FAIL only on the electrical pending row, under which no miss was left; 27 pass incl. slack, antenna (no net), DRC, LVS, routing, parasitics, power, IR, gatesim; open: rtl"
+e15,Trim stage,sign-off parasitics electrical and antenna,,,,,,,,"signoff run --only parasitics,electrical,antenna on trim-h with the electrical and antenna pending rows removed (build/signoff/e15), 1,040 s: all three pass"

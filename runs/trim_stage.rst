@@ -128,7 +128,36 @@ on ``net2069`` (0.1411 ns expected with the old wire), since its 105 um beside t
 less coupling than the met4 run that they replace (trim-a: 33.4 fF of wire against 45.3).
 
 Whole sign-off runs: on trim-c (build/signoff/full13, 3,619 s) SIGNOFF FAIL only on the stale antenna
-pending row, with no antenna net, and electrical open on ``_31254_/Y`` alone; on trim-h see the run
-table. trim-c ran by hand with the near-limit threshold read from the environment (0.145 ns), which the
+pending row, with no antenna net, and electrical open on ``_31254_/Y`` alone. On trim-h (build/signoff/full15, 2,423 s) SIGNOFF FAIL
+only on the electrical pending row, under which no miss was left: 27 checks pass, among them slack,
+antenna, DRC, LVS and routing, and rtl stays open. With the electrical and antenna rows removed,
+``signoff run --only parasitics,electrical,antenna`` passes all three (build/signoff/e15, 1,040 s).
+
+.. list-table:: Sign-off's misses at ss
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - check
+     - closure-7b
+     - trim-c
+     - trim-h
+   * - slew pins
+     - 1 (0.150037 ns)
+     - 0
+     - 0
+   * - capacitance pins
+     - 1 (137.66 fF)
+     - 1 (155.00 fF)
+     - 0
+   * - antenna nets
+     - 1
+     - 0
+     - 0
+   * - setup, hold
+     - +0.066, +0.079 ns
+     - +0.066, +0.079 ns
+     - +0.066, +0.080 ns
+
+trim-c ran by hand with the near-limit threshold read from the environment (0.145 ns), which the
 committed script holds as a constant; trim-h ran the committed script by hand
 (``openroad flow/trim.tcl``).

@@ -12,23 +12,25 @@ the memory release withdraws the 512x32 macro that the first architecture used.
 
 ![routed layout](runs/route.png)
 
-The picture is the metal of the GDS of the current flow's final design (run closure-7b, west to the
+The picture is the metal of the GDS of the current flow's final design (run trim-h, west to the
 left; the macro row is IN0 to IN3, TAP, RES0, RES1, SYM0 and SYM1, with met5 supply straps along the
 length).
 
 ## Targets and results
 
-Figures marked closure-7b come from the whole `signoff run --record` on the current final design
-(build/signoff/full12): route-4 and eco-4 (flow of commit 18e0a1f), one round of the antenna stage as
+Figures marked trim-h come from the whole `signoff run --record` on the current final design
+(build/signoff/full15): route-4 and eco-4 (flow of commit 18e0a1f), one round of the antenna stage as
 run ant-1 (commit 3f12a9a), and seven rounds of the closure stage, each run from flow/closure.tcl as it
 then stood: closure-1 to closure-3, closure-4b (the stage of commit ec7e6c5 without its last two
 additions), closure-5 (the stage of commit 8ecb678 before its antenna pass's fix), closure-6 (the stage
 of commit 4dbb787, whose antenna pass after the route was stopped by hand), and round 7, whose route
 (closure-7a, whole run build/signoff/full10) came from the stage as it stood at the start of that round
 and whose session after the route (closure-7) from the stage of commit d5ccaf3, and that session run
-once more (closure-7b) from the stage of this commit (run record "Closure stage"). The committed script
-has not been run in one piece, and it runs the session after the route once a round. closure-7 marks the
-whole run on closure-7 (build/signoff/full11, commit 1bdbd46), closure-6 the whole run on closure-6
+once more (closure-7b) from the stage of commit 37b7e5b (run record "Closure stage"), followed by the
+trim stage of this commit (trim-h, run record "Trim stage"). The committed closure script has not been
+run in one piece, and it runs the session after the route once a round. closure-7b marks the whole run
+on closure-7b (build/signoff/full12, commit 37b7e5b), closure-7 the whole run on closure-7
+(build/signoff/full11, commit 1bdbd46), closure-6 the whole run on closure-6
 (build/signoff/full9, commit 4dbb787), closure-5 the one on closure-5
 (build/signoff/full8, commit 8ecb678), closure-4b the one on closure-4b (commit dcf340c), closure-3 the
 one on closure-3 (commit 4ea684a), ant-1 the one on ant-1 (commit 3f12a9a), eco-4 the one on eco-4,
@@ -38,8 +40,8 @@ design"), all on the frozen RTL.
 
 | target | specification | result |
 |---|---|---|
-| core clock at ss, routed, extracted, OCV | 13.0208 ns | met: setup +0.066 ns at ss in func, every endpoint (closure-7b, as on closure-7); closure-6: +0.042 ns; closure-5: +0.021 ns, after u_classifier.power[2]_reg moved 1.96 mm along its repeater chain; closure-4b: -0.549 ns on that endpoint; closure-3: -1.205 ns on the same endpoint; ant-1: -0.372 ns (29 endpoints, TNS -4.27 ns); eco-4: -0.422 ns; eco-2: -2.826 ns; route-2: -1.053 ns (108 endpoints) |
-| hold at every corner | not negative | met at every corner and mode (+0.079 ns at ff, closure-7b; met on closure-7, closure-6, closure-5, closure-4b, closure-3, ant-1, eco-4, eco-2); route-2: +0.033 ns at ff, +0.094 at tt, +0.260 at ss |
+| core clock at ss, routed, extracted, OCV | 13.0208 ns | met: setup +0.066 ns at ss in func, every endpoint (trim-h; +0.066 on closure-7b and closure-7); closure-6: +0.042 ns; closure-5: +0.021 ns, after u_classifier.power[2]_reg moved 1.96 mm along its repeater chain; closure-4b: -0.549 ns on that endpoint; closure-3: -1.205 ns on the same endpoint; ant-1: -0.372 ns (29 endpoints, TNS -4.27 ns); eco-4: -0.422 ns; eco-2: -2.826 ns; route-2: -1.053 ns (108 endpoints) |
+| hold at every corner | not negative | met at every corner and mode (+0.080 ns at ff, trim-h; met on closure-7b, closure-7, closure-6, closure-5, closure-4b, closure-3, ant-1, eco-4, eco-2); route-2: +0.033 ns at ff, +0.094 at tt, +0.260 at ss |
 | APB clock, scan shift | 25 ns, 40 ns | met (shift setup +13.1 ns at ss) |
 | withdrawn 512x32 macro | none in netlist, database, GDS, LEF | none in the synthesized and final netlists, final database and GDS |
 | buffer read latency | 4 cycles | 4 in every configuration (`make -f tb/tb.mk buffer_tb`) |
@@ -50,10 +52,10 @@ design"), all on the frozen RTL.
 | signal layers | met1 to met4 | met1 to met4, met5 supplies only (`scripts/check_targets.tcl`) |
 | static IR drop | at most 3% per rail | 0.96% (15.3 mV) with one rail stack in four (eco-2); 0.90% (14.4 mV) with every stack (route-2), fed at the met5 supply pins |
 | global-route overflow | none | 91 units, one listed gcell (route-2); 128 units in 3 gcells on the current flow with the thinned rail stacks (route-4), 205 units in 78 gcells before (cts-3) |
-| routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command) and LVS pass (closure-7b); 1 antenna net after the antenna stage, seven closure rounds and a second session after the last round's route (closure-7b; 2 on closure-7; 998 before the antenna stage, 214 after it, 17 on closure-3, 14 on closure-4b, 28 on closure-5, 12 on closure-6, 9 on closure-7a): not met; route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
+| routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command), LVS and antennas pass (trim-h): no antenna net after the trim stage; closure-7b had 1 antenna net after the antenna stage, seven closure rounds and a second session after the last round's route (2 on closure-7; 998 before the antenna stage, 214 after it, 17 on closure-3, 14 on closure-4b, 28 on closure-5, 12 on closure-6, 9 on closure-7a); route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
 | bench, all twelve runs | at most 40 s | 27.5 s (`signoff run --only bench,coverage,mutants` at commit 5d25839; 52.2 s in the first whole run) |
-| scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of closure-7b (the scan-shift recipe run by hand, 207 s, scan isolation proof included); first routed design: 140 s |
-| clock-tree slew, every corner and mode | within each cell's limit | none over on closure-7b; worst 605 ps at ss, 385 ps at tt, 265 ps at ff, on pclk's clock_leaf_1280 (the clock-slew recipe run by hand, 445 s); first routed design: 601 ps at ss on clk |
+| scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of trim-h (the scan-shift recipe run by hand, 237 s, scan isolation proof included); first routed design: 140 s |
+| clock-tree slew, every corner and mode | within each cell's limit | none over on trim-h; worst 605 ps at ss, 385 ps at tt, 265 ps at ff, on pclk's clock_leaf_1280 (the clock-slew recipe run by hand, 477 s); first routed design: 601 ps at ss on clk |
 
 
 ## Status
@@ -63,19 +65,18 @@ failing test. One has been made since: commit 5d25839 computes the transform's p
 whole vectors, because that function took half of the bench's simulation time; yosys sat proves the
 new function equal to the old one.
 
-The design is not signed off. The whole `signoff run --record` on the current final design
-(closure-7b) gives SIGNOFF OPEN in 2,247 s: no check fails, and three are OPEN on the pending list. Setup and
-hold pass in every mode and corner (setup +0.066 ns at ss in func, hold +0.079 ns at ff), and the run
-passes lock, design, size, bench, coverage, mutants, gatesim, equivalence, structure, crossings,
-placement, macros, grid, power, IR drop, corners, parasitics, slack, constrained, exceptions, sdc,
-clocks, routing, LVS and DRC (density not checked by the command). It misses where signoff/pending
-says: 1 slew pin and 1 capacitance pin at ss only, both barely over (the address input SYM0 addr0[3] at
-0.150037 ns against 0.15, and the o21ai_4 _39270_ at 137.66 fF against 137.34); 1 net, the same
-address input's, still breaks the antenna rule, and each diode on it adds load to a pin at its slew
-limit; and the RTL check
-cannot pair about 2,000 registers that synthesis merged or renamed (run record "Synthesis for the RTL
-proof": the synthesis that pairs them raised the route stage's global-route overflow from 3 to 5,430
-gcells, so it is not taken). The level is flat, so no timing across a hierarchy applies.
+The design is not signed off. The whole `signoff run --record` on the current final design (trim-h,
+build/signoff/full15) gives SIGNOFF FAIL in 2,423 s. Its only failing item is the electrical pending
+row, under which no miss was left, and 27 checks pass. With that row removed from signoff/pending,
+`signoff run --only parasitics,electrical,antenna` passes all three (build/signoff/e15, 1,040 s). Setup and
+hold pass in every mode and corner (setup +0.066 ns at ss in func, hold +0.080 ns at ff). The only
+open check is the RTL check, which cannot pair about 2,000 registers that synthesis merged or renamed
+(run record "Synthesis for the RTL proof"). The synthesis that pairs them makes the placer spread the
+window west of the channel between IN2 and IN3, and the route stage's global route then ends with 5,430
+gcells over capacity against 3, so it is not taken. Each of its three parts alone, and each pair with
+`memory -nowiden`, routes globally within 0.11 m of the current flow, but no pair passes the check. A
+placement that holds the window east of that channel with the full change has not been run. The level
+is flat, so no timing across a hierarchy applies.
 
 No release run has been made. `make signoff` from a clean checkout runs the whole flow, which by the
 recorded stage times takes over 14 hours (route stage 3.5 h, antenna stage 2 h, each closure round 1.5
@@ -108,7 +109,15 @@ judged the SRAM pins again, routed 20 of them with a wider spacing and ran two a
 pin, 2 antenna nets, but 3 capacitance pins at ss and 2 at tt, since the same treatment lengthened the
 data output nets (IN1 dout1[6] 100 to 126 um, 33.2 fF against 27.56). Run once more with the data
 outputs' buffers moved beside their pins (closure-7b), the session left no SRAM load over, 1 slew pin
-at the limit, 1 cell output 0.3 fF over and 1 antenna net. Fixing the selects on their registers at
+at the limit, 1 cell output 0.3 fF over and 1 antenna net. The trim stage (run record "Trim stage")
+then mended these cell by cell on the closure stage's extraction: the five SRAM address inputs within
+0.005 ns of their limit lost their diodes and were routed again with met2 on the half nearest the pin,
+which joins the gate only at met3, so that the met4 run's side area counts together with the driver's
+diffusion, and which carries less coupling beside the macro edge than met4 does (SYM0 addr0[3]: 0.150 to 0.135 ns, and within the
+antenna rule with no diode), and the two outputs over their load limit got a buf_8 on their old wire,
+each half guided along it. The timer's violator list and count in the flow's sessions leave out load
+pins that its worst-pin report shows violated, which is why the closure rounds never saw those two
+pins. Fixing the selects on their registers at
 placement instead (run b2) raised the placed read slack from +0.05 to +1.87 ns but also the route stage's
 global-route overflow from 3 to 193 gcells in the thin north band, so it is not kept.
 
@@ -142,11 +151,11 @@ it fails with scan_en tied high in func). For scan_out the cut rests on the spec
 tester samples it only in shift. `signoff run --only sdc,constrained,exceptions` on eco-2 passes with it. The placement stage buffers every switching port at its pin; no routed database has these
 changes yet.
 
-Own checks on the final layout of closure-7b, run by hand in the order of the final-checks rule (the
+Own checks on the final layout of trim-h, run by hand in the order of the final-checks rule (the
 rule itself would first rebuild the stages whose scripts changed since): the scan shift simulation
-(207 s), the clock-slew readout at every corner and mode (445 s), the four-state reset simulation
-(16 s), the target check (29 s) and the withdrawn-macro check of the GDS pass. The views were rebuilt on
-closure-7b by the recipes of the views and views-check rules (670 s), views-check passes at ss, tt and ff,
+(237 s), the clock-slew readout at every corner and mode (477 s), the four-state reset simulation
+(17 s), the target check (30 s) and the withdrawn-macro check of the GDS pass. The views were rebuilt on
+trim-h by the recipes of the views and views-check rules (845 s), views-check passes at ss, tt and ff,
 and doc/integration.rst describes them. The floorplan check of `make check` reads the placed
 database and was not rerun.
 
@@ -171,6 +180,7 @@ PDK in `$PDK_ROOT`.
 | `make eco` | the post-route repair on the parasitics of the sign-off corners, with an incremental detailed route; rerouted nets that the global route sent on detours get straight guides (run record "Straight guides for the post-route stage") |
 | `make antenna` | antenna repair on the routed design: diodes by `repair_antennas -allow_congestion`, legalized with every other cell locked, and the nets that gained one routed again (run record "Antenna repair after detailed routing") |
 | `make closure` | repair rounds on the parasitics of the sign-off corners (maximum and minimum RC rules with the kit's cut resistances), each in OpenROAD sessions of its own: removal of cells that drive nothing, antenna diodes and buffers, registers at the end of long repeater chains on failing paths moved along the chain, bank selects of failing reads moved onto their registers, repeater chains on long nets of failing paths and on long nets whose gathered loads are over the slew limit, late pclk port registers moved to earlier leaves, stray diodes moved to their gates, SRAM pin nets near their limits cleared of diodes and routed again on straight guides with a wider spacing (the buffer of a data output moved beside its pin), slew, load, setup and hold repair, an incremental detailed route after each round, and a session after it that judges the SRAM pin nets again on a fresh extraction and runs up to two antenna repairs with their routes (run record "Closure stage") |
+| `make trim` | the last slew, load and antenna misses mended cell by cell on the closure stage's extraction: SRAM address inputs within 0.005 ns of their limit or over the antenna rule lose their diodes, get a stronger stage ahead of their buf_16 and a route with met2 on the half nearest the pin, and outputs over their load limit get a buf_8 on their old wire, with an incremental detailed route (run record "Trim stage") |
 | `make gds` | fill, the final database, DEF and netlist, and the GDS streamed by KLayout |
 | `make views` | the hand-off views in build/views: GDS, LEF abstract, Liberty and SPEF for each corner, netlists, SDC for each mode |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run signoff/dwina_mud.toml` and every own check; it takes hours and runs outside CI |
