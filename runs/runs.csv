@@ -112,3 +112,4 @@ trim-g,Trim stage,trim stage on closure-7b (not used),0.066,0.000,0.079,,0,,,"tr
 trim-h,Trim stage,trim stage on closure-7b,0.066,0.000,0.080,,0,,,"stage of this commit: 5 SRAM inputs lose 6 diodes, 2 sdfxtp_1 to sdfxtp_4, met2 on the half nearest each pin (0.1253 to 0.1410 ns after); buf_8 on the old wire of _07097_ and in_word[21], each half guided along the old wire (71/63 and 77/65 fF); 12 min, router 269, 126, 38, 0; antenna 0"
 trim-h signoff,Trim stage,whole sign-off run,0.066,0.000,0.080,,,800210,,"signoff run --record on trim-h (build/signoff/full15), 2,423 s: SIGNOFF FAIL only on the electrical pending row, under which no miss was left; 27 pass incl. slack, antenna (no net), DRC, LVS, routing, parasitics, power, IR, gatesim; open: rtl"
 e15,Trim stage,sign-off parasitics electrical and antenna,,,,,,,,"signoff run --only parasitics,electrical,antenna on trim-h with the electrical and antenna pending rows removed (build/signoff/e15), 1,040 s: all three pass"
+trim-h signoff 2,Trim stage,whole sign-off run,0.066,0.000,0.080,,,800210,,"signoff run --record -j 4 on trim-h with only the rtl pending row (build/signoff/full16, commit 814326b), 2,538 s: SIGNOFF OPEN, 28 pass, none fails, rtl open (2,028 of 11,353 registers and 7 of 513 macro inputs; 2,078 RTL and 1,856 netlist registers without a partner); runs/signoff.csv unchanged"

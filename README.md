@@ -19,7 +19,7 @@ length).
 ## Targets and results
 
 Figures marked trim-h come from the whole `signoff run --record` on the current final design
-(build/signoff/full15): route-4 and eco-4 (flow of commit 18e0a1f), one round of the antenna stage as
+(build/signoff/full16, the same figures as full15): route-4 and eco-4 (flow of commit 18e0a1f), one round of the antenna stage as
 run ant-1 (commit 3f12a9a), and seven rounds of the closure stage, each run from flow/closure.tcl as it
 then stood: closure-1 to closure-3, closure-4b (the stage of commit ec7e6c5 without its last two
 additions), closure-5 (the stage of commit 8ecb678 before its antenna pass's fix), closure-6 (the stage
@@ -66,9 +66,9 @@ whole vectors, because that function took half of the bench's simulation time; y
 new function equal to the old one.
 
 The design is not signed off. The whole `signoff run --record` on the current final design (trim-h,
-build/signoff/full15) gives SIGNOFF FAIL in 2,423 s. Its only failing item is the electrical pending
-row, under which no miss was left, and 27 checks pass. With that row removed from signoff/pending,
-`signoff run --only parasitics,electrical,antenna` passes all three (build/signoff/e15, 1,040 s). Setup and
+build/signoff/full16, 4 cores, commit 814326b) gives SIGNOFF OPEN in 2,538 s: 28 checks pass, none
+fails, and the RTL check is open on its pending row. Its figures equal those of the run before it
+(full15, which failed only on a pending row with no miss left under it). Setup and
 hold pass in every mode and corner (setup +0.066 ns at ss in func, hold +0.080 ns at ff). The only
 open check is the RTL check, which cannot pair about 2,000 registers that synthesis merged or renamed
 (run record "Synthesis for the RTL proof"). The synthesis that pairs them makes the placer spread the
