@@ -11,7 +11,9 @@ source flow/post_route.tcl
 # nets came out at 1.91 ns of slew). Each round runs in an OpenROAD session of its own (the global router
 # keeps the routes of nets that a round removes, and the next round's incremental route stops on them) and
 # writes build/closure/roundN.odb; CLOSURE_START restarts at a later round from the database of the round
-# before.
+# before. A round that has finished leaves the stage's stamp in roundN.done, and a rerun of the stage with
+# the same stamp starts after the last such round, so that a stage stopped by the end of a session goes on
+# from where it stood.
 set rounds 7
 set start [expr {[info exists ::env(CLOSURE_START)] ? $::env(CLOSURE_START) : 1}]
 set reports build/closure/reports
@@ -933,6 +935,23 @@ proc move_registers_towards_data {} {
     return $moved
 }
 
+# A routed result with no setup, hold, slew, load or antenna miss ends the stage before the next round.
+# Slew and load are counted with the test controls free, as the repair sees them.
+proc leaves_no_miss {input report} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    set antennas [check_antennas -report_file $report]
+    puts [format "closure: %s has setup %.3f ns, hold %.3f ns, %d slew and %d load pins over, %d antenna nets" \
+        $input $setup $hold $slews $loads $antennas]
+    return [expr {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && $antennas == 0}]
+}
+
 # First, in a session of its own, the cells that drive nothing leave the round's input; the nets whose pins
 # that changes keep their wires, and so their extracted load, until the round has repaired, and are then
 # routed again with the round's changes (nets left without wires at the antenna repair came out of it with
@@ -950,6 +969,10 @@ if {[info exists ::env(CLOSURE_PRUNE)]} {
     foreach inst [[ord::get_db_block] getInsts] { dict set places [$inst getName] [cell_place $inst] }
     estimate_parasitics -placement
     extract_corners $input build/closure/round${round}_prune
+    if {[leaves_no_miss $input $reports/antennas_round${round}_prune.rpt]} {
+        close [open build/closure/round$round.clean w]
+        exit
+    }
     set registers [move_registers_towards_data]
     set channel [open build/closure/round${round}_moved.insts w]
     puts $channel [join [lmap inst $registers { $inst getName }] \n]
@@ -1125,8 +1148,32 @@ if {[info exists ::env(CLOSURE_ROUND)]} {
     exit
 }
 
+proc round_done {round stamp} {
+    set marker build/closure/round$round.done
+    if {$stamp eq "" || ![file exists $marker] || ![file exists build/closure/round$round.odb]} { return 0 }
+    set channel [open $marker r]
+    set done [string trim [read $channel]]
+    close $channel
+    return [expr {$done eq $stamp}]
+}
+
+set stamp ""
+if {[file exists build/stamps/closure]} {
+    set channel [open build/stamps/closure r]
+    set stamp [string trim [read $channel]]
+    close $channel
+}
+if {![info exists ::env(CLOSURE_START)]} {
+    while {$start <= $rounds && [round_done $start $stamp]} {
+        puts "closure: round $start already done with this stage's inputs"
+        incr start
+    }
+}
+
+set result [expr {$start == 1 ? "build/antenna/$top.odb" : "build/closure/round[expr {$start - 1}].odb"}]
 for {set round $start} {$round <= $rounds} {incr round} {
-    file delete build/closure/round${round}_pruned.odb build/closure/round${round}_pruned.nets build/closure/round$round.odb
+    file delete build/closure/round${round}_pruned.odb build/closure/round${round}_pruned.nets build/closure/round$round.odb \
+        build/closure/round$round.done build/closure/round$round.clean
     set ::env(CLOSURE_ROUND) $round
     set ::env(CLOSURE_PRUNE) 1
     puts "closure: round $round, logs build/closure/round${round}_pruned.log, round$round.log and round${round}_after.log"
@@ -1134,6 +1181,10 @@ for {set round $start} {$round <= $rounds} {incr round} {
         error "closure: round $round, removal of cells that drive nothing stopped: $message"
     }
     unset ::env(CLOSURE_PRUNE)
+    if {[file exists build/closure/round$round.clean]} {
+        puts "closure: $result leaves no miss, so the stage ends before round $round"
+        break
+    }
     if {[catch {exec openroad -no_init -no_splash -exit [info script] >& build/closure/round$round.log} message]} {
         error "closure: round $round stopped: $message"
     }
@@ -1143,9 +1194,13 @@ for {set round $start} {$round <= $rounds} {incr round} {
         error "closure: round $round, the session after its route stopped: $message"
     }
     unset ::env(CLOSURE_AFTER)
+    set channel [open build/closure/round$round.done w]
+    puts $channel $stamp
+    close $channel
+    set result build/closure/round$round.odb
 }
 unset -nocomplain ::env(CLOSURE_ROUND)
-load_corner_stage build/closure/round$rounds.odb 1
+load_corner_stage $result 1
 
 check_constraints
 save_stage closure

@@ -41,10 +41,14 @@ if {$lane == 0} { puts "synth: no mud_lane instance found" }
 synth -top $top -flatten -run :coarse
 yosys proc
 
+# array words keep their own rows and state registers their encoding, so that every register of the
+# netlist has its partner in the RTL; widened rows and recoded states left 1,948 registers unpaired
+memory -nowiden
+
 # every bank keeps its own pin registers, so that placement can stand them at its macro; merged, one
 # register drove the pins of four macros up to 2 mm apart
 setattr -set keep 1 mud_buffer*/w:g_bank*.port* %ci1 mud_buffer*/t:\$dff %i
-synth -top $top -flatten -run coarse:fine
+synth -top $top -flatten -nofsm -run coarse:fine
 opt -fast -full
 memory_map
 opt -full

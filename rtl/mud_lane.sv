@@ -18,6 +18,7 @@ module mud_lane (
     // each of the two products in a sum adds -2^12 per digit row, from the sign trick below
     localparam int ROW_OFFSET = 4096 * 341 * 2;
     localparam logic [WIDTH-1:0] OFFSET = WIDTH'(-ROW_OFFSET);
+    localparam int PRODUCT_TOP = 21;
 
     typedef logic [WIDTH-1:0] row_t;
 
@@ -27,6 +28,10 @@ module mud_lane (
     logic [11:0] coefficient_q;
     logic        first_operand;
     logic        last_operand;
+    row_t [1:0]  real_rows;
+    row_t [1:0]  imag_rows;
+    logic [PRODUCT_TOP:0] real_sum_low;
+    logic [PRODUCT_TOP:0] imag_sum_low;
     row_t        real_sum;
     row_t        real_carry;
     row_t        imag_sum;
@@ -179,10 +184,20 @@ module mud_lane (
     end
 
     // products in carry-save form
+    assign real_rows = complex_part(operand_i, coefficient_i, operand_q, coefficient_q, 1'b1);
+    assign imag_rows = complex_part(operand_i, coefficient_q, operand_q, coefficient_i, 1'b0);
+
+    // above bit 21 the sum row holds only the offset row's constant ones, so those bits are wired from the
+    // compressor and not registered; a register there starts unknown and has no partner in the netlist
     always_ff @(posedge clk) begin
-        {real_carry, real_sum} <= complex_part(operand_i, coefficient_i, operand_q, coefficient_q, 1'b1);
-        {imag_carry, imag_sum} <= complex_part(operand_i, coefficient_q, operand_q, coefficient_i, 1'b0);
+        real_carry <= real_rows[1];
+        imag_carry <= imag_rows[1];
+        real_sum_low <= real_rows[0][PRODUCT_TOP:0];
+        imag_sum_low <= imag_rows[0][PRODUCT_TOP:0];
     end
+
+    assign real_sum = {real_rows[0][WIDTH-1:PRODUCT_TOP+1], real_sum_low};
+    assign imag_sum = {imag_rows[0][WIDTH-1:PRODUCT_TOP+1], imag_sum_low};
 
     // accumulate
     assign sum_i = accumulate(accumulator_i, real_sum, real_carry);

@@ -553,3 +553,36 @@ diodes, each of which adds 1 fF to a pin at its slew limit.
      - 1
      - 1 / 0
      - 1
+
+Resumed and shortened stage
+---------------------------
+
+The stage runs for hours and a session can end inside it. Each finished round now writes the stage's
+stamp to build/closure/roundN.done, and a rerun with the same stamp starts after the last such round.
+Before each round, the session that removes dead cells first judges the round's input on its fresh
+extraction, and the stage ends there when that input has no setup, hold, slew, load or antenna miss.
+Slew and load are counted with the test controls free, as the repair sees them. The judgement was run
+by hand on two earlier results, one core, in a scratch folder:
+
+.. list-table:: The stage's judgement of a round's input
+   :header-rows: 1
+
+   * - input
+     - setup, hold
+     - slew, load pins
+     - antenna nets
+     - outcome
+   * - trim-h
+     - +0.066 ns, +0.080 ns
+     - 0, 0
+     - 0
+     - stage ends
+   * - closure-7b
+     - +0.066 ns, +0.079 ns
+     - 1, 0
+     - 1
+     - round runs
+
+Neither a resumed nor a shortened stage has run yet. The load count is the timer's, which missed two
+load pins on closure-7b that its worst-pin report showed (run record "Trim stage"), and the trim stage
+after the closure stage reads them pin by pin.

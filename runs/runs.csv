@@ -113,3 +113,6 @@ trim-h,Trim stage,trim stage on closure-7b,0.066,0.000,0.080,,0,,,"stage of this
 trim-h signoff,Trim stage,whole sign-off run,0.066,0.000,0.080,,,800210,,"signoff run --record on trim-h (build/signoff/full15), 2,423 s: SIGNOFF FAIL only on the electrical pending row, under which no miss was left; 27 pass incl. slack, antenna (no net), DRC, LVS, routing, parasitics, power, IR, gatesim; open: rtl"
 e15,Trim stage,sign-off parasitics electrical and antenna,,,,,,,,"signoff run --only parasitics,electrical,antenna on trim-h with the electrical and antenna pending rows removed (build/signoff/e15), 1,040 s: all three pass"
 trim-h signoff 2,Trim stage,whole sign-off run,0.066,0.000,0.080,,,800210,,"signoff run --record -j 4 on trim-h with only the rtl pending row (build/signoff/full16, commit 814326b), 2,538 s: SIGNOFF OPEN, 28 pass, none fails, rtl open (2,028 of 11,353 registers and 7 of 513 macro inputs; 2,078 RTL and 1,856 netlist registers without a partner); runs/signoff.csv unchanged"
+r13,Synthesis for the RTL proof,synthesis,,,,,,,,"memory -nowiden and no fsm pass, lanes without their constant sum-bit flops: 51,748 cells (50,340 without buffers and ties); rtl check on the synthesized netlist passes (7 of 7 items, 369 s, 10 of 40,405 points by random cycles); bench, coverage and mutants pass (survivor 29 renumbered 30)"
+r13-gate,Synthesis for the RTL proof,route stage global route (stopped by its rule),0.013,,0.150,76,,,,"place +0.020, CTS +0.013 (8 threads); global route 5.66 m, 70 gcells over capacity (64 by one track, 6 by two), north band over IN0 to IN3; stopped on the rule of at most 10 gcells"
+r13-route,Synthesis for the RTL proof,route stage,-0.180,-1.243,0.050,76,0,,,"route stage with the rule at 100 gcells of at most two tracks: global route as r13-gate (repeated exactly); setup at global route -0.180 ns; detailed route 0 violations in 17 passes, 1 h 01 min on 14 threads; 4.42 m; 861 antenna nets before the antenna stage"

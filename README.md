@@ -46,12 +46,12 @@ design"), all on the frozen RTL.
 | withdrawn 512x32 macro | none in netlist, database, GDS, LEF | none in the synthesized and final netlists, final database and GDS |
 | buffer read latency | 4 cycles | 4 in every configuration (`make -f tb/tb.mk buffer_tb`) |
 | block latency, block cycles | at most 10,240 | 9,025 and 8,705 (bench `+test=workload`) |
-| cell count | about 37,000 | 50,315 without buffers and ties (L = 5) |
+| cell count | about 37,000 | 50,340 without buffers and ties (L = 5, synthesis of run r13); trim-h's netlist: 50,315 |
 | starting utilization | 46% | 46.2% in the floorplan check of place-13 (commit 3188b5f, CI); 46.0% in the first whole run |
 | outline | rectangle at least 4:1, die at most 3.47 mm2 | die 4,994.68 x 690.88 um (3.451 mm2), 7.2:1, frozen in the floorplan |
 | signal layers | met1 to met4 | met1 to met4, met5 supplies only (`scripts/check_targets.tcl`) |
 | static IR drop | at most 3% per rail | 0.96% (15.3 mV) with one rail stack in four (eco-2); 0.90% (14.4 mV) with every stack (route-2), fed at the met5 supply pins |
-| global-route overflow | none | 91 units, one listed gcell (route-2); 128 units in 3 gcells on the current flow with the thinned rail stacks (route-4), 205 units in 78 gcells before (cts-3) |
+| global-route overflow | none | 70 gcells, 64 by one track and 6 by two, in the north band over IN0 to IN3 (r13-route, synthesis of run r13); 91 units, one listed gcell (route-2); 128 units in 3 gcells with the thinned rail stacks (route-4, earlier synthesis), 205 units in 78 gcells before (cts-3) |
 | routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command), LVS and antennas pass (trim-h): no antenna net after the trim stage; closure-7b had 1 antenna net after the antenna stage, seven closure rounds and a second session after the last round's route (2 on closure-7; 998 before the antenna stage, 214 after it, 17 on closure-3, 14 on closure-4b, 28 on closure-5, 12 on closure-6, 9 on closure-7a); route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
 | bench, all twelve runs | at most 40 s | 27.5 s (`signoff run --only bench,coverage,mutants` at commit 5d25839; 52.2 s in the first whole run) |
 | scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of trim-h (the scan-shift recipe run by hand, 237 s, scan isolation proof included); first routed design: 140 s |
@@ -61,26 +61,33 @@ design"), all on the frozen RTL.
 ## Status
 
 The RTL was frozen at commit 4f89ee9. A later RTL change needs a reason from a report, a review or a
-failing test. One has been made since: commit 5d25839 computes the transform's prefix carries as
+failing test. Two have been made since. Commit 5d25839 computes the transform's prefix carries as
 whole vectors, because that function took half of the bench's simulation time; yosys sat proves the
-new function equal to the old one.
+new function equal to the old one. The lanes no longer register the four bits of their sum row above
+bit 21, which are constant ones, because the RTL check could not pair those flops and what they feed
+(run record "Synthesis for the RTL proof"); yosys sat proves the bits constant (`make formal`).
 
 The design is not signed off. The whole `signoff run --record` on the current final design (trim-h,
 build/signoff/full16, 4 cores, commit 814326b) gives SIGNOFF OPEN in 2,538 s: 28 checks pass, none
 fails, and the RTL check is open on its pending row. Its figures equal those of the run before it
 (full15, which failed only on a pending row with no miss left under it). Setup and
 hold pass in every mode and corner (setup +0.066 ns at ss in func, hold +0.080 ns at ff). The only
-open check is the RTL check, which cannot pair about 2,000 registers that synthesis merged or renamed
-(run record "Synthesis for the RTL proof"). The synthesis that pairs them makes the placer spread the
-window west of the channel between IN2 and IN3, and the route stage's global route then ends with 5,430
-gcells over capacity against 3, so it is not taken. Each of its three parts alone, and each pair with
-`memory -nowiden`, routes globally within 0.11 m of the current flow, but no pair passes the check. A
-placement that holds the window east of that channel with the full change has not been run. The level
-is flat, so no timing across a hierarchy applies.
+open check is the RTL check, which cannot pair about 2,000 registers that the synthesis of trim-h merged
+or renamed (run record "Synthesis for the RTL proof"). The flow's synthesis now keeps array words
+(`memory -nowiden`) and state encodings (no fsm pass), and with the lane change above the check passes on
+its synthesized netlist (run r13, 369 s). That netlist is not yet laid out to the end, so every layout
+figure in this README is of trim-h, which the flow of commit 814326b built from the earlier synthesis.
+The new netlist's route stage (run r13-route) routed it with 0 detailed-route violations in 17
+passes (1 h 01 min on 14 threads, 4.42 m of wire, setup -0.180 ns at global route), and its remaining
+stages run in a build of their own. The level is flat, so no timing across a
+hierarchy applies.
 
 No release run has been made. `make signoff` from a clean checkout runs the whole flow, which by the
 recorded stage times takes over 14 hours (route stage 3.5 h, antenna stage 2 h, each closure round 1.5
-to 3 h), and no figure here comes from such a run.
+to 3 h), and no figure here comes from such a run. The closure stage keeps each finished round
+(build/closure/roundN.done holds the stage's stamp), so a `make` stopped inside the stage goes on from
+the next round, and the stage ends before a round whose input leaves no setup, hold, slew, load or
+antenna miss.
 
 The closure stage (run record "Closure stage") repairs on the parasitics of the sign-off corners, which
 the flow now extracts as sign-off does and which read ant-1 exactly as sign-off had. Its cause-level fix
@@ -160,7 +167,7 @@ and doc/integration.rst describes them. The floorplan check of `make check` read
 database and was not rerun.
 
 Known weaknesses: mutant survivors 92, 95, 98 and 111 have no test (each changes nothing that an input
-can reach); survivor 29 (`u_despread.select_valid` without its reset) cannot be seen at the ports,
+can reach); survivor 30 (`u_despread.select_valid` without its reset) cannot be seen at the ports,
 which tests/formal proves (`make formal`), and survivor 98 is of the same kind but has no proof;
 16QAM and 64QAM are told apart poorly by the fourth moment of 32 symbols (34.7% and 41.1%
 misclassification at 24 dB, Dwina-MUD specification, section Modulation misclassification); the
