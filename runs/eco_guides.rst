@@ -132,3 +132,28 @@ routing and LVS pass. The worst slew and load are on net4870, a 74 um net from a
 straight guides were refused because the via stack at the SRAM pin reaches into the gcells at the
 macro's edge, which the macro test counts as crossing. The test should look at the runs only, or shrink
 the macros by two gcells; that and a second repair round on the stage's own wires are not yet done.
+
+Route in a session of its own
+-----------------------------
+
+On the RTL-proof synthesis (run record "Synthesis for the RTL proof") the stage's detailed route
+stopped in its first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_sequencer.reserved\[4\]_reg/RESET_B does not have access point
+
+The register and its neighbours are exactly as the route stage left them, and the pin's access points
+are in the database, so the stop could not be foreseen from the database. Caught in the stage's session,
+the route was run again there with that pin's net cleared of its wire, and it stayed at 3,636 markers,
+the count at which the first route had stopped, through 64 passes (stopped by hand). The stage now writes
+its guided database and routes it in a new session. When a route session stops on pins without access,
+the stage lists the nets on those pins, and the next session clears their wires before it routes (at
+most three sessions). On the RTL-proof synthesis the second session routed (run r13-eco).
+
+The stage then read -1.564 ns of setup at ss on its own extraction (TNS -3.99 ns), 151
+slew and 23 capacitance pins over in the timer's counts, and 870 antenna nets. The worst path runs from
+``regen_step_reg`` in the north band at x = 2.87 mm along that band to a buf_16 at 2.26 mm, whose net
+reaches two gates 2.1 mm west in the west region (0.71 pF, 2.1 ns through the first nor2_1), and then
+back east through 17 repeaters to ``code_q_reg`` in the south band at 3.19 mm. The closure stage had
+not run on this design when this was written.

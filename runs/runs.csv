@@ -116,3 +116,4 @@ trim-h signoff 2,Trim stage,whole sign-off run,0.066,0.000,0.080,,,800210,,"sign
 r13,Synthesis for the RTL proof,synthesis,,,,,,,,"memory -nowiden and no fsm pass, lanes without their constant sum-bit flops: 51,748 cells (50,340 without buffers and ties); rtl check on the synthesized netlist passes (7 of 7 items, 369 s, 10 of 40,405 points by random cycles); bench, coverage and mutants pass (survivor 29 renumbered 30)"
 r13-gate,Synthesis for the RTL proof,route stage global route (stopped by its rule),0.013,,0.150,76,,,,"place +0.020, CTS +0.013 (8 threads); global route 5.66 m, 70 gcells over capacity (64 by one track, 6 by two), north band over IN0 to IN3; stopped on the rule of at most 10 gcells"
 r13-route,Synthesis for the RTL proof,route stage,-0.180,-1.243,0.050,76,0,,,"route stage with the rule at 100 gcells of at most two tracks: global route as r13-gate (repeated exactly); setup at global route -0.180 ns; detailed route 0 violations in 17 passes, 1 h 01 min on 14 threads; 4.42 m; 861 antenna nets before the antenna stage"
+r13-eco,Straight guides for the post-route stage,post-route stage,-1.564,-3.991,0.053,,0,,,"eco stage on r13-route: first route session stopped with DRT-1231 on u_sequencer.reserved[4]_reg/RESET_B, a second route in the same session stayed at 3,636 markers for 64 passes (stopped); with the route in sessions of its own the second session cleared that net's wire and routed to 0 markers in 11 passes (20 min); after it 151 slew and 23 capacitance pins (timer's counts), 870 antenna nets; worst path regen_step_reg to code_q_reg through a 2.1 mm net into the west region and 17 repeaters back (-1.564 ns at ss)"

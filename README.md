@@ -78,8 +78,10 @@ or renamed (run record "Synthesis for the RTL proof"). The flow's synthesis now 
 its synthesized netlist (run r13, 369 s). That netlist is not yet laid out to the end, so every layout
 figure in this README is of trim-h, which the flow of commit 814326b built from the earlier synthesis.
 The new netlist's route stage (run r13-route) routed it with 0 detailed-route violations in 17
-passes (1 h 01 min on 14 threads, 4.42 m of wire, setup -0.180 ns at global route), and its remaining
-stages run in a build of their own. The level is flat, so no timing across a
+passes (1 h 01 min on 14 threads, 4.42 m of wire, setup -0.180 ns at global route). Its post-route
+stage (r13-eco) routed with 0 markers once its route ran in a session of its own (run record "Straight
+guides for the post-route stage") and read -1.564 ns of setup at ss on its extraction, on a path that
+crosses the strip twice. The antenna, closure and trim stages have not run on it. The level is flat, so no timing across a
 hierarchy applies.
 
 No release run has been made. `make signoff` from a clean checkout runs the whole flow, which by the
