@@ -328,8 +328,10 @@ r13-gate). It now allows up to 100 gcells of at most two tracks each.
 Routed with it, the stage repaired timing at global route to -0.180 ns of setup at ss (TNS -1.243 ns,
 route-4: -0.364 ns) and +0.050 ns of hold, and the detailed router converged to 0 violations in 17
 passes, 1 h 01 min on 14 threads (route-4: 17 passes, 1 h 24 min). The routed design has 4.42 m of wire
-and 861 nets over the antenna rule before the antenna stage (route-4: 998). The later stages had not
-run when this record was written.
+and 861 nets over the antenna rule before the antenna stage (route-4: 998). The rtl check, run alone with the
+routed database as the final netlist (1 core), passes with the same 10 points left to random cycles
+(401 s), so scan stitching, the clock tree and the route stage's repair keep every pair. The later
+stages had not run when this record was written.
 
 .. list-table:: Route stage
    :header-rows: 1
