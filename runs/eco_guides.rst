@@ -155,5 +155,7 @@ The stage then read -1.564 ns of setup at ss on its own extraction (TNS -3.99 ns
 slew and 23 capacitance pins over in the timer's counts, and 870 antenna nets. The worst path runs from
 ``regen_step_reg`` in the north band at x = 2.87 mm along that band to a buf_16 at 2.26 mm, whose net
 reaches two gates 2.1 mm west in the west region (0.71 pF, 2.1 ns through the first nor2_1), and then
-back east through 17 repeaters to ``code_q_reg`` in the south band at 3.19 mm. The closure stage had
-not run on this design when this was written.
+back east through 17 repeaters to ``code_q_reg`` in the south band at 3.19 mm. The gates in the west
+region are the scrambler's next-state logic. The placer put 437 of the scrambler's 468 cells in the
+west region, where route-4's placement had them all in the north band. Why it moved them has not been
+read from the placement. The closure stage had not run on this design when this was written.

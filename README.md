@@ -76,7 +76,7 @@ open check is the RTL check, which cannot pair about 2,000 registers that the sy
 or renamed (run record "Synthesis for the RTL proof"). The flow's synthesis now keeps array words
 (`memory -nowiden`) and state encodings (no fsm pass), and with the lane change above the check passes on
 its synthesized netlist (run r13, 369 s) and on the routed database of its route stage (401 s). That netlist is not yet laid out to the end, so every layout
-figure in this README is of trim-h, which the flow of commit 814326b built from the earlier synthesis.
+figure in this README is of trim-h, which was built from the earlier synthesis as described above.
 The new netlist's route stage (run r13-route) routed it with 0 detailed-route violations in 17
 passes (1 h 01 min on 14 threads, 4.42 m of wire, setup -0.180 ns at global route). Its post-route
 stage (r13-eco) routed with 0 markers once its route ran in a session of its own (run record "Straight
