@@ -857,9 +857,18 @@ proc move_registers_towards_data {} {
         dict incr leaves [$clock getNet]
     }
     set branches {}
+    # the paths are read out first, since each later search frees the paths of the one before (signal 11
+    # on the second failing endpoint of the RTL-proof synthesis' first round)
+    set failing {}
     foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
-        set slack [get_property $path slack]
-        set end_pin [get_property $path endpoint]
+        set arrivals {}
+        foreach point [get_property $path points] {
+            dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+        }
+        lappend failing [list [get_property $path slack] [get_property $path endpoint] $arrivals]
+    }
+    foreach entry $failing {
+        lassign $entry slack end_pin arrivals
         set cell [get_cells -quiet -of_objects $end_pin]
         if {$cell eq ""} continue
         set register [sta::sta_to_db_inst $cell]
@@ -869,10 +878,6 @@ proc move_registers_towards_data {} {
         if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
         lassign [buffers_before $data] buffers gate
         if {[llength $buffers] < 2} continue
-        set arrivals {}
-        foreach point [get_property $path points] {
-            dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
-        }
         set data_arrival [dict get $arrivals [get_full_name $end_pin]]
         set output_slack {}
         set clock_pin {}

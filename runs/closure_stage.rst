@@ -586,3 +586,14 @@ by hand on two earlier results, one core, in a scratch folder:
 Neither a resumed nor a shortened stage has run yet. The load count is the timer's, which missed two
 load pins on closure-7b that its worst-pin report showed (run record "Trim stage"), and the trim stage
 after the closure stage reads them pin by pin.
+
+On the RTL-proof synthesis the stage judged the antenna stage's result (r13-ant) on its extraction:
+setup -1.585 ns, hold +0.062 ns, 236 slew and 43 load pins over and 151 antenna nets, so round 1 ran.
+Its first session stopped with signal 11 after the first register had moved. The move reads each
+failing path's output slack with a search of its own, and a search frees the paths of the search
+before, so the second failing path was read from freed memory. On closure-5 only one path failed, and
+the move had never met a second. The failing paths are now read out before the first move. Run again,
+the session moved four registers towards their data (``code_q_reg`` 1.77 mm, saving 2.54 ns, and
+three of the classifier's ``power`` bits 2.35 to 3.56 mm), removed 41 cells that drove nothing and
+listed 59 SRAM pin nets near their limits (run r13-closure, stopped in round 1 by the end of the
+session).

@@ -117,3 +117,5 @@ r13,Synthesis for the RTL proof,synthesis,,,,,,,,"memory -nowiden and no fsm pas
 r13-gate,Synthesis for the RTL proof,route stage global route (stopped by its rule),0.013,,0.150,76,,,,"place +0.020, CTS +0.013 (8 threads); global route 5.66 m, 70 gcells over capacity (64 by one track, 6 by two), north band over IN0 to IN3; stopped on the rule of at most 10 gcells"
 r13-route,Synthesis for the RTL proof,route stage,-0.180,-1.243,0.050,76,0,,,"route stage with the rule at 100 gcells of at most two tracks: global route as r13-gate (repeated exactly); setup at global route -0.180 ns; detailed route 0 violations in 17 passes, 1 h 01 min on 14 threads; 4.42 m; 861 antenna nets before the antenna stage"
 r13-eco,Straight guides for the post-route stage,post-route stage,-1.564,-3.991,0.053,,0,,,"eco stage on r13-route: first route session stopped with DRT-1231 on u_sequencer.reserved[4]_reg/RESET_B, a second route in the same session stayed at 3,636 markers for 64 passes (stopped); with the route in sessions of its own the second session cleared that net's wire and routed to 0 markers in 11 passes (20 min); after it 151 slew and 23 capacitance pins (timer's counts), 870 antenna nets; worst path regen_step_reg to code_q_reg through a 2.1 mm net into the west region and 17 repeaters back (-1.564 ns at ss)"
+r13-ant,Antenna repair after detailed routing,antenna stage,-1.585,-3.953,0.062,,0,,,"antenna stage on r13-eco: 2,853 diodes for 870 antenna nets, detailed route 0 markers in 19 passes, the stage about 1 h 20 min, 151 antenna nets after; 236 slew and 43 capacitance pins (timer's counts) on its extraction"
+r13-closure,Closure stage,closure round 1 (stopped),,,,,,,,"closure stage on r13-ant: the first prune session stopped with signal 11 in the register move (a later search freed the failing paths' list); with the paths read out first it moved code_q_reg 1.77 mm and three u_classifier power bits 2.35 to 3.56 mm, removed 41 cells that drove nothing, listed 59 SRAM pin nets near their limits; round 1's repair and route were stopped by the end of the session"

@@ -81,7 +81,8 @@ The new netlist's route stage (run r13-route) routed it with 0 detailed-route vi
 passes (1 h 01 min on 14 threads, 4.42 m of wire, setup -0.180 ns at global route). Its post-route
 stage (r13-eco) routed with 0 markers once its route ran in a session of its own (run record "Straight
 guides for the post-route stage") and read -1.564 ns of setup at ss on its extraction, on a path that
-crosses the strip twice. The antenna, closure and trim stages have not run on it. The level is flat, so no timing across a
+crosses the strip twice. Its antenna stage (r13-ant) left 151 of 870 antenna nets with 0 markers. The
+closure and trim stages have not yet run on it to the end. The level is flat, so no timing across a
 hierarchy applies.
 
 No release run has been made. `make signoff` from a clean checkout runs the whole flow, which by the
