@@ -24,9 +24,9 @@ $(STAMPS)/eco: build/route/$(TOP).odb FORCE
 $(STAMPS)/antenna: build/eco/$(TOP).odb FORCE
 	@scripts/stamp $@ flow/antenna.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/eco/$(TOP).odb build/eco/$(TOP).slow.spef build/eco/$(TOP).fast.spef
 $(STAMPS)/closure: build/antenna/$(TOP).odb FORCE
-	@scripts/stamp $@ flow/closure.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/antenna/$(TOP).odb
+	@scripts/stamp $@ flow/closure.tcl flow/route_session.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/antenna/$(TOP).odb
 $(STAMPS)/trim: build/closure/$(TOP).odb FORCE
-	@scripts/stamp $@ flow/trim.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/closure/$(TOP).odb build/closure/$(TOP).slow.spef build/closure/$(TOP).fast.spef
+	@scripts/stamp $@ flow/trim.tcl flow/route_session.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/closure/$(TOP).odb build/closure/$(TOP).slow.spef build/closure/$(TOP).fast.spef
 $(STAMPS)/finish: build/trim/$(TOP).odb FORCE
 	@scripts/stamp $@ flow/finish.tcl $(SETUP) build/trim/$(TOP).odb
 $(STAMPS)/gds: build/final/$(TOP).def build/kit/.done FORCE

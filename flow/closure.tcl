@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/post_route.tcl
+source flow/route_session.tcl
 
 # The closure stage repairs the antenna stage's result on the parasitics of the sign-off corners: the
 # antenna nets left over, setup, hold, slew and load, then routes what changed. The antenna stage's diodes
@@ -1001,7 +1002,23 @@ if {[info exists ::env(CLOSURE_PRUNE)]} {
 # follow on the routed wires, each with its own detailed route, as the stock route step does after
 # detailed routing. The nets that a round routes again bring antennas of their own (closure-4b: 14 after
 # the round, on nets rerouted in it). In round 6 the repair ran in the round's session; its route was
-# stopped by hand in the router's one-worker passes.
+# stopped by hand in the router's one-worker passes. CLOSURE_AFTER is the pass: each pass's session
+# repairs and writes roundN_afterP.odb, which the stage routes in sessions of its own into roundN.odb;
+# the second pass's session reads the antennas of the first pass's route and writes nothing if none is left.
+if {[info exists ::env(CLOSURE_AFTER)] && $::env(CLOSURE_AFTER) > 1} {
+    set round $::env(CLOSURE_ROUND)
+    set pass $::env(CLOSURE_AFTER)
+    load_corner_stage build/closure/round$round.odb 1
+    set block [ord::get_db_block]
+    set antennas [check_antennas -report_file $reports/antennas_round${round}_after$pass.rpt]
+    if {$antennas > 0} {
+        set cells_before [llength [$block getInsts]]
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -allow_congestion
+        puts "closure: round $round, antenna pass $pass, [expr {[llength [$block getInsts]] - $cells_before}] diodes added"
+        write_db build/closure/round${round}_after$pass.odb
+    }
+    exit
+}
 if {[info exists ::env(CLOSURE_AFTER)]} {
     set round $::env(CLOSURE_ROUND)
     set input build/closure/round$round.odb
@@ -1033,22 +1050,14 @@ if {[info exists ::env(CLOSURE_AFTER)]} {
     space_macro_pin_nets [lmap name $macro_nets { if {$name in $outputs || $name in $onward} continue; set name }]
     renumber_diodes
     set antennas [check_antennas -report_file $reports/antennas_round${round}_routed.rpt]
-    for {set pass 1} {$pass <= 2 && ($antennas > 0 || $cleared > 0)} {incr pass} {
+    if {$antennas > 0 || $cleared > 0} {
         set cells_before [llength [$block getInsts]]
         # without -allow_congestion the new guides are marked congested, and the router refuses them (DRT-0352)
         if {$antennas > 0} { repair_antennas $diode -iterations 1 -allow_congestion }
         # the repair leaves the nets that have no wire with an empty one, which the router refuses (DRT-0310)
         if {$cleared > 0} { remove_wires $macro_nets }
-        puts "closure: round $round, antenna pass $pass, [expr {[llength [$block getInsts]] - $cells_before}] diodes added"
-        set_thread_count 14
-        detailed_route -output_drc $reports/drc_round${round}_antenna$pass.rpt -verbose 1
-        set_thread_count 8
-        set markers [count_markers closure $reports/drc_round${round}_antenna$pass.rpt]
-        if {![design_is_routed -verbose]} { puts "closure: nets are left unrouted" }
-        set antennas [check_antennas -report_file $reports/antennas_round${round}_antenna$pass.rpt]
-        set cleared 0
-        puts "closure: round $round, antenna pass $pass, $antennas nets over the antenna rule after"
-        write_db build/closure/round$round.odb
+        puts "closure: round $round, antenna pass 1, [expr {[llength [$block getInsts]] - $cells_before}] diodes added"
+        write_db build/closure/round${round}_after1.odb
     }
     exit
 }
@@ -1139,17 +1148,8 @@ if {[info exists ::env(CLOSURE_ROUND)]} {
     puts "closure: round $round, wires of [release_failing_paths] nets on failing paths removed"
     straighten_detours closure 2 1
     guide_macro_pin_nets build/closure/round${round}_macro.nets
+    # the stage routes this database in sessions of its own (flow/route_session.tcl)
     write_db build/closure/round${round}_guided.odb
-
-    # the router gets every core but one; its result repeats at a fixed thread count
-    set_thread_count 14
-    detailed_route -output_drc $reports/drc_round$round.rpt -verbose 1
-    set_thread_count 8
-    set markers [count_markers closure $reports/drc_round$round.rpt]
-    if {![design_is_routed -verbose]} { puts "closure: nets are left unrouted" }
-    set antennas_after [check_antennas -report_file $reports/antennas_round$round.rpt]
-    puts "closure: round $round, $antennas_before nets over the antenna rule before, $antennas_after after"
-    write_db build/closure/round$round.odb
     exit
 }
 
@@ -1178,10 +1178,11 @@ if {![info exists ::env(CLOSURE_START)]} {
 set result [expr {$start == 1 ? "build/antenna/$top.odb" : "build/closure/round[expr {$start - 1}].odb"}]
 for {set round $start} {$round <= $rounds} {incr round} {
     file delete build/closure/round${round}_pruned.odb build/closure/round${round}_pruned.nets build/closure/round$round.odb \
-        build/closure/round$round.done build/closure/round$round.clean
+        build/closure/round$round.done build/closure/round$round.clean build/closure/round${round}_guided.odb \
+        build/closure/round${round}_after1.odb build/closure/round${round}_after2.odb
     set ::env(CLOSURE_ROUND) $round
     set ::env(CLOSURE_PRUNE) 1
-    puts "closure: round $round, logs build/closure/round${round}_pruned.log, round$round.log and round${round}_after.log"
+    puts "closure: round $round, logs build/closure/round${round}_pruned.log, round$round.log, round${round}_route*.log and round${round}_after*.log"
     if {[catch {exec openroad -no_init -no_splash -exit [info script] >& build/closure/round${round}_pruned.log} message]} {
         error "closure: round $round, removal of cells that drive nothing stopped: $message"
     }
@@ -1193,12 +1194,20 @@ for {set round $start} {$round <= $rounds} {incr round} {
     if {[catch {exec openroad -no_init -no_splash -exit [info script] >& build/closure/round$round.log} message]} {
         error "closure: round $round stopped: $message"
     }
-    if {![file exists build/closure/round$round.odb]} { error "closure: round $round wrote no database" }
-    set ::env(CLOSURE_AFTER) 1
-    if {[catch {exec openroad -no_init -no_splash -exit [info script] >& build/closure/round${round}_after.log} message]} {
-        error "closure: round $round, the session after its route stopped: $message"
+    if {![file exists build/closure/round${round}_guided.odb]} { error "closure: round $round wrote no guided database" }
+    # the router gets every core but one
+    route_in_sessions closure build/closure/round${round}_guided.odb build/closure/round$round.odb \
+        $reports/drc_round$round.rpt $reports/antennas_round$round.rpt 14
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set ::env(CLOSURE_AFTER) $pass
+        if {[catch {exec openroad -no_init -no_splash -exit [info script] >& build/closure/round${round}_after$pass.log} message]} {
+            error "closure: round $round, the session of antenna pass $pass stopped: $message"
+        }
+        unset ::env(CLOSURE_AFTER)
+        if {![file exists build/closure/round${round}_after$pass.odb]} break
+        route_in_sessions closure build/closure/round${round}_after$pass.odb build/closure/round$round.odb \
+            $reports/drc_round${round}_antenna$pass.rpt $reports/antennas_round${round}_antenna$pass.rpt 14
     }
-    unset ::env(CLOSURE_AFTER)
     set channel [open build/closure/round$round.done w]
     puts $channel $stamp
     close $channel

@@ -1,11 +1,28 @@
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/post_route.tcl
+source flow/route_session.tcl
 
 # The trim stage mends the last slew, load and antenna misses of the closure stage's result, cell by cell,
 # on its extracted parasitics, and routes only the nets that change.
 set reports build/trim/reports
 file mkdir $reports
+
+# after the route (flow/route_session.tcl), in a session of its own on the routed database
+if {[info exists ::env(TRIM_ROUTED)]} {
+    load_corner_stage build/trim/routed.odb 1
+    save_stage trim
+    extract_corners build/trim/$top.odb build/trim/$top
+    report_figures trim "trimmed design"
+    report_check_types -max_slew -max_capacitance -violators > $reports/electrical.rpt
+    set channel [open build/trim/sram.pins r]
+    foreach name [split [string trim [read $channel]] \n] {
+        if {$name ne ""} { puts [format "trim: %s at %.4f ns" $name [get_property [get_pins $name] slew_max]] }
+    }
+    close $channel
+    exit
+}
+
 load_corner_stage build/closure/$top.odb 1
 
 # the incremental route starts ahead of the parasitics, which it would leave in a state that the resizer
@@ -291,17 +308,15 @@ foreach iterm $sram_pins {
     if {[split_pin_run $net $iterm 0.5]} { puts "trim: [$net getName] runs on met2 for the half nearest its pin" }
 }
 write_db build/trim/guided.odb
+puts "trim: $antennas_before nets over the antenna rule before the route"
+set channel [open build/trim/sram.pins w]
+puts $channel [join $sram_names \n]
+close $channel
 
-# the router's result repeats at a fixed thread count
-set_thread_count 8
-detailed_route -output_drc $reports/drc.rpt -verbose 1
-set markers [count_markers trim $reports/drc.rpt]
-if {![design_is_routed -verbose]} { puts "trim: nets are left unrouted" }
-set antennas [check_antennas -report_file $reports/antennas.rpt]
-puts "trim: $antennas_before nets over the antenna rule before, $antennas after"
-save_stage trim
-
-extract_corners build/trim/$top.odb build/trim/$top
-report_figures trim "trimmed design"
-report_check_types -max_slew -max_capacitance -violators > $reports/electrical.rpt
-foreach name $sram_names { puts [format "trim: %s at %.4f ns" $name [get_property [get_pins $name] slew_max]] }
+# the route on 8 threads in sessions of its own, then the routed database's session
+route_in_sessions trim build/trim/guided.odb build/trim/routed.odb $reports/drc.rpt $reports/antennas.rpt 8
+set ::env(TRIM_ROUTED) 1
+set failed [catch {exec openroad -no_init -no_splash -exit [info script] >& build/trim/routed.log} message]
+unset ::env(TRIM_ROUTED)
+if {$failed} { error "trim: the session on the routed database stopped: $message" }
+puts "trim: routed database saved and extracted, log build/trim/routed.log"
