@@ -119,3 +119,5 @@ r13-route,Synthesis for the RTL proof,route stage,-0.180,-1.243,0.050,76,0,,,"ro
 r13-eco,Straight guides for the post-route stage,post-route stage,-1.564,-3.991,0.053,,0,,,"eco stage on r13-route: first route session stopped with DRT-1231 on u_sequencer.reserved[4]_reg/RESET_B, a second route in the same session stayed at 3,636 markers for 64 passes (stopped); with the route in sessions of its own the second session cleared that net's wire and routed to 0 markers in 11 passes (20 min); after it 151 slew and 23 capacitance pins (timer's counts), 870 antenna nets; worst path regen_step_reg to code_q_reg through a 2.1 mm net into the west region and 17 repeaters back (-1.564 ns at ss)"
 r13-ant,Antenna repair after detailed routing,antenna stage,-1.585,-3.953,0.062,,0,,,"antenna stage on r13-eco: 2,853 diodes for 870 antenna nets, detailed route 0 markers in 19 passes, the stage about 1 h 20 min, 151 antenna nets after; 236 slew and 43 capacitance pins (timer's counts) on its extraction"
 r13-closure,Closure stage,closure round 1 (stopped),,,,,,,,"closure stage on r13-ant: the first prune session stopped with signal 11 in the register move (a later search freed the failing paths' list); with the paths read out first it moved code_q_reg 1.77 mm and three u_classifier power bits 2.35 to 3.56 mm, removed 41 cells that drove nothing, listed 59 SRAM pin nets near their limits; round 1's repair and route were stopped by the end of the session"
+p-scr1,Scrambler held beside its strobes (placement trials),route stage global route (stopped by its rule),-0.220,,,335,,,,"trial: the scrambler's 74 registers held in the south band at x 3.03 mm (mean of the chip strobe registers and the code loads) after the first placement, then global_placement again from the start; placed HPWL 3.36 m (r13: 3.26 m); global route 6.08 m, 335 gcells over capacity along the west half of the strip; not adopted"
+p-scr2,Scrambler held beside its strobes (placement trials),route stage global route (stopped by its rule),0.005,,0.150,10695,,,,"trial: as p-scr1 with global_placement -incremental (GPL-0156: all cells placed, incremental mode skipped); placed HPWL 3.79 m, setup +0.017 placed and +0.005 after the tree; global route 7.18 m, 10,695 gcells over capacity; not adopted"
