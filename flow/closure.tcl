@@ -1153,9 +1153,11 @@ if {[info exists ::env(CLOSURE_ROUND)]} {
     exit
 }
 
-proc round_done {round stamp} {
-    set marker build/closure/round$round.done
-    if {$stamp eq "" || ![file exists $marker] || ![file exists build/closure/round$round.odb]} { return 0 }
+# a round is done, or its first route is, when its marker holds the stage's stamp and its database stands
+proc round_done {round stamp {step done}} {
+    set marker build/closure/round$round.$step
+    set odb [expr {$step eq "done" ? "build/closure/round$round.odb" : "build/closure/round${round}_routed.odb"}]
+    if {$stamp eq "" || ![file exists $marker] || ![file exists $odb]} { return 0 }
     set channel [open $marker r]
     set done [string trim [read $channel]]
     close $channel
@@ -1176,28 +1178,41 @@ if {![info exists ::env(CLOSURE_START)]} {
 }
 
 set result [expr {$start == 1 ? "build/antenna/$top.odb" : "build/closure/round[expr {$start - 1}].odb"}]
+# A round's first route took over three hours on the RTL-proof synthesis (round 1 on r13-ant), so a
+# finished one is kept: roundN_routed.odb with the stage's stamp in roundN.routed, from which a rerun
+# goes on with the antenna passes.
 for {set round $start} {$round <= $rounds} {incr round} {
-    file delete build/closure/round${round}_pruned.odb build/closure/round${round}_pruned.nets build/closure/round$round.odb \
-        build/closure/round$round.done build/closure/round$round.clean build/closure/round${round}_guided.odb \
-        build/closure/round${round}_after1.odb build/closure/round${round}_after2.odb
     set ::env(CLOSURE_ROUND) $round
-    set ::env(CLOSURE_PRUNE) 1
-    puts "closure: round $round, logs build/closure/round${round}_pruned.log, round$round.log, round${round}_route*.log and round${round}_after*.log"
-    if {[catch {exec openroad -no_init -no_splash -exit [info script] >& build/closure/round${round}_pruned.log} message]} {
-        error "closure: round $round, removal of cells that drive nothing stopped: $message"
+    file delete build/closure/round$round.odb build/closure/round$round.done \
+        build/closure/round${round}_after1.odb build/closure/round${round}_after2.odb
+    if {[round_done $round $stamp routed]} {
+        puts "closure: round $round already routed with this stage's inputs, its antenna passes follow"
+    } else {
+        file delete build/closure/round${round}_pruned.odb build/closure/round${round}_pruned.nets \
+            build/closure/round$round.clean build/closure/round${round}_guided.odb \
+            build/closure/round${round}_routed.odb build/closure/round$round.routed
+        set ::env(CLOSURE_PRUNE) 1
+        puts "closure: round $round, logs build/closure/round${round}_pruned.log, round$round.log, round${round}_*route*.log and round${round}_after*.log"
+        if {[catch {exec openroad -no_init -no_splash -exit [info script] >& build/closure/round${round}_pruned.log} message]} {
+            error "closure: round $round, removal of cells that drive nothing stopped: $message"
+        }
+        unset ::env(CLOSURE_PRUNE)
+        if {[file exists build/closure/round$round.clean]} {
+            puts "closure: $result leaves no miss, so the stage ends before round $round"
+            break
+        }
+        if {[catch {exec openroad -no_init -no_splash -exit [info script] >& build/closure/round$round.log} message]} {
+            error "closure: round $round stopped: $message"
+        }
+        if {![file exists build/closure/round${round}_guided.odb]} { error "closure: round $round wrote no guided database" }
+        # the router gets every core but one
+        route_in_sessions closure build/closure/round${round}_guided.odb build/closure/round${round}_routed.odb \
+            $reports/drc_round$round.rpt $reports/antennas_round$round.rpt 14
+        set channel [open build/closure/round$round.routed w]
+        puts $channel $stamp
+        close $channel
     }
-    unset ::env(CLOSURE_PRUNE)
-    if {[file exists build/closure/round$round.clean]} {
-        puts "closure: $result leaves no miss, so the stage ends before round $round"
-        break
-    }
-    if {[catch {exec openroad -no_init -no_splash -exit [info script] >& build/closure/round$round.log} message]} {
-        error "closure: round $round stopped: $message"
-    }
-    if {![file exists build/closure/round${round}_guided.odb]} { error "closure: round $round wrote no guided database" }
-    # the router gets every core but one
-    route_in_sessions closure build/closure/round${round}_guided.odb build/closure/round$round.odb \
-        $reports/drc_round$round.rpt $reports/antennas_round$round.rpt 14
+    file copy build/closure/round${round}_routed.odb build/closure/round$round.odb
     for {set pass 1} {$pass <= 2} {incr pass} {
         set ::env(CLOSURE_AFTER) $pass
         if {[catch {exec openroad -no_init -no_splash -exit [info script] >& build/closure/round${round}_after$pass.log} message]} {

@@ -36,9 +36,11 @@ if {[info exists ::env(ROUTE_IN)]} {
         }
         puts "$stage: wires of [remove_wires [lsort -unique $nets]] nets on [llength $pins] pins without access removed"
     }
-    # the router's result repeats at a fixed thread count
+    # the router's result repeats at a fixed thread count; every fifth pass it writes its markers to a
+    # report of their own beside ROUTE_DRC, so that a long route can be read while it runs (round 1 of the
+    # closure stage on the RTL-proof synthesis: 997 markers after 18 passes and three hours)
     set_thread_count $::env(ROUTE_THREADS)
-    detailed_route -output_drc $::env(ROUTE_DRC) -verbose 1
+    detailed_route -output_drc $::env(ROUTE_DRC) -drc_report_iter_step 5 -verbose 1
     set_thread_count 8
     count_markers $stage $::env(ROUTE_DRC)
     if {![design_is_routed -verbose]} { puts "$stage: nets are left unrouted" }
