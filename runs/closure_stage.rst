@@ -597,3 +597,35 @@ the session moved four registers towards their data (``code_q_reg`` 1.77 mm, sav
 three of the classifier's ``power`` bits 2.35 to 3.56 mm), removed 41 cells that drove nothing and
 listed 59 SRAM pin nets near their limits (run r13-closure, stopped in round 1 by the end of the
 session).
+
+Route sessions and kept routes
+------------------------------
+
+Rerun on r13-ant with the stage of commit 138ce8c (run r13-closure2), round 1 repaired the design from
+-0.507 ns to +0.020 ns estimated with ``repair_design`` (97 buffers, 210 cells resized, 821 diodes for
+157 antenna nets before it), and to +0.118 ns with setup repair, hold +0.065 ns and 22 slew pins, then
+removed the wires of 1,158 nets and gave 339 detoured nets and 55 SRAM pin nets straight guides. Its
+detailed route, in the round's own session, stopped in the second pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin modulation\[19\]_reg/RESET_B does not have access point
+
+as the post-route stage's had (run record "Straight guides for the post-route stage"). The closure and
+trim stages now route in sessions of their own, by flow/route_session.tcl: the round's session writes
+its guided database and ends, the stage routes that database in a new session, and a session that stops
+on pins without access is followed by one that first removes the wires of the nets on those pins (at most
+three). The antenna passes after a round's route run one session each, and so does the trim stage's route.
+
+Run again so (run r13-closure3, commit 4c945dc), the first route session stopped on the same pin 14
+minutes in, and the second removed that pin's net's wire and routed: 28,846 markers after its first
+pass, 5,642 after the fourth, 1,730 after the twelfth and 997 after the eighteenth, three hours in. From
+the fourth pass on, each pass used 3 to 7 cores on average of the 14 threads (the router's cpu time
+against its elapsed time), and in the fourteenth one worker ran alone on one thread for over 15 minutes.
+The nineteenth pass rose to 2,714. The
+old netlist's round 1 (closure-1) had reached 0 in 19 passes and 63 minutes. Where the markers stand was
+not read: the router writes its report only at its end. Route sessions now write the markers every fifth
+pass (``-drc_report_iter_step 5``), and a round whose first route has finished keeps it
+(``roundN_routed.odb``, with the stage's stamp in ``roundN.routed``), so that a rerun goes on with its
+antenna passes. The resumption was run on a mock of the stage's sessions (a stub for each session, in
+tclsh), not yet in the flow.
