@@ -38,7 +38,7 @@ if {[info exists ::env(ROUTE_IN)]} {
     }
     # the router's result repeats at a fixed thread count; every fifth pass it writes its markers to a
     # report of their own beside ROUTE_DRC, so that a long route can be read while it runs (round 1 of the
-    # closure stage on the RTL-proof synthesis: 997 markers after 18 passes and three hours)
+    # closure stage on the RTL-proof synthesis: 997 markers after 17 passes and about three hours)
     set_thread_count $::env(ROUTE_THREADS)
     detailed_route -output_drc $::env(ROUTE_DRC) -drc_report_iter_step 5 -verbose 1
     set_thread_count 8

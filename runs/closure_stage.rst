@@ -619,10 +619,12 @@ three). The antenna passes after a round's route run one session each, and so do
 
 Run again so (run r13-closure3, commit 4c945dc), the first route session stopped on the same pin 14
 minutes in, and the second removed that pin's net's wire and routed: 28,846 markers after its first
-pass, 5,642 after the fourth, 1,730 after the twelfth and 997 after the eighteenth, three hours in. From
-the fourth pass on, each pass used 3 to 7 cores on average of the 14 threads (the router's cpu time
-against its elapsed time), and in the fourteenth one worker ran alone on one thread for over 15 minutes.
-The nineteenth pass rose to 2,714. The
+pass, 5,642 after the fourth, 1,730 after the eleventh and 997 after the seventeenth, about three hours
+after the first session started. From the fourth pass on, each pass used 3 to 7 cores on average of the
+14 threads (the router's cpu time against its elapsed time), and in the thirteenth one worker ran alone
+on one thread for over 15 minutes. The eighteenth pass rose to 2,714, and the passes after it fell to 232
+after the 23rd and 91 after the 28th (about four hours), where this record was written with the route
+still running. The
 old netlist's round 1 (closure-1) had reached 0 in 19 passes and 63 minutes. Where the markers stand was
 not read: the router writes its report only at its end. Route sessions now write the markers every fifth
 pass (``-drc_report_iter_step 5``), and a round whose first route has finished keeps it
