@@ -161,3 +161,24 @@ antenna, DRC, LVS and routing, and rtl stays open. With the electrical and anten
 trim-c ran by hand with the near-limit threshold read from the environment (0.145 ns), which the
 committed script holds as a constant; trim-h ran the committed script by hand
 (``openroad flow/trim.tcl``).
+
+Route in a session of its own
+-----------------------------
+
+The trim stage now writes ``build/trim/guided.odb`` and routes it in sessions of their own
+(flow/route_session.tcl), and a last session saves, extracts and reports the routed database. Run
+whole in the flow (run trim-i, ``openroad flow/trim.tcl`` of commit 9d23434 on closure-7b's database,
+8 threads, about 36 minutes), the first route session routed with no stop:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 269.
+   [INFO DRT-0199]   Number of violations = 126.
+   [INFO DRT-0199]   Number of violations = 38.
+   [INFO DRT-0199]   Number of violations = 0.
+   trim: routed in session 1, log build/trim/guided_route1.log
+
+The stage's database ``build/trim/dwina_mud.odb`` has the same MD5 sum as trim-h's, and the session
+after the route reports trim-h's figures (setup +0.066 ns, hold +0.080 ns, no slew or load pin, the five
+SRAM address inputs at 0.1253 to 0.1410 ns). No sign-off run was made on it, since it is trim-h's
+database.
