@@ -1,4 +1,4 @@
-module select_valid_reset (
+module despread_reset (
     input logic         clk,
     input logic         rst_n,
     input logic         test_mode,
@@ -15,6 +15,7 @@ module select_valid_reset (
 );
     logic core_rst_n;
     logic mutant_select_valid;
+    logic mutant_out_valid;
     logic powered = 1'b0;
 
     mud_reset_sync u_core_reset (.clk(clk), .rst_n_in(rst_n), .test_mode(test_mode), .rst_n_out(core_rst_n));
@@ -27,9 +28,10 @@ module select_valid_reset (
         .element_select(4'd0), .element_i(), .element_q(), .store_en(), .store_addr(), .store_data(),
         .sample_valid(), .sample_code(), .sample_i(), .sample_q(), .first_pass_done());
 
-    // mutant 29: the same flop without its reset, fed from the same state
+    // survivors 30 and 98: the same flops without their resets, fed from the same state
     always_ff @(posedge clk) begin
         mutant_select_valid <= u_dut.serial_busy & (chip_mode | (u_dut.serial_chip < 10'd512));
+        mutant_out_valid <= u_dut.u_fht.step[2];
     end
 
     // power-up reset from the first instant, as the specification requires
@@ -44,9 +46,18 @@ module select_valid_reset (
 `endif
     end
 
-    // round_valid is the only reader of select_valid, and it loads it only at an edge out of reset
+    // every reader takes the flop only at an edge out of reset, because each is held by the same core reset
+    // (round_valid for select_valid, and for out_valid the symbol counter and first-pass writer here and the
+    // slot reader and transform_ready in the regenerator)
     always_ff @(posedge clk) begin
-        if (core_rst_n) assert (mutant_select_valid == u_dut.select_valid);
+        if (core_rst_n) begin
+`ifdef SELECT_VALID
+            assert (mutant_select_valid == u_dut.select_valid);
+`endif
+`ifdef OUT_VALID
+            assert (mutant_out_valid == u_dut.u_fht.out_valid);
+`endif
+        end
     end
 
 `ifdef EDGE_IN_RESET
@@ -65,11 +76,18 @@ module select_valid_reset (
 `endif
 
 `ifdef COVER
-    // the case of interest: the core reset asserted while the serializer runs, then a later result round
+    // the cases of interest: a core reset asserted while the serializer runs or the transform's output is
+    // valid, after an edge out of reset so that the flops hold values of their own, then a later result round
+    // or the release of the reset
+    logic ran = 1'b0;
     logic reset_while_busy = 1'b0;
+    logic reset_while_valid = 1'b0;
     always_ff @(posedge clk) begin
-        if (!core_rst_n && mutant_select_valid) reset_while_busy <= 1'b1;
+        if (core_rst_n) ran <= 1'b1;
+        if (ran && !core_rst_n && mutant_select_valid) reset_while_busy <= 1'b1;
+        if (ran && !core_rst_n && mutant_out_valid) reset_while_valid <= 1'b1;
         cover (reset_while_busy && core_rst_n && u_dut.select_valid && round_valid);
+        cover (reset_while_valid && core_rst_n);
     end
 `endif
 endmodule

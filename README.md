@@ -176,9 +176,12 @@ trim-h by the recipes of the views and views-check rules (845 s), views-check pa
 and doc/integration.rst describes them. The floorplan check of `make check` reads the placed
 database and was not rerun.
 
-Known weaknesses: mutant survivors 92, 95, 98 and 111 have no test (each changes nothing that an input
-can reach); survivor 30 (`u_despread.select_valid` without its reset) cannot be seen at the ports,
-which tests/formal proves (`make formal`), and survivor 98 is of the same kind but has no proof;
+Known weaknesses: the five mutation survivors change nothing at the ports, which tests/formal proves
+(`make formal`, 37 s), so the bench has no test for them. Survivors 30 and 98 (`u_despread.select_valid`
+and `u_despread.u_fht.out_valid` without their resets) are compared with the original flops at every
+edge out of reset. Survivors 92, 95 and 111 (the tap input's set rules and the sample input's edge
+flag) are proved by induction on the stream inputs and the sequencer, with the engine's replies free, so
+the rest of the top level is not in those proofs (run record "Mutation survivors");
 16QAM and 64QAM are told apart poorly by the fourth moment of 32 symbols (34.7% and 41.1%
 misclassification at 24 dB, Dwina-MUD specification, section Modulation misclassification); the
 neighbours have not agreed the block's height (design review R19).
@@ -191,7 +194,7 @@ PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the buffer unit bench, the mutation-survivor proof, the flow through placement, the own checks and `signoff run --early` on the placed database |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the buffer unit bench, the mutation-survivor proofs, the flow through placement, the own checks and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan replacement, taps, grid, pins and placement, each with a checkpoint under build/ |
 | `make route` | scan stitching, clock tree and routing after placement |
 | `make eco` | the post-route repair on the parasitics of the sign-off corners, with an incremental detailed route; rerouted nets that the global route sent on detours get straight guides (run record "Straight guides for the post-route stage") |
