@@ -631,3 +631,44 @@ pass (``-drc_report_iter_step 5``), and a round whose first route has finished k
 (``roundN_routed.odb``, with the stage's stamp in ``roundN.routed``), so that a rerun goes on with its
 antenna passes. The resumption was run on a mock of the stage's sessions (a stub for each session, in
 tclsh), not yet in the flow.
+
+The end of the session stopped r13-closure3 in its thirtieth pass, at 81 markers after the 29th and 73
+during the 30th, before the route had ended, so nothing was kept. Round 1 was run again with the stage
+of commit 9d23434 (run r13-closure4). The round's session repeated r13-closure3 line for line (821
+diodes, 1,158 nets rerouted, 339 and 55 nets on straight guides), the first route session stopped on
+the same pin, and the second's marker counts repeat those of r13-closure3 (28,846, 10,597, 9,286,
+5,642 after the first four passes). The router's reports after the fifth and tenth passes show where
+the markers stand:
+
+.. list-table:: Markers of round 1's route by place (north band above y = 628.7 um)
+   :header-rows: 1
+
+   * - after pass
+     - markers
+     - north band, x < 1 mm
+     - north band, x 1.4 to 2 mm
+     - south band
+     - elsewhere
+   * - 5
+     - 3,456
+     - 1,310
+     - 787
+     - 1,012
+     - 347
+   * - 10
+     - 1,730
+     - 590
+     - 418
+     - 439
+     - 283
+
+Three fifths of them lie in the 51 um north band over IN0 to IN3, where the route stage's global
+route already had its 70 gcells over capacity, and most of the rest in the window's cluster of the
+south band (x 1.6 to 1.85 mm). The worst 20 um windows lie where the north band meets the channels
+beside the input banks, at y 620 to 640 um: x 0.18 mm (IN0's west edge), 0.72 mm (between IN0 and
+IN1) and 1.8 mm (between IN2 and IN3). They hold the round's antenna buffers (``closure1_antenna*``, buf_16) and clusters of diodes of one net on
+neighbouring sites (net4270: eight or more at x 177 to 182 um), beside the long north-band nets that feed
+the SRAM address registers (``wire2770`` at x 1.09 mm drives the port0_addr[7] registers of IN0 and
+IN1 at x 0.18 and 0.72 mm). North of y = 600 um, the round added 217 diodes and 70 buffers to the 788
+diodes and 1,975 buffers that the antenna stage had left there. The route was left to run, since a
+change to the stage's script restarts round 1.
