@@ -629,8 +629,32 @@ old netlist's round 1 (closure-1) had reached 0 in 19 passes and 63 minutes. Whe
 not read: the router writes its report only at its end. Route sessions now write the markers every fifth
 pass (``-drc_report_iter_step 5``), and a round whose first route has finished keeps it
 (``roundN_routed.odb``, with the stage's stamp in ``roundN.routed``), so that a rerun goes on with its
-antenna passes. The resumption was run on a mock of the stage's sessions (a stub for each session, in
-tclsh), not yet in the flow.
+antenna passes. The resumption was first run on a mock of the stage's sessions (a stub for each
+session, in tclsh). It then ran in the flow, in a scratch folder, on closure-7b's round 7 (run
+closure-resume, ``CLOSURE_START=7`` with closure-7b's database as ``round7_routed.odb`` and a test stamp
+in ``round7.routed`` and in the stage's stamp file, 8 and 14 threads, about 35 minutes). The stage
+printed ``closure: round 7 already routed with this stage's inputs, its antenna passes follow``, and
+each antenna pass ran in a session of its own with its route in another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - session
+     - router
+     - antenna nets after the route
+   * - 1
+     - 8 SRAM pin nets near their limits, 5 diodes removed, 8 routed again with the wider spacing
+     - 224 to 0
+     - 2
+   * - 2
+     - 7 diodes
+     - 80, 1, 1, 0
+     - 1
+
+The stage then saved and extracted its result: setup +0.066 ns, hold +0.080 ns, and the timer's
+violator list holds 2 slew pins (``u_sym_buf.g_bank[1]`` addr0[5] and addr0[6], both at the 0.15 ns limit) and no load
+pin. These are the kind of misses that the trim stage mends after it.
 
 The end of the session stopped r13-closure3 in its thirtieth pass, at 81 markers after the 29th and 73
 during the 30th, before the route had ended, so nothing was kept. Round 1 was run again with the stage

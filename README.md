@@ -84,9 +84,13 @@ guides for the post-route stage") and read -1.564 ns of setup at ss on its extra
 crosses the strip twice. Its antenna stage (r13-ant) left 151 of 870 antenna nets with 0 markers. In
 the closure stage's round 1, the register move took that path's register 1.77 mm towards its data and
 the repair reached +0.118 ns estimated, but the round's detailed route stopped on a pin without access
-point, and routed in sessions of its own it stood at 997 markers after 17 passes and 91 after 28
-(about four hours, still routing when this was written; run
-record "Closure stage", section "Route sessions and kept routes"). Holding the scrambler beside its
+point, and routed in sessions of its own it stood at 997 markers after 17 passes and 73 in its 30th,
+where the end of a session stopped it. Run again (r13-closure4), it repeated those counts through the 26 passes compared,
+and three fifths of its markers lie in the north band, worst where the band meets the channels beside
+the input banks, among the round's antenna buffers and diode clusters (run record "Closure stage",
+section "Route sessions and kept routes"). On the earlier netlist's databases, the trim stage ran whole
+in the flow with its route in a session of its own and gave trim-h's database bit for bit (trim-i), and
+the closure stage went on from a kept route with its two antenna passes (closure-resume). Holding the scrambler beside its
 strobes in placement instead raised the global route's overflow to 335 gcells or more (run record
 "Scrambler held beside its strobes"). The closure and trim stages have not yet run on the new netlist to
 the end. The level is flat, so no timing across a
