@@ -166,6 +166,10 @@ hold ``tdata``, ``tlast`` and ``tuser`` until the transfer. The symbol stream ke
 its ``tvalid`` never falls before the transfer. ``tkeep``, ``tstrb``, ``tid`` and ``tdest`` are not
 used.
 
+Each slave port holds up to two words in its boundary register, and outside a core reset ``tready`` is
+low only while that register is full, so up to two words are taken in the cases below and written in
+order when room appears. A short set held there is counted when it is written.
+
 ``s_axis_sample_tready`` is low in three cases only:
 
 * The core is in reset. ``tready`` rises at most four rising edges of ``clk`` after ``rst_n`` rises.
@@ -194,14 +198,18 @@ of active codes, so two figures describe the timing seen at the ports. Both are 
 cycles with ``m_axis_symbol_tready`` held high:
 
 * ``block_cycles`` runs from the handshake that completes the block's start condition (under real-time
-  input, the next block's chip 15) to the handshake of the block's last symbol word.
+  input, the next block's chip 15) to the handshake of the block's last symbol word. It is one cycle
+  longer for each block index by which the scrambling code is moved on at the start, which is the
+  block's index for the first block started in a frame and otherwise the number of indices skipped
+  since the block started before it, at most 74.
 * ``block_latency_cycles`` runs from the handshake of the block's last chip to that of its last symbol
   word, with chips arriving one every 20 cycles and the tap set on time. It is the same for every
   block.
 
 A block that starts at the 1,000-cycle limit, such as the last block before the stream stops, has a
 latency of ``block_cycles`` plus 1,000. The figures depend on the number of lanes (``LANES``, with
-G = ceil(512 / LANES)) and are set from the RTL for the chosen value.
+G = ceil(512 / LANES)) and are set from the RTL for the chosen value. The table gives them for a block
+that skips no index.
 
 .. table:: Block figures
 
@@ -268,21 +276,21 @@ Configuration and status
 ------------------------
 
 The configuration registers (0x010 to 0x028) are sent to the core as a set through a request and
-acknowledge handshake. Every write to one of them sets SEND_PENDING, and so does the release of either
-reset. When no transfer is in flight and the core is out of reset, the whole register set is loaded
+acknowledge handshake. Every write to one of them sets SEND_PENDING, and so does a reset of either
+domain. When no transfer is in flight and the core is out of reset, the whole register set is loaded
 into a held copy, SEND_PENDING clears, and the copy is sent. The core takes the set into its own
 registers when it lands, and copies those at each block start, so a block runs on one set from start
 to end. A write therefore takes effect at the first block that starts after the transfer carrying it
 has landed.
 
 A write is in force for every block that starts 1 µs (40 ``pclk`` cycles) or more after the write's
-access phase. Writes to several registers can land in separate transfers, and a block that starts
+access phase (SCRAMBLE_INIT from the next frame start). Writes to several registers can land in separate transfers, and a block that starts
 between them uses the values landed so far. Software that changes several registers together writes them
 within one interval between two block starts, at least 1 µs before the second.
 
 CORE_CONFIGURED is set when a transfer is acknowledged and cleared while the core is in reset, so it
 reads 1 once the core holds the current configuration after its last reset. SEND_PENDING reads 1 from
-a write until the set carrying it is loaded.
+a write or a reset until the set carrying it is loaded.
 
 The counts live in the core. BLOCK_COUNT is incremented at the handshake of each block's last symbol
 word, and the error counts as listed under `Error handling`_. The core sends a snapshot of the counts,
@@ -323,18 +331,18 @@ sets the length, 100 ns.
      - Register file (``pclk``)
    * - ``rst_n`` alone
      - The block in progress, both input halves, both tap halves and the output FIFO are emptied. The
-       counts clear, the configuration is invalid, and both streams search for a frame mark again.
+       counts, LAST_ACTIVE and LAST_MOD clear, the configuration is invalid, and both streams search for a frame mark again.
        Stream ``tready`` and ``tvalid`` outputs are low. No block starts before the set sent after the
        release has landed.
-     - Registers keep their values and CORE_CONFIGURED clears. The release sets SEND_PENDING, so the
-       set is sent again. The counts read their old values until the first snapshot after the reset
+     - Registers keep their values and CORE_CONFIGURED clears. The reset sets SEND_PENDING, so the
+       set is sent again after the release. The counts read their old values until the first snapshot after the reset
        lands.
    * - ``presetn`` alone
      - Processing continues with the configuration that the core holds, and events are counted as
        usual.
      - Registers and IRQ_STATUS return to their reset values, and ``irq`` and ``pready`` are low. The
-       release sets SEND_PENDING, so the reset values are sent, and the counts are restored by the
-       snapshot that the core sends after the release.
+       reset sets SEND_PENDING, so the reset values are sent after the release, and the counts are
+       restored by the snapshot that the core sends after the release.
    * - both
      - As ``rst_n`` alone.
      - As ``presetn`` alone. The reset values reach the core before its first block.
@@ -375,7 +383,7 @@ starts each stream after a core reset, are those of the Dwina-MUD specification 
      - INPUT_ERROR_COUNT
    * - No ``tlast`` on chip 511 (long block)
      - The block is kept. Later chips are dropped up to and including the next ``tlast``.
-     - INPUT_ERROR_COUNT
+     - INPUT_ERROR_COUNT, at chip 511
    * - ``tuser[0]`` on a chip other than chip 0 (frame mark in mid-block)
      - The partial block is discarded, and the marked chip becomes chip 0 of block 0.
      - INPUT_ERROR_COUNT
@@ -394,7 +402,7 @@ starts each stream after a core reset, are those of the Dwina-MUD specification 
    * - No ``tlast`` on tap word 47 (long set)
      - The set is discarded, its words are dropped up to and including the next ``tlast``, and the set
        index advances by one.
-     - TAP_ERROR_COUNT
+     - TAP_ERROR_COUNT, at the ``tlast`` that ends the overrun
    * - Set not stored when its block starts at the 1,000-cycle limit (missing set)
      - The block uses the previous block's set.
      - TAP_ERROR_COUNT

@@ -205,11 +205,13 @@ and the code bits of the chip are
   zI = X[0] ^ Y[0]
   zQ = X[4] ^ X[6] ^ X[15] ^ Y[5] ^ Y[6] ^ Y[8] ^ Y[9] ^ Y[10] ^ Y[11] ^ Y[12] ^ Y[13] ^ Y[14] ^ Y[15]
 
-with cI = +1 for zI = 0 and -1 for zI = 1, and cQ likewise. zQ is the I sequence delayed by 131,072
+with cI = +1 for zI = 0 and -1 for zI = 1, and cQ likewise. zQ is the I sequence advanced by 131,072
 chips, and Y[16] is not one of its taps. ``python3 model/dwina_mud_model.py --scrambler`` checks this
 equality over a frame for three start states, and fails when Y[16] is added to the list.
 
-At a frame start X is loaded from SCRAMBLE_INIT and Y with all ones. SCRAMBLE_INIT for scrambling code
+The first block started in each frame (after a frame mark, the wrap after 74 or a core reset) loads X
+from its copy of SCRAMBLE_INIT and Y with all ones, and the frame's later blocks continue that code, so
+a write of SCRAMBLE_INIT takes effect at the first frame start 1 µs or more after it. SCRAMBLE_INIT for scrambling code
 number N is the X register after N steps from x(0) = 1, which is 0x00001 for code 0 and 0x01362 for
 code 592. The block with index b uses chips 512 b to 512 b + 511 of the frame, so the code follows the
 block index also after discarded blocks. Every pass of a block replays the same 512 chips.
@@ -354,7 +356,7 @@ completes the start condition. The two figures measured by the testbench are the
 
   block_latency_cycles = 320 + block_cycles
 
-with H fixed for a given L. Both must be at most 10,240 cycles, the time in which the next block
+with H fixed for a given L when no block index is skipped. Both must be at most 10,240 cycles, the time in which the next block
 arrives. RG runs seven chips past the block to produce the tail into the next block, so it takes
 16 ceil(519 / L) cycles rather than 16 G, and its bound below includes that.
 
@@ -436,8 +438,13 @@ Input buffer halves
 
 A kept block is processed from the half that holds it while the next block arrives in the other half.
 A discarded block frees its half at once, and the next block is written into it from chip 0. A half is
-freed when the block in it ends. The next block's chips from 496 on are refused until the block in
-progress has read the previous block's words 496 to 511 from that half in P1.
+freed when the block in it ends. A block ends when its last symbol word enters the output FIFO, a few
+cycles before that word's handshake with ``m_axis_symbol_tready`` high, and earlier when an output stall
+holds its last words in the FIFO. The next block's chips from 496 on are refused until the block in
+progress has read the previous block's words 496 to 511 from that half in P1. This holds also when the
+half holds no previous block (after a core reset or a discarded block) or the block in progress does not
+use it as its previous edge: the chips wait until the kept block before the arriving one has started and
+its first pass is past that half's words 496 to 511.
 
 Start of a block
 ~~~~~~~~~~~~~~~~
@@ -445,8 +452,8 @@ Start of a block
 The next block to start is the oldest kept block that has not started, or, when there is none, the
 index that the sample stream gives its next block. A block starts when the engine is idle, the
 configuration has landed, and its 512 chips, its tap set and the first 16 chips of the block arriving
-in the other half are stored. If this is not so 1,000 cycles after the later of its last chip's
-handshake and the end of the previous block, it starts then without what is missing. The decision in a
+in the other half are stored. If this is not so by the 1,000th rising edge after the later of its last
+chip's handshake and the end of the previous block, it starts at the next edge without what is missing. The decision in a
 cycle uses what was stored before that cycle.
 
 At the start the tap set is chosen:
@@ -454,7 +461,8 @@ At the start the tap set is chosen:
 * The stored set with the block's index is used, and the half of the set used before it is freed.
 * With no such set, the set of the previous block is used again and a tap error is counted.
 * With no previous set (the first block after a core reset), the block is discarded, a tap error is
-  counted and the sample stream searches for a frame mark again.
+  counted and the sample stream searches for a frame mark again. A block partly received, and any block
+  waiting, is dropped without a count.
 
 A stored set whose index is below the next block to start is discarded and counted at once, whether
 this follows from a block start, a discarded block or the completion of the set itself. A set therefore
@@ -469,8 +477,9 @@ Block edges
 The previous edge (the previous block's words 496 to 511 in P1, its last seven t in RG and its residual
 words 496 to 511 in P2) is used only when the chip just before the block's chip 0 on the stream was chip
 511 of the block processed just before it. A short, partial or discarded block in between, or the
-dropped overrun of a long block, clears it. A frame mark on chip 0 of a block that follows on directly
-keeps it. Otherwise the previous edge is zero.
+dropped overrun of a long block, clears it. A long block clears the next block's previous edge, also
+when the chip after its chip 511 carries a frame mark. A frame mark on chip 0 of a block that follows on
+directly keeps it. Otherwise the previous edge is zero.
 
 The next edge is the first chips of the block arriving in the other half at the start, whether or not
 that block is later kept. The number stored at the start (up to 16) is taken, and the rest are zero.

@@ -138,7 +138,7 @@ def block_code(init, index):
 
 
 def check_scrambler(inits=(0x00001, 0x2B5C3, 0x10000)):
-    """zQ from the register taps must equal zI delayed by 131072 chips"""
+    """zQ from the register taps must equal zI advanced by 131072 chips"""
     length = Q_SHIFT + FRAME_BLOCKS * CHIPS
     n = np.arange(FRAME_BLOCKS * CHIPS)
     ok = True

@@ -40,8 +40,8 @@ design"), all on the frozen RTL.
 
 | target | specification | result |
 |---|---|---|
-| core clock at ss, routed, extracted, OCV | 13.0208 ns | met: setup +0.066 ns at ss in func, every endpoint (trim-h; +0.066 on closure-7b and closure-7); closure-6: +0.042 ns; closure-5: +0.021 ns, after u_classifier.power[2]_reg moved 1.96 mm along its repeater chain; closure-4b: -0.549 ns on that endpoint; closure-3: -1.205 ns on the same endpoint; ant-1: -0.372 ns (29 endpoints, TNS -4.27 ns); eco-4: -0.422 ns; eco-2: -2.826 ns; route-2: -1.053 ns (108 endpoints) |
-| hold at every corner | not negative | met at every corner and mode (+0.080 ns at ff, trim-h; met on closure-7b, closure-7, closure-6, closure-5, closure-4b, closure-3, ant-1, eco-4, eco-2); route-2: +0.033 ns at ff, +0.094 at tt, +0.260 at ss |
+| core clock at ss, routed, extracted, OCV | 13.0208 ns | met, an estimate for every path through a macro (see below the table): setup +0.066 ns at ss in func, every endpoint (trim-h; +0.066 on closure-7b and closure-7); closure-6: +0.042 ns; closure-5: +0.021 ns, after u_classifier.power[2]_reg moved 1.96 mm along its repeater chain; closure-4b: -0.549 ns on that endpoint; closure-3: -1.205 ns on the same endpoint; ant-1: -0.372 ns (29 endpoints, TNS -4.27 ns); eco-4: -0.422 ns; eco-2: -2.826 ns; route-2: -1.053 ns (108 endpoints) |
+| hold at every corner | not negative | met, an estimate for every path through a macro (see below the table), at every corner and mode (+0.080 ns at ff, trim-h; met on closure-7b, closure-7, closure-6, closure-5, closure-4b, closure-3, ant-1, eco-4, eco-2); route-2: +0.033 ns at ff, +0.094 at tt, +0.260 at ss |
 | APB clock, scan shift | 25 ns, 40 ns | met (shift setup +13.1 ns at ss) |
 | withdrawn 512x32 macro | none in netlist, database, GDS, LEF | none in the synthesized and final netlists, final database and GDS |
 | buffer read latency | 4 cycles | 4 in every configuration (`make -f tb/tb.mk buffer_tb`) |
@@ -56,6 +56,11 @@ design"), all on the frozen RTL.
 | bench, all twelve runs | at most 40 s | 27.5 s (`signoff run --only bench,coverage,mutants` at commit 5d25839; 52.2 s in the first whole run) |
 | scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of trim-h (the scan-shift recipe run by hand, 237 s, scan isolation proof included); first routed design: 140 s |
 | clock-tree slew, every corner and mode | within each cell's limit | none over on trim-h; worst 605 ps at ss, 385 ps at tt, 265 ps at ff, on pclk's clock_leaf_1280 (the clock-slew recipe run by hand, 477 s); first routed design: 601 ps at ss on clk |
+
+Every arc through an SRAM macro is timed with the only Liberty view that the kit has for it (tt, 1.8 V,
+25 C) under a 10% derate, and the final layout (trim-h) drives the macros' address inputs at 0.125 to 0.141 ns,
+beyond the 0.04 ns range of that view's tables, so the setup and hold figures of paths through a macro
+are estimates.
 
 
 ## Status
