@@ -453,8 +453,8 @@ The next block to start is the oldest kept block that has not started, or, when 
 index that the sample stream gives its next block. A block starts when the engine is idle, the
 configuration has landed, and its 512 chips, its tap set and the first 16 chips of the block arriving
 in the other half are stored. If this is not so by the 1,000th rising edge after the later of its last
-chip's handshake and the end of the previous block, it starts at the next edge without what is missing. The decision in a
-cycle uses what was stored before that cycle.
+chip's handshake and the end of the previous block, it starts at the next edge without what is missing.
+The decision in a cycle uses what was stored before that cycle.
 
 At the start the tap set is chosen:
 
