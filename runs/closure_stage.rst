@@ -696,3 +696,55 @@ the SRAM address registers (``wire2770`` at x 1.09 mm drives the port0_addr[7] r
 IN1 at x 0.18 and 0.72 mm). North of y = 600 um, the round added 217 diodes and 70 buffers to the 788
 diodes and 1,975 buffers that the antenna stage had left there. The route was left to run, since a
 change to the stage's script restarts round 1.
+
+Bounded route sessions and snapshots
+------------------------------------
+
+r13-closure4 was stopped by the end of its session in the 36th pass of its second route session, which
+had run on one thread for over 30 minutes. Its counts after the 29th pass were 73, 71, 68, 65, 48 and 48
+(passes 30 to 35), and the 31st pass alone took 73 minutes. Nothing of round 1 was kept, since a route
+writes its database only when ``detailed_route`` returns. Below about a hundred markers OpenROAD's
+detailed router switches from its parallel passes to its stubborn-tiles and then guides-tiles passes,
+and those ran serially (cpu time equal to elapsed time).
+
+Two trials on trim-h's guided database in a scratch folder (8 threads, not in the flow) showed a way out.
+With ``set_debug_level DRT snapshot 1`` and ``detailed_route_debug -snapshot_dir DIR`` the router writes
+``drt_iterN.odb`` after every pass (about 400 MB, a few seconds each) and its counts do not change (269,
+126, 38, 0). A new session that read the snapshot of the first pass (269 markers) found 204, made no
+progress in two passes, then went 132, 78, 17, 17 and 0: eight passes in 13 minutes, so a new session on
+a routed database with markers goes on, and starts the router's schedule again from its parallel passes.
+
+``route_in_sessions`` (flow/route_session.tcl) now ends each session after 25 passes, ahead of the
+schedule's rip-up pass 26 (pass 18 of r13-closure3 rose from 997 to 2,714 markers) and of the serial passes
+that began after pass 28, and while markers remain it routes again in a new session from the database
+that the last one wrote, up to four sessions. A session that stops on pins without access (DRT-1231) is
+followed by one that starts from the latest snapshot and clears the nets on those pins. Each session
+keeps only its latest snapshot, in a folder beside the guided database with the MD5 sum of that database,
+and a call on a guided database of the same sum goes on from the latest snapshot that a stopped run left.
+The folder is removed once the route is written. A route that runs through repeats at a fixed thread
+count, since its sessions end at fixed passes. A route resumed after an outside stop depends on where it
+stopped, and its record must say so.
+
+The mechanism was run only on the flow's own small example design (gcd, routed to global route by the
+installed flow in a scratch folder, 4 threads), with flow/route_session.tcl unchanged and a scratch copy
+of flow/corners.tcl that reads the database and its SDC, since the project's corner setup reads this
+design's macro views. Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - sessions of 4 passes
+     - session 1: 154, 112, 116, 20 markers; session 2 from its database: 27, 27, 27, 0; folder removed
+   * - the same, three times
+     - the same counts and the same MD5 sum of the routed database
+   * - session process killed after its third snapshot, then called again
+     - the call failed and named the snapshot; the next call went on from it: 123, 123, 123, 2, 0
+   * - DRT-1231 (the router's error line given by a stand-in after three passes)
+     - session 2 read the latest snapshot, removed the wires of the pin's net and routed to 0
+   * - 2 passes in at most 2 sessions
+     - accepted with 112 markers left, all in the router's report
+
+No route of this design has run with it yet, and DRT-1231 itself was not met on the example. The change
+alters the closure and trim stages' stamps, so their next runs start over.

@@ -124,5 +124,5 @@ p-scr2,Scrambler held beside its strobes (placement trials),route stage global r
 r13-closure2,Closure stage,closure round 1 (stopped),0.118,0.000,0.065,,,,,"stage of commit 138ce8c on r13-ant: register moves (code_q_reg 1.77 mm), -0.507 ns before repair; 821 diodes for 157 antenna nets, repair_design 97 buffers and 210 resized, +0.118 ns estimated after setup repair, 22 slew pins; 1,158 nets rerouted, 339 detoured and 55 SRAM pin nets on straight guides; the detailed route in the round's session stopped in its second pass with DRT-1231 on modulation[19]_reg/RESET_B"
 r13-closure3,Closure stage,closure round 1 (stopped by the end of the session),,,,,73,,,"stage of commit 4c945dc (route in sessions of its own): route session 1 stopped on the same pin 14 min in; session 2 cleared its net and routed: 28,846 markers after pass 1, 5,642 after pass 4, 997 after pass 17 (about 3 h), 2,714 after pass 18, 232 after pass 23, 91 after pass 28 (about 4 h); 81 after pass 29 and 73 during pass 30, where the end of the session stopped it (about 4 h 27 min into the second session); no report of its markers"
 trim-i,Trim stage,trim stage (whole in the flow) on closure-7b,0.066,0.000,0.080,,0,,,"openroad flow/trim.tcl of commit 9d23434 on closure-7b's database, its route in a session of its own on 8 threads: router 269, 126, 38, 0 with no stop; about 36 min; build/trim/dwina_mud.odb has trim-h's MD5 sum and its figures (SRAM address inputs 0.1253 to 0.1410 ns)"
-r13-closure4,Closure stage,closure round 1 (detailed route running),,,,,416,,,"stage of commit 9d23434 on r13-ant, run by make signoff in the r13 build: round session as r13-closure3 line for line; route session 1 stopped on the same pin, session 2 repeats r13-closure3's counts (28,846 after pass 1, 997 after pass 17, 2,714 after 18, 416 after 19); markers after passes 5 and 10 (3,456 and 1,730) three fifths in the north band, worst at the channel mouths beside IN0 and between IN2 and IN3"
+r13-closure4,Closure stage,closure round 1 (stopped by the end of the session),,,,,48,,,"stage of commit 9d23434 on r13-ant, run by make signoff in the r13 build: round session as r13-closure3 line for line; route session 1 stopped on the same pin, session 2 repeats r13-closure3's counts (28,846 after pass 1, 997 after pass 17, 2,714 after 18, 416 after 19); markers after passes 5 and 10 (3,456 and 1,730) three fifths in the north band, worst at the channel mouths beside IN0 and between IN2 and IN3; 73, 71, 68, 65, 48, 48 after passes 30 to 35 (pass 31 alone 73 min on one thread), stopped in pass 36; nothing of round 1 kept"
 closure-resume,Closure stage,closure round 7 antenna passes (scratch),0.066,0.000,0.080,,0,,,"stage of commit 80a2522 with CLOSURE_START=7 on closure-7b's database kept as round7_routed.odb with a test stamp: the stage took the kept route and ran both antenna passes in sessions of their own (pass 1: 8 SRAM pin nets routed again, router 224 to 0, 2 antenna nets after; pass 2: 7 diodes, router 80 to 0, 1 antenna net after); result +0.066/+0.080 ns, 2 slew pins in the timer's list; about 35 min"
