@@ -170,7 +170,7 @@ Each slave port holds up to two words in its boundary register, and outside a co
 low only while that register is full, so up to two words are taken in the cases below and written in
 order when room appears. A short set held there is counted when it is written.
 
-``s_axis_sample_tready`` is low in three cases only:
+``s_axis_sample_tready`` is low in four cases only:
 
 * The core is in reset. ``tready`` rises at most four rising edges of ``clk`` after ``rst_n`` rises.
 * No half of the input buffer is free for the arriving block, because one half holds the block in
@@ -178,6 +178,8 @@ order when room appears. A short set held there is counted when it is written.
   faster than real time or the symbol stream is stalled.
 * The arriving block has reached chip 496 in its half, and the block in progress has not yet read the
   previous block's last 16 chips from that half in its first pass.
+* The block in that half before the arriving one was discarded after the block in progress stored its
+  first chips as the next edge, and the block in progress has not yet ended RG.
 
 ``s_axis_tap_tready`` is low while the core is in reset, with the same bound, and while both halves of
 the tap buffer are occupied. A half holds a set from its arrival until a later block starts with a set
@@ -284,7 +286,7 @@ to end. A write therefore takes effect at the first block that starts after the 
 has landed.
 
 A write is in force for every block that starts 1 µs (40 ``pclk`` cycles) or more after the write's
-access phase (SCRAMBLE_INIT from the next frame start). Writes to several registers can land in separate transfers, and a block that starts
+access phase (SCRAMBLE_INIT from the first block started in a frame after that). Writes to several registers can land in separate transfers, and a block that starts
 between them uses the values landed so far. Software that changes several registers together writes them
 within one interval between two block starts, at least 1 µs before the second.
 
@@ -407,12 +409,17 @@ starts each stream after a core reset, are those of the Dwina-MUD specification 
      - The block uses the previous block's set.
      - TAP_ERROR_COUNT
    * - Missing set for the first block after a core reset
-     - The block is discarded and the sample stream searches for a frame mark again.
+     - The block is discarded and the sample stream searches for a frame mark again, unless the block
+       belongs to an earlier frame than the sample stream's latest.
      - TAP_ERROR_COUNT
-   * - Set completed after its block started (late set), or with an index below that of the next block
-       to start
+   * - Set completed after its block started (late set), or of an earlier frame than the next block to
+       start, or of its frame with a lower index
      - The set is discarded.
      - TAP_ERROR_COUNT
+   * - Frame mark on a set while the tap stream leads by a frame that no sample frame start has paired
+       (such as a second marked set before the sample stream's mark)
+     - The sets of the replaced frame are discarded.
+     - TAP_ERROR_COUNT, each
    * - Sets before the first tap frame mark after a core reset
      - Dropped, with ``tready`` high.
      - none
@@ -442,6 +449,8 @@ cycle a snapshot lands                             and either order is allowed. 
                                                    snapshot change on the same ``pclk`` edge.
 Frame marks on both streams in the same cycle      Each stream takes its own mark, and the set pairs with block 0.
                                                    The order of the two marks does not matter.
+Frame marks on both streams fewer than 11,240      The two frames pair in either order, so the marked set pairs
+cycles apart                                       with block 0.
 Tap set completed in the cycle its block starts    The start decision uses the sets stored before that cycle, so
                                                    the set is late.
 Output stall while the next block waits for its    The stall holds the block in progress and the half it uses.

@@ -211,7 +211,9 @@ equality over a frame for three start states, and fails when Y[16] is added to t
 
 The first block started in each frame (after a frame mark, the wrap after 74 or a core reset) loads X
 from its copy of SCRAMBLE_INIT and Y with all ones, and the frame's later blocks continue that code, so
-a write of SCRAMBLE_INIT takes effect at the first frame start 1 µs or more after it. SCRAMBLE_INIT for scrambling code
+a write of SCRAMBLE_INIT takes effect from the first block started in a frame 1 µs or more after the
+write. A block is the first started in its frame when a frame start of the sample stream, or a core
+reset, came after chip 0 of the block started before it and no later than its own chip 0. SCRAMBLE_INIT for scrambling code
 number N is the X register after N steps from x(0) = 1, which is 0x00001 for code 0 and 0x01362 for
 code 592. The block with index b uses chips 512 b to 512 b + 511 of the frame, so the code follows the
 block index also after discarded blocks. Every pass of a block replays the same 512 chips.
@@ -427,7 +429,17 @@ The sample stream and the tap stream each count their own index. After a core re
 its input until its own frame mark (``tuser[0]`` on a chip, or on word 0 of a set), which starts index
 0. Each later block or set, kept or discarded, takes the next index, and the index returns to 0 after
 74 or at the next mark. A short or long set takes an index like any other, so later sets stay paired.
-The dropped overrun of a long block takes no index. A set pairs with the block of the same index.
+The dropped overrun of a long block takes no index.
+
+Each block or set that takes index 0 starts a frame of its stream, at the handshake of the block's chip 0
+or of the set's word 0, whether it is later kept or not. A frame start pairs with the other stream's
+latest frame start if that came fewer than 11,240 cycles before it (one block at real time and the
+1,000-cycle start limit), even if that frame is already paired, and frame starts in the same cycle pair.
+A sample frame start that ends the sample stream's search also pairs with an unpaired tap frame of any
+age. A frame start that pairs with none makes its stream lead by one frame, and a later one on the
+leading stream replaces the unpaired frame. Blocks and sets stored before a frame start of their own
+stream belong to an earlier frame than those after it. A set pairs with the block of the same frame and
+index.
 
 Because the index is counted and not sent, a set that is never sent moves every later set of the frame
 onto the index before its own. Those sets then complete after their blocks have started and are
@@ -450,7 +462,8 @@ Start of a block
 ~~~~~~~~~~~~~~~~
 
 The next block to start is the oldest kept block that has not started, or, when there is none, the
-index that the sample stream gives its next block. A block starts when the engine is idle, the
+sample stream's next block, which is block 0 of a new frame while the stream searches for its frame mark
+and from the end of block 74 until the next chip 0. A block starts when the engine is idle, the
 configuration has landed, and its 512 chips, its tap set and the first 16 chips of the block arriving
 in the other half are stored. If this is not so by the 1,000th rising edge after the later of its last
 chip's handshake and the end of the previous block, it starts at the next edge without what is missing.
@@ -458,18 +471,22 @@ The decision in a cycle uses what was stored before that cycle.
 
 At the start the tap set is chosen:
 
-* The stored set with the block's index is used, and the half of the set used before it is freed.
+* The stored set of the block's frame and index is used, and the half of the set used before it is
+  freed.
 * With no such set, the set of the previous block is used again and a tap error is counted.
 * With no previous set (the first block after a core reset), the block is discarded, a tap error is
   counted and the sample stream searches for a frame mark again. A block partly received, and any block
-  waiting, is dropped without a count.
+  waiting, is dropped without a count. A block of an earlier frame than the sample stream's latest starts
+  no search, and the blocks of the newer frame stay.
 
-A stored set whose index is below the next block to start is discarded and counted at once, whether
-this follows from a block start, a discarded block or the completion of the set itself. A set therefore
-counts twice when it is late, once as missing and once when it is discarded. While the sample stream
-searches for its frame mark, a complete unmarked set that arrives while a marked set is held is not
-kept, the marked set is discarded and counted as one tap error, and the tap stream searches for a mark
-again.
+A stored set of an earlier frame than the next block to start, or of the same frame with a lower index,
+is discarded and counted at once, whether this follows from a block start, a discarded block, a frame
+start on either stream or the completion of the set itself. The set last used is kept for a later
+missing set and is not judged. A set therefore counts twice when it is late, once as missing and once
+when it is discarded, and so does the earlier of two marked sets that complete before the sample
+stream's mark. While the sample stream searches for its frame mark, a complete unmarked set that
+arrives while a marked set is held is not kept, the marked set is discarded and counted as one tap
+error, and the tap stream searches for a mark again, so that neither stream leads.
 
 Block edges
 ~~~~~~~~~~~
@@ -483,9 +500,9 @@ directly keeps it. Otherwise the previous edge is zero.
 
 The next edge is the first chips of the block arriving in the other half at the start, whether or not
 that block is later kept. The number stored at the start (up to 16) is taken, and the rest are zero.
-That block's chips are read in P1 and in RG. A block that is discarded and then replaced by a new block
-in the same half before RG ends would change the edge while it is read, so the outcome of such a case
-depends on the cycle. The test cases keep every discarded block at least 400 chips long.
+That block's chips are read in P1 and in RG, and the words taken as zero are not read. When that block
+is discarded after the start, the chips of the block after it are refused until RG of the block in
+progress ends, so that no word read as the next edge is written again while it is read.
 
 Memories
 --------

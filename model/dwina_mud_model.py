@@ -372,6 +372,14 @@ def process_block(cfg, x_words, taps, ci, cq, prev_words=None, next_words=None, 
 
 # streams and sequencing
 
+# a configuration write lands within 1 us, and RG ends about five eighths into a block
+CONFIG_LANDING = 77
+RG_END = (5, 8)
+
+# two frame starts this close pair: one block of chips and the start limit
+PAIRING_WINDOW = CHIPS * PACE + TIMEOUT
+
+
 @dataclasses.dataclass
 class Block:
     index: int
@@ -379,9 +387,13 @@ class Block:
     last_time: int
     contiguous: bool
     serial: int
+    frame: int
+    earlier: bool = False
     start: int = None
     timeout: bool = False
     next_count: int = 0
+    edge_serial: int = None
+    edge_read: int = None
 
 
 @dataclasses.dataclass
@@ -389,6 +401,12 @@ class TapSet:
     index: int
     words: list
     marked: bool
+    earlier: bool = False
+
+
+@dataclasses.dataclass
+class Pause:
+    cycles: int
 
 
 class ScheduleError(Exception):
@@ -396,7 +414,7 @@ class ScheduleError(Exception):
 
 
 class Engine:
-    """block-level behaviour; time in core cycles with chip k accepted at PACE * k"""
+    """block-level behaviour; time in core cycles, chip k offered at PACE * k unless paused or refused"""
 
     def __init__(self, cfg, processing_cycles=8840, margin=200):
         self.cfg = cfg
@@ -410,16 +428,27 @@ class Engine:
         self.margins = []
         self.search_changes = []
         self.set_purges = []
+        self.frame_starts = []
+        self.discards = []
+        self.writes = []
+
+        # the tap stream's frame against the sample stream's, -1 to +1
+        self.lead = 0
+        self.last_frame = {"sample": None, "tap": None}
 
         # sample side
         self.searching = True
         self.dropping = False
+        self.wrapped = False
         self.index = 0
+        self.frame = 0
         self.fill = []
         self.stored = []
         self.serial = 0
         self.follows_kept = False
         self.queue = []
+        self.hold_until = None
+        self.hold_count = 0
 
         # tap side
         self.tap_searching = True
@@ -432,23 +461,60 @@ class Engine:
         self.released_at = 0
         self.processed_serial = None
         self.state = None
+        self.active = None
+        self.started_frame = None
+        self.frame_init = None
 
-    def next_to_start(self):
+    # frames, counted from the sample stream's current one
+
+    def set_frame(self, taps):
+        return self.lead - int(taps.earlier)
+
+    def block_frame(self, block):
+        return -int(block.earlier)
+
+    def target(self):
+        """frame and index of the next block to start"""
         if self.queue:
-            return self.queue[0].index
-        if self.searching:
-            return None
-        return self.index
+            return self.block_frame(self.queue[0]), self.queue[0].index
+        if self.searching or self.wrapped:
+            return 1, 0
+        return 0, self.index
+
+    def pairs(self, taps, block):
+        return self.set_frame(taps) == self.block_frame(block) and taps.index == block.index
 
     def drop_stale_sets(self, now):
-        target = self.next_to_start()
-        if target is None:
-            return
+        target = self.target()
         for s in list(self.held):
-            if s.index < target:
+            if (self.set_frame(s), s.index) < target:
                 self.held.remove(s)
                 self.tap_errors += 1
                 self.log.append((now, "tap set %d stale, discarded" % s.index))
+
+    def pair_frames(self, stream, now):
+        """a frame start pairs with the other stream's latest one within the window, else it leads"""
+        other = self.last_frame["tap" if stream == "sample" else "sample"]
+        if other is not None:
+            self.margins.append((None, "frame starts against the pairing window", abs(now - other - PAIRING_WINDOW)))
+        self.frame_starts.append((stream, now, self.lead, bool(self.held or self.queue)))
+        self.last_frame[stream] = now
+        if other is not None and now - other < PAIRING_WINDOW:
+            return 0
+        return 1 if stream == "tap" else -1
+
+    def sample_frame_start(self, now, ends_search):
+        lead = self.pair_frames("sample", now)
+        self.lead = 0 if ends_search and self.lead == 1 else lead
+        self.frame += 1
+        self.wrapped = False
+        for block in self.queue:
+            block.earlier = True
+
+    def tap_frame_start(self, now):
+        self.lead = self.pair_frames("tap", now)
+        for s in self.held:
+            s.earlier = True
 
     # sample stream
 
@@ -461,7 +527,7 @@ class Engine:
             self.dropping = False
             self.index = 0
             self.follows_kept = False
-            self.begin_block(now)
+            self.begin_block(now, True)
         elif self.dropping:
             if user:
                 self.dropping = False
@@ -475,6 +541,7 @@ class Engine:
         elif user and self.fill:
             self.input_errors += 1
             self.log.append((now, "frame mark at chip %d, partial block discarded" % len(self.fill)))
+            self.discard_fill(now, True)
             self.index = 0
             self.follows_kept = False
             self.begin_block(now)
@@ -489,42 +556,74 @@ class Engine:
         if last and len(self.fill) < CHIPS:
             self.input_errors += 1
             self.log.append((now, "short block %d (%d chips) discarded" % (self.index, len(self.fill))))
-            self.index = (self.index + 1) % FRAME_BLOCKS
+            self.discard_fill(now, False)
+            self.advance_index()
             self.fill = []
             self.follows_kept = False
             self.drop_stale_sets(now)
         elif len(self.fill) == CHIPS:
-            block = Block(self.index, self.fill, now, self.follows_kept, self.serial)
+            block = Block(self.index, self.fill, now, self.follows_kept, self.serial, self.frame)
             self.queue.append(block)
             if not last:
                 self.input_errors += 1
                 self.dropping = True
                 self.log.append((now, "long block %d kept, overrun dropped" % self.index))
             self.follows_kept = not self.dropping
-            self.index = (self.index + 1) % FRAME_BLOCKS
+            self.advance_index()
             self.fill = []
             self.drop_stale_sets(now)
 
-    def begin_block(self, now):
+    def advance_index(self):
+        self.index = (self.index + 1) % FRAME_BLOCKS
+        self.wrapped = self.index == 0
+
+    def begin_block(self, now, ends_search=False):
         self.serial += 1
         self.fill = []
         if len(self.queue) + (1 if now < self.busy_until else 0) >= 2:
             raise ScheduleError("chip at %d needs a half that is still in use" % now)
+        if self.index == 0:
+            self.sample_frame_start(now, ends_search)
+            self.drop_stale_sets(now)
+
+    def discard_fill(self, now, mark):
+        """a short or cut block; if the block in progress still reads its next edge from it, the next block
+        waits, two chips in the boundary register"""
+        self.discards.append(now)
+        active = self.active
+        if active is None or now >= self.busy_until or active.edge_serial != self.serial:
+            return
+        self.margins.append((active.index, "edge block discarded after the start", now - active.start))
+        self.margins.append((active.index, "edge block discarded against the end of RG", abs(active.edge_read - now)))
+        if now < active.edge_read:
+            self.hold_until = active.edge_read
+            self.hold_count = int(mark)
+            self.log.append((now, "next block held until %d, block %d reads its edge" % (self.hold_until, active.index)))
 
     # tap stream
 
-    def tap_set(self, now, words, first_time):
+    def tap_begin(self, now, words):
+        """word 0 of a set: its index, and a frame start for index 0; returns False for a dropped set"""
         marked = bool(words[0][2])
         if self.tap_searching:
             if not marked:
-                return
+                return False
             self.tap_searching = False
-        if len(self.held) + (1 if self.current is not None else 0) >= 2:
-            raise ScheduleError("tap set at %d finds no free half" % first_time)
         if marked:
             self.tap_index = 0
         index = self.tap_index
         self.tap_index = (self.tap_index + 1) % FRAME_BLOCKS
+        if index == 0:
+            self.tap_frame_start(now)
+            self.drop_stale_sets(now)
+        if len(self.held) + (1 if self.current is not None else 0) >= 2:
+            raise ScheduleError("tap set at %d finds no free half" % now)
+        self.set_index_now = index
+        return True
+
+    def tap_set(self, now, words):
+        marked = bool(words[0][2])
+        index = self.set_index_now
         count = len(words)
         if count != SET_WORDS:
             self.tap_errors += 1
@@ -536,6 +635,8 @@ class Engine:
                 self.held.remove(s)
                 self.tap_errors += 1
             self.tap_searching = True
+            # both streams search, so neither leads, as after a core reset
+            self.lead = 0
             self.set_purges.append(now)
             self.log.append((now, "unmarked set before the sample frame mark, held marked set discarded"))
             return
@@ -545,19 +646,28 @@ class Engine:
 
     # sequencer
 
+    def config_at(self, now):
+        cfg = dataclasses.replace(self.cfg)
+        for time, address, data in self.writes:
+            if time + CONFIG_LANDING <= now:
+                cfg.write(address, data)
+        return cfg
+
     def try_start(self, now):
         if not self.queue or now < self.busy_until:
             return
         block = self.queue[0]
         base = max(block.last_time, self.released_at)
+        source = None
         if len(self.queue) > 1:
             following = self.queue[1].words
         elif self.searching or self.dropping:
             following = []
         else:
             following = self.fill
+            source = self.serial
         arriving = min(len(following), EDGE)
-        has_set = any(s.index == block.index for s in self.held)
+        has_set = any(self.pairs(s, block) for s in self.held)
         if not (arriving == EDGE and has_set) and now < base + TIMEOUT:
             return
         block.timeout = not (arriving == EDGE and has_set)
@@ -568,8 +678,9 @@ class Engine:
         next_words = np.zeros(EDGE, dtype=np.int64)
         next_words[:arriving] = following[:arriving]
         block.next_count = arriving
+        block.edge_serial = source if arriving else None
 
-        chosen = [s for s in self.held if s.index == block.index]
+        chosen = [s for s in self.held if self.pairs(s, block)]
         if chosen:
             taps = chosen[0]
             self.held.remove(taps)
@@ -578,9 +689,18 @@ class Engine:
             taps = self.current
             self.tap_errors += 1
             self.log.append((now, "block %d has no tap set, reuses set %d" % (block.index, taps.index)))
+        elif block.earlier:
+            # a block of an earlier frame goes alone, and the newer frame's blocks go on
+            self.tap_errors += 1
+            self.log.append((now, "block %d of an earlier frame has no tap set and none before it, discarded"
+                             % block.index))
+            self.blocks_discarded.append(block)
+            self.drop_stale_sets(now)
+            return
         else:
             self.tap_errors += 1
             self.log.append((now, "block %d has no tap set and none before it, discarded" % block.index))
+            self.blocks_discarded.append(block)
             self.searching = True
             self.search_changes.append(now)
             self.queue = []
@@ -590,18 +710,26 @@ class Engine:
             self.drop_stale_sets(now)
             return
 
+        # the first block started in a frame loads the code from its own copy of SCRAMBLE_INIT
+        cfg = self.config_at(now)
+        if self.started_frame is None or block.frame > self.started_frame:
+            self.frame_init = cfg.scramble_init
+        self.started_frame = block.frame
+
         prev_ok = block.contiguous and self.processed_serial == block.serial - 1 and self.state is not None
         prev_words, carry, prev_res = (None, None, None)
         if prev_ok:
             prev_words, carry, prev_res = self.state
-        ci, cq = block_code(self.cfg.scramble_init, block.index)
-        result = process_block(self.cfg, block.words, taps.words, ci, cq, prev_words, next_words, carry, prev_res)
+        ci, cq = block_code(self.frame_init, block.index)
+        result = process_block(cfg, block.words, taps.words, ci, cq, prev_words, next_words, carry, prev_res)
         self.output.extend(result.words)
         self.block_count += 1
         self.state = (np.asarray(block.words[-EDGE:], dtype=np.int64), result.t_tail, result.res_tail)
         self.processed_serial = block.serial
         self.busy_until = now + self.processing
         self.released_at = now + self.processing
+        block.edge_read = now + self.processing * RG_END[0] // RG_END[1]
+        self.active = block
         self.log.append((now, "block %d starts: set %d, previous edge %s, next chips %d, active %s, modulation %s"
                          % (block.index, taps.index, "yes" if prev_ok else "no", block.next_count,
                             "".join("1" if a else "0" for a in result.decision.active[::-1]),
@@ -609,9 +737,12 @@ class Engine:
         self.blocks_started.append((block, taps.index, prev_ok, result))
         self.drop_stale_sets(now)
 
-    def run(self, samples, taps, tap_start):
-        """samples, taps: lists of (data, last, user); tap_start: per set, chip handshakes before it"""
+    def run(self, samples, taps, tap_start, writes=()):
+        """samples: chips (data, last, user) and Pause lines; taps: words (data, last, user); tap_start:
+        per set, chip handshakes before it; writes: (line, address, data), made when the sample stream
+        reaches that line"""
         self.blocks_started = []
+        self.blocks_discarded = []
         sets = []
         group = []
         for word in taps:
@@ -623,43 +754,125 @@ class Engine:
             sets.append(group)
         if len(sets) != len(tap_start):
             raise ScheduleError("%d tap sets but %d start values" % (len(sets), len(tap_start)))
-        events = []
-        previous_end = 0
-        for words, start in zip(sets, tap_start):
-            begin = max(PACE * start, previous_end)
-            end = begin + len(words)
-            previous_end = end + 1
-            events.append((end, begin, words))
-        event = 0
+        timed = sorted(writes)
+        self.tap_events = []
+        handshakes = []
+        line = 0
+        reached = 0
+        slot = 0
+        last_accept = None
+        pause_end = None
+        done = None
+        set_number = 0
+        set_begin = None
+        set_taken = None
+        set_ready = 0
         now = 0
-        chip = 0
-        horizon = PACE * len(samples) + 4 * (TIMEOUT + self.processing)
-        while now <= horizon:
-            while event < len(events) and events[event][0] <= now:
-                self.tap_set(events[event][0], events[event][2], events[event][1])
-                event += 1
-            if chip < len(samples) and PACE * chip == now:
-                data, last, user = samples[chip]
-                self.sample(now, data, last, user)
-                chip += 1
+        while True:
+            while timed and timed[0][0] <= line:
+                _, address, data = timed.pop(0)
+                self.writes.append((reached, address, data))
+                self.log.append((reached, "register 0x%03x written with 0x%08x" % (address, data)))
+
+            # tap sets one after the other, each once its chip count is reached
+            if set_begin is None and set_number < len(sets):
+                need = tap_start[set_number]
+                due = None
+                if need == 0:
+                    due = 0
+                elif len(handshakes) >= need:
+                    due = handshakes[need - 1] + 1
+                elif done is not None:
+                    due = done
+                if due is not None:
+                    set_begin = max(due, set_ready)
+            if set_begin is not None and set_taken is None and set_begin <= now:
+                set_taken = self.tap_begin(set_begin, sets[set_number])
+                continue
+            if set_begin is not None and set_begin + len(sets[set_number]) <= now:
+                end = set_begin + len(sets[set_number])
+                self.tap_events.append((end, set_begin, sets[set_number]))
+                if set_taken:
+                    self.tap_set(end, sets[set_number])
+                set_ready = end + 1
+                set_number += 1
+                set_begin = None
+                set_taken = None
+                continue
+
+            # sample lines, a refused chip waits
+            if self.hold_until is not None and now >= self.hold_until:
+                self.hold_until = None
+                self.hold_count = 0
+            chip_time = None
+            if line < len(samples):
+                item = samples[line]
+                if isinstance(item, Pause):
+                    if pause_end is None:
+                        pause_end = reached + item.cycles
+                    if now >= pause_end:
+                        line += 1
+                        reached = slot = pause_end
+                        pause_end = None
+                        continue
+                else:
+                    chip_time = slot if last_accept is None else max(slot, last_accept + 1)
+                    if self.hold_until is not None and self.hold_count >= 2:
+                        chip_time = max(chip_time, self.hold_until)
+                    if now >= chip_time:
+                        held = self.hold_until is not None
+                        self.sample(now, *item)
+                        if held and self.hold_until is not None:
+                            self.hold_count += 1
+                        handshakes.append(now)
+                        last_accept = reached = now
+                        slot += PACE
+                        line += 1
+                        continue
+            elif done is None:
+                done = reached
+                continue
+
             self.try_start(now)
-            now += PACE
-        self.check_late_decisions(events)
+
+            times = []
+            if pause_end is not None:
+                times.append(pause_end)
+            if chip_time is not None:
+                times.append(chip_time)
+            if set_begin is not None:
+                times += [set_begin, set_begin + len(sets[set_number])]
+            if self.hold_until is not None:
+                times.append(self.hold_until)
+            if self.queue:
+                base = max(self.queue[0].last_time, self.released_at)
+                times += [self.busy_until, base + TIMEOUT]
+            later = [t for t in times if t > now]
+            if not later:
+                break
+            now = min(later)
+        self.check_late_decisions(self.tap_events)
         return self
 
     def check_late_decisions(self, events):
         """margins of the decisions that depend on cycle timing"""
-        for block, _, _, _ in self.blocks_started:
+        for block in [b for b, _, _, _ in self.blocks_started] + self.blocks_discarded:
             for end, begin, words in events:
                 self.margins.append((block.index, "tap set completion against the start", abs(end - block.start)))
             if block.timeout and block.next_count < EDGE:
                 later = [t for t in self.stored if t >= block.start]
                 if later:
                     self.margins.append((block.index, "stored chip after a timeout start", later[0] - block.start))
+            for time in self.discards:
+                self.margins.append((block.index, "discarded block against the start", abs(time - block.start)))
+            for time, _, _ in self.writes:
+                landed = block.start - time
+                if -self.margin < landed < CONFIG_LANDING + self.margin:
+                    self.margins.append((block.index, "register write against the start", 0))
 
-        # an unmarked set is judged against the sample stream's search state
+        # a complete unmarked set is judged against the sample search
         for end, begin, words in events:
-            if words[0][2]:
+            if words[0][2] or len(words) != SET_WORDS:
                 continue
             for change in self.search_changes:
                 self.margins.append((None, "unmarked set completion against the sample search", abs(end - change)))
@@ -668,12 +881,23 @@ class Engine:
             if later:
                 self.margins.append((None, "next set after a purge of held sets", later[0] - purge))
 
+        # the order of two frame starts matters unless neither stream led and nothing was stored
+        for i, (stream, time, lead, stored) in enumerate(self.frame_starts):
+            if stream != "tap":
+                continue
+            for j, (other, other_time, other_lead, other_stored) in enumerate(self.frame_starts):
+                if other != "sample":
+                    continue
+                first = (lead, stored) if i < j else (other_lead, other_stored)
+                if first != (0, False):
+                    self.margins.append((None, "frame starts of both streams", abs(time - other_time)))
+
     def thin_margins(self):
         return [m for m in self.margins if m[2] < self.margin]
 
 
-def run_case(cfg, samples, taps, tap_start, processing_cycles=8840):
-    return Engine(cfg, processing_cycles).run(samples, taps, tap_start)
+def run_case(cfg, samples, taps, tap_start, processing_cycles=8840, writes=()):
+    return Engine(cfg, processing_cycles).run(samples, taps, tap_start, writes)
 
 
 # case files
@@ -685,12 +909,17 @@ def read_hex(path):
 def load_case(folder):
     folder = Path(folder)
     cfg = Config()
+    writes = []
     for value in read_hex(folder / "regs.hex"):
-        cfg.write(value >> 32 & 0xFFF, value & 0xFFFFFFFF)
-    samples = [(v & 0xFFFFFFFF, v >> 32 & 1, v >> 33 & 1) for v in read_hex(folder / "samples.hex")]
+        if value >> 44:
+            writes.append((value >> 44, value >> 32 & 0xFFF, value & 0xFFFFFFFF))
+        else:
+            cfg.write(value >> 32 & 0xFFF, value & 0xFFFFFFFF)
+    samples = [Pause(v & 0xFFFFFFFF) if v >> 34 & 1 else (v & 0xFFFFFFFF, v >> 32 & 1, v >> 33 & 1)
+               for v in read_hex(folder / "samples.hex")]
     taps = [(v & 0xFFFFFFFF, v >> 32 & 1, v >> 33 & 1) for v in read_hex(folder / "taps.hex")]
     tap_start = read_hex(folder / "tap_start.hex")
-    return cfg, samples, taps, tap_start
+    return cfg, samples, taps, tap_start, writes
 
 
 def main():
@@ -707,8 +936,8 @@ def main():
     for folder in args.cases:
         if not Path(folder).is_dir():
             continue
-        cfg, samples, taps, tap_start = load_case(folder)
-        engine = run_case(cfg, samples, taps, tap_start)
+        cfg, samples, taps, tap_start, writes = load_case(folder)
+        engine = run_case(cfg, samples, taps, tap_start, writes=writes)
         if args.log:
             for time, text in engine.log:
                 print("%8d  %s" % (time, text))

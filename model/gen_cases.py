@@ -69,6 +69,8 @@ class BlockPlan:
     skip: int = 0
     mark: bool = False
     points: dict = dataclasses.field(default_factory=dict)
+    init: int = None
+    pauses: list = dataclasses.field(default_factory=list)
 
 
 def symbols(rng, plan):
@@ -105,6 +107,7 @@ class Case:
     tap_start: list
     clipped: int = 0
     engine: object = None
+    timed: list = dataclasses.field(default_factory=list)
 
 
 def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, snr_db=24.0,
@@ -120,13 +123,16 @@ def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, s
     stream = []
     flags = []
     channel_of = []
+    pauses = {}
     for plan in blocks:
+        init = plan.init if plan.init is not None else cfg.scramble_init
+        pauses[sum(len(f) for f in stream)] = plan.pauses
         s = symbols(rng, plan)
-        y = chips(cfg.scramble_init, plan, s)
+        y = chips(init, plan, s)
         length = plan.length
         if plan.kind == "long":
             overrun = BlockPlan(plan.index + 1, plan.codes)
-            y = np.concatenate([y, chips(cfg.scramble_init, overrun, symbols(rng, overrun))[:plan.overrun]])
+            y = np.concatenate([y, chips(init, overrun, symbols(rng, overrun))[:plan.overrun]])
             length = mud.CHIPS + plan.overrun
         y = y[plan.skip:length]
         length -= plan.skip
@@ -139,7 +145,8 @@ def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, s
         channel_of.extend([plan.index] * length)
     if trailing:
         plan = BlockPlan(blocks[-1].index + 1, blocks[-1].codes)
-        stream.append(chips(cfg.scramble_init, plan, symbols(rng, plan))[:trailing])
+        init = blocks[-1].init if blocks[-1].init is not None else cfg.scramble_init
+        stream.append(chips(init, plan, symbols(rng, plan))[:trailing])
         flags.extend([[0, 0] for _ in range(trailing)])
         channel_of.extend([plan.index] * trailing)
     y = np.concatenate(stream)
@@ -159,7 +166,10 @@ def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, s
     xq = np.clip(np.round(x.imag), -128, 127).astype(np.int64)
     clipped = int((np.abs(np.round(x.real)) > 127).sum() + (np.abs(np.round(x.imag)) > 127).sum())
     words = mud.pack_samples(xi, xq)
-    samples = [(int(w), f[0], f[1]) for w, f in zip(words, flags)]
+    samples = []
+    for n, (w, f) in enumerate(zip(words, flags)):
+        samples += [mud.Pause(c) for c in pauses.get(n, [])]
+        samples.append((int(w), f[0], f[1]))
 
     # tap stream
     junk = rng if junk_taps else None
@@ -183,7 +193,7 @@ def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, s
 
 
 def run(case, processing=8840):
-    return mud.run_case(case.cfg, case.samples, case.taps, case.tap_start, processing)
+    return mud.run_case(case.cfg, case.samples, case.taps, case.tap_start, processing, case.timed)
 
 
 # cases
@@ -475,8 +485,10 @@ def case_marked_second(rng):
                  "The stream begins with the last 100 chips of a frame, dropped while the sample stream searches. "
                  "Meanwhile the tap stream sends a marked set cut short at word 29 (discarded, one tap error, index "
                  "0), an unmarked set that takes index 1 and is stored, and then a marked set of a new frame "
-                 "(index 0). The unmarked set arrived first, so the search rule does not apply and both sets are "
-                 "kept. The sample frame mark follows, and block 0 is processed with the marked set.",
+                 "(index 0). The unmarked set arrived first, so the search rule does not apply. The second mark "
+                 "starts a new tap frame in place of the first, so the stored set 1 belongs to an earlier frame and "
+                 "is discarded (a second tap error). The sample frame mark follows, and block 0 is processed with "
+                 "the marked set.",
                  blocks, sets, rng, trailing=32)
 
 
@@ -493,9 +505,212 @@ def case_frame_end(rng):
                  blocks, sets, rng, trailing=32)
 
 
+def restart_sets(first):
+    """marked set 0 and sets 1 and 2 on time for a frame whose block 0 starts at chip first"""
+    return [(b, "normal", b == 0, first + mud.CHIPS * b + 100) for b in range(3)]
+
+
+def case_restart_bad_set(rng, kind):
+    blocks = [BlockPlan(0, mixed_codes(rng, 10), mark=True),
+              BlockPlan(1, mixed_codes(rng, 10), kind="partial", length=400)]
+    first = mud.CHIPS + 400
+    blocks += standard_blocks(rng, 3)
+    sets = [(0, kind, True, 5), (1, "normal", False, mud.CHIPS + 100), (2, "normal", False, mud.CHIPS + 250)]
+    sets += restart_sets(first)
+    words = "ends with tlast on word 29" if kind == "short" else "has 60 words with tlast on the last"
+    return build("restart_%s_set" % kind,
+                 "After the core reset a marked block 0, whose marked set %s: it is discarded (one tap error) "
+                 "and the tap index moves to 1. Block 0 reaches its 1,000-cycle limit with no set and none before "
+                 "it, so it is discarded (one tap error) and the sample stream searches, dropping the rest of the "
+                 "400 chips of block 1. The unmarked sets 1 and 2 complete 100 and 250 chips into block 1, while "
+                 "the sample stream searches. They belong to the tap frame of the discarded block 0, earlier than "
+                 "the block 0 that the search waits for, so each is discarded at once (two tap errors) and the tap "
+                 "halves stay free. A new frame of three blocks with a marked set 0 and sets 1 and 2 100 chips into "
+                 "their blocks follows, and each block is processed with its own set." % words,
+                 blocks, sets, rng, trailing=32)
+
+
+def case_restart_short_set(rng):
+    return case_restart_bad_set(rng, "short")
+
+
+def case_restart_long_set(rng):
+    return case_restart_bad_set(rng, "long")
+
+
+def case_restart_short_block(rng):
+    blocks = [BlockPlan(0, mixed_codes(rng, 10), mark=True, kind="short", length=300),
+              BlockPlan(1, mixed_codes(rng, 10)),
+              BlockPlan(2, mixed_codes(rng, 10), kind="partial", length=400)]
+    first = 300 + mud.CHIPS + 400
+    blocks += standard_blocks(rng, 3)
+    sets = [(0, "normal", True, 100), (1, "normal", False, 300 + mud.CHIPS + 100),
+            (2, "normal", False, 300 + mud.CHIPS + 250)]
+    sets += restart_sets(first)
+    return build("restart_short_block",
+                 "After the core reset the marked block 0 ends with tlast on chip 299 (short: discarded, one input "
+                 "error). Its marked set, stored 100 chips in, falls below the next index and is discarded (one tap "
+                 "error). Block 1 has no set when it reaches its 1,000-cycle limit and none before it, so it is "
+                 "discarded (one tap error) and the sample stream searches, dropping the 400 chips of block 2. "
+                 "Sets 1 and 2 complete 100 and 250 chips into block 2, after that limit, and each is discarded at "
+                 "once as a set of an earlier frame than the block 0 that the search waits for (two tap errors). A "
+                 "new frame of three blocks with their sets on time follows and is processed as usual.",
+                 blocks, sets, rng, trailing=32)
+
+
+def case_restart_mid_block(rng):
+    blocks = standard_blocks(rng, 2) + [BlockPlan(2, mixed_codes(rng, 10), kind="partial", length=400)]
+    first = 2 * mud.CHIPS + 400
+    blocks += standard_blocks(rng, 3)
+    sets = normal_sets(2) + [(2, "normal", False, 2 * mud.CHIPS + 150)] + restart_sets(first)
+    return build("restart_mid_block",
+                 "Blocks 0 and 1 of a frame with their sets. The set of block 2 completes 150 chips into that block "
+                 "and is stored, and a frame mark on chip 400 of block 2 discards the partial block (one input "
+                 "error) and starts a new frame. Set 2 now belongs to an earlier frame than the next block to start "
+                 "and is discarded at once (one tap error). The new frame's three blocks are processed with its "
+                 "marked set 0 and sets 1 and 2.",
+                 blocks, sets, rng, trailing=32)
+
+
+def case_restart_late_set(rng):
+    first = 3 * mud.CHIPS
+    blocks = standard_blocks(rng, 3) + standard_blocks(rng, 3)
+    sets = normal_sets(2) + [(2, "normal", False, first + 65)] + restart_sets(first)
+    return build("restart_late_set",
+                 "Blocks 0 to 2 of a frame, followed at once by a new frame of three blocks. The set of block 2 "
+                 "starts 65 chips into the new frame, after block 2 has started at its 1,000-cycle limit with the "
+                 "set of block 1 (one tap error). The late set belongs to an earlier frame than the next block and "
+                 "is discarded when it completes (one tap error). The new frame's marked set 0 and sets 1 and 2 "
+                 "come 100 chips into their blocks, and each block is processed with its own set.",
+                 blocks, sets, rng, trailing=32)
+
+
+def case_frame_end_late(rng):
+    blocks = [BlockPlan(b, [None] * mud.CODES, kind="short", length=1, mark=(b == 0)) for b in range(73)]
+    blocks += [BlockPlan(73, mixed_codes(rng, 10)), BlockPlan(74, mixed_codes(rng, 10))]
+    first = 73 + 2 * mud.CHIPS
+    blocks += standard_blocks(rng, 3)
+    sets = [(b, 1, b == 0, 10) for b in range(73)] + [(73, "normal", False, 73 + 100), (74, "normal", False, first + 65)]
+    sets += restart_sets(first)
+    return build("frame_end_late",
+                 "The end of a frame. After the frame mark the sample stream sends 73 blocks of one chip each "
+                 "(73 input errors) and the tap stream 73 sets of one word (73 tap errors), then blocks 73 and 74 "
+                 "in full with set 73 on time. The set of block 74 starts 65 chips into the next frame, after block "
+                 "74 has started at its 1,000-cycle limit with set 73 (one tap error), and is discarded as a late "
+                 "set when it completes (one tap error). The next frame has marks on both streams and its sets on "
+                 "time, and its three blocks are processed with their own sets.",
+                 blocks, sets, rng, trailing=32)
+
+
+def case_restart_first_block(rng):
+    blocks = [BlockPlan(0, mixed_codes(rng, 10), mark=True)] + standard_blocks(rng, 2)
+    sets = [(0, "normal", True, mud.CHIPS + 100), (1, "normal", False, 2 * mud.CHIPS + 100)]
+    return build("restart_first_block",
+                 "After the core reset a marked block 0, whose set is never sent, is followed at once by a marked "
+                 "block 0 of a new frame with its marked set 100 chips in, and by block 1 with its set. The first "
+                 "block belongs to an earlier frame than the sample stream's, so when it reaches its 1,000-cycle "
+                 "limit with no set and none before it, it is discarded (one tap error) without a new search. The "
+                 "new frame's two blocks are processed with their own sets.",
+                 blocks, sets, rng, trailing=32)
+
+
+def case_marked_twice(rng):
+    blocks = [BlockPlan(74, mixed_codes(rng, 10), skip=412)] + standard_blocks(rng, 2)
+    sets = [(30, "normal", True, 5), (0, "normal", True, 40), (1, "normal", False, 100 + mud.CHIPS + 100)]
+    return build("marked_twice",
+                 "The stream begins with the last 100 chips of a frame, dropped while the sample stream searches. "
+                 "Meanwhile two marked sets complete, the first computed for another channel. The second mark "
+                 "restarts the tap frame, so the first set belongs to an earlier frame than block 0 and is "
+                 "discarded when the second completes (one tap error). Block 0 follows with its frame mark and is "
+                 "processed with the second set, and block 1 with its own.",
+                 blocks, sets, rng, trailing=32)
+
+
+EDGE_PAUSE = 6240
+EDGE_OFFSETS = 9
+EDGE_PAUSE_RANGE = (2000, 9000)
+
+
+def case_edge_pause(rng):
+    blocks = standard_blocks(rng, 2)
+    for b in range(2, 2 + EDGE_OFFSETS):
+        blocks.append(BlockPlan(b, mixed_codes(rng, 10), pauses=[EDGE_PAUSE]))
+    sets = normal_sets(len(blocks))
+    case = build("edge_pause",
+                 "Blocks 0 and 1 of continuous traffic, then {} blocks, each after a pause of the stream that "
+                 "follows the last chip of the block before. Each block from block 1 on therefore starts at its "
+                 "1,000-cycle limit with no chip of the next block stored, and takes the next edge as zero. The "
+                 "next block still follows on directly, so it keeps its previous edge. The pause is {:,} cycles, "
+                 "and the outcome is the same for any pause from {:,} to {:,} cycles, which the testbench uses to "
+                 "place the next block's chips against the reads of the block in progress."
+                 .format(EDGE_OFFSETS, EDGE_PAUSE, *EDGE_PAUSE_RANGE),
+                 blocks, sets, rng)
+    require_pause_range(case, EDGE_PAUSE_RANGE)
+    return case
+
+
+def require_pause_range(case, limits):
+    """refuse a case whose outcome moves with the length of its pauses"""
+    engine = run(case)
+    for cycles in limits:
+        other = dataclasses.replace(case, samples=[mud.Pause(cycles) if isinstance(item, mud.Pause) else item
+                                                   for item in case.samples])
+        moved = run(other)
+        if moved.output != engine.output or moved.thin_margins() or \
+                [moved.block_count, moved.input_errors, moved.tap_errors] != \
+                [engine.block_count, engine.input_errors, engine.tap_errors]:
+            raise SystemExit("%s: outcome depends on the pause at %d cycles" % (case.name, cycles))
+
+
+def case_edge_discarded(rng):
+    blocks = standard_blocks(rng, 2) + [BlockPlan(2, mixed_codes(rng, 10), kind="short", length=40),
+                                        BlockPlan(3, mixed_codes(rng, 10))]
+    sets = normal_sets(2) + [(2, 1, False, 2 * mud.CHIPS + 30), (3, "normal", False, 2 * mud.CHIPS + 40 + 100)]
+    case = build("edge_discarded",
+                 "Blocks 0 and 1 with their sets. Block 2 ends with tlast on chip 39 (short: one input error), so "
+                 "block 1 starts at its chip 15 with 16 chips of it as the next edge, and block 2 is discarded after "
+                 "that start. A one-word set keeps the pairing (one tap error). Block 3 follows at once with its "
+                 "set. Its first two chips are taken into the boundary register and the rest are refused until "
+                 "block 1 has read its next edge, so block 1 uses the 16 chips of block 2. The refused chips are "
+                 "then sent back to back until the stream is on time again.",
+                 blocks, sets, rng, trailing=32)
+    if not any("held until" in text for _, text in run(case).log):
+        raise SystemExit("edge_discarded: the next block is never held")
+    return case
+
+
+SCRAMBLE_FIRST = 16 * 23
+SCRAMBLE_SECOND = 16 * 61
+
+
+def case_scramble_frame(rng):
+    first = mud.code_init(SCRAMBLE_FIRST)
+    second = mud.code_init(SCRAMBLE_SECOND)
+    blocks = [BlockPlan(0, mixed_codes(rng, 10), mark=True, init=first),
+              BlockPlan(0, mixed_codes(rng, 10), mark=True, kind="short", length=200, pauses=[3000, 8000],
+                        init=second),
+              BlockPlan(1, mixed_codes(rng, 10), init=second), BlockPlan(2, mixed_codes(rng, 10), init=second)]
+    sets = [(0, "normal", True, 0), (0, "normal", True, mud.CHIPS + 100), (1, "normal", False, mud.CHIPS + 200 + 100),
+            (2, "normal", False, mud.CHIPS + 200 + mud.CHIPS + 100)]
+    case = build("scramble_frame",
+                 "Block 0 of a frame on scrambling code %d, processed at its 1,000-cycle limit, after which the "
+                 "stream pauses for 11,000 cycles. 3,000 cycles into the pause, while the block runs, SCRAMBLE_INIT "
+                 "is written for code %d. The new frame's marked block 0 ends with tlast on chip 199 (short: one "
+                 "input error), and its marked set falls below the next index (one tap error). Blocks 1 and 2 follow "
+                 "with their sets. Block 1 is the first block started in the new frame, so it loads the code from "
+                 "its own copy of SCRAMBLE_INIT, and blocks 1 and 2 use code %d."
+                 % (SCRAMBLE_FIRST, SCRAMBLE_SECOND, SCRAMBLE_SECOND),
+                 blocks, sets, rng, writes=[register("SCRAMBLE_INIT", first)], trailing=32)
+    second_pause = [n for n, item in enumerate(case.samples) if isinstance(item, mud.Pause)][1]
+    case.timed = [(second_pause, mud.REGISTERS["SCRAMBLE_INIT"], second)]
+    return case
+
+
 CASES = [case_workload, case_r4, case_override, case_last_symbol, case_taps_missing, case_taps_skipped,
          case_taps_short, case_taps_long, case_taps_late, case_framing, case_last_block, case_frame_search,
-         case_saturation, case_classifier_peak, case_marked_second, case_frame_end]
+         case_saturation, case_classifier_peak, case_marked_second, case_frame_end, case_restart_short_set,
+         case_restart_long_set, case_restart_short_block, case_restart_mid_block, case_restart_late_set,
+         case_frame_end_late, case_restart_first_block, case_marked_twice, case_edge_discarded, case_scramble_frame, case_edge_pause]
 
 
 # files
@@ -503,12 +718,15 @@ CASES = [case_workload, case_r4, case_override, case_last_symbol, case_taps_miss
 def write_case(case, folder):
     folder.mkdir(parents=True, exist_ok=True)
     engine = run(case)
-    (folder / "regs.hex").write_text("".join("%03x%08x\n" % (a, d) for a, d in case.writes))
-    (folder / "samples.hex").write_text("".join("%09x\n" % (u << 33 | l << 32 | d) for d, l, u in case.samples))
+    (folder / "regs.hex").write_text("".join("%03x%08x\n" % (a, d) for a, d in case.writes)
+                                     + "".join("%04x%03x%08x\n" % w for w in case.timed))
+    (folder / "samples.hex").write_text("".join("%09x\n" % (1 << 34 | item.cycles) if isinstance(item, mud.Pause)
+                                                else "%09x\n" % (item[2] << 33 | item[1] << 32 | item[0])
+                                                for item in case.samples))
     (folder / "taps.hex").write_text("".join("%09x\n" % (u << 33 | l << 32 | d) for d, l, u in case.taps))
     (folder / "tap_start.hex").write_text("".join("%08x\n" % t for t in case.tap_start))
     (folder / "expect.hex").write_text("".join("%010x\n" % (l << 38 | u << 32 | d) for d, u, l in engine.output))
-    meta = [len(case.samples), len(case.taps), len(case.tap_start), len(engine.output), len(case.writes),
+    meta = [len(case.samples), len(case.taps), len(case.tap_start), len(engine.output), len(case.writes) + len(case.timed),
             engine.block_count, engine.input_errors, engine.tap_errors]
     (folder / "meta.hex").write_text("".join("%08x\n" % v for v in meta))
     return engine
@@ -521,16 +739,22 @@ def readme(cases):
              "``python3 %s --out tests/cases`` and compared with the committed copy by "
              "``python3 %s --check tests/cases``, which fails on any difference." % (SCRIPT, SCRIPT, SCRIPT), "",
              "The testbench sends one chip every 20 core cycles and holds ``m_axis_symbol_tready`` high unless its "
-             "run says otherwise. The expected output does not depend on the exact cycles, because the generator "
-             "keeps every timing decision at least 200 cycles away from its limit.", "",
+             "run says otherwise. A chip that the block refuses is offered until it is taken, and the chips after "
+             "it follow back to back until the stream is on time again. The expected output does not depend on "
+             "the exact cycles, because the generator keeps every timing decision at least 200 cycles away from "
+             "its limit.", "",
              "Files", "-----", "",
              "Each folder holds six files of hexadecimal numbers, one number a line, for ``$readmemh``.", "",
              ".. list-table::", "   :header-rows: 1", "   :widths: 16 10 74", "",
              "   * - File", "     - Digits", "     - Line",
-             "   * - ``regs.hex``", "     - 11",
-             "     - one APB write {paddr[11:0], pwdata[31:0]}. All writes are done before any stream traffic, "
-             "and the file is empty when the case writes no register",
-             "   * - ``samples.hex``", "     - 9", "     - one chip {2'b0, tuser[0], tlast, tdata[31:0]}",
+             "   * - ``regs.hex``", "     - 11 or 15",
+             "     - one APB write {paddr[11:0], pwdata[31:0]}, done before any stream traffic, or "
+             "{line[15:0], paddr[11:0], pwdata[31:0]}, done when the sample stream reaches that line of "
+             "``samples.hex``. The file is empty when the case writes no register",
+             "   * - ``samples.hex``", "     - 9",
+             "     - one chip {2'b0, tuser[0], tlast, tdata[31:0]}, or a pause {2'b01, 2'b0, cycles[31:0]}, for "
+             "which the stream waits that many cycles before its next line. The chips after a pause keep their "
+             "pace from its end",
              "   * - ``taps.hex``", "     - 9", "     - one tap word {2'b0, tuser[0], tlast, tdata[31:0]}",
              "   * - ``tap_start.hex``", "     - 8",
              "     - for each tap set (the words up to and including one with ``tlast``), the number of chip "
@@ -538,7 +762,8 @@ def readme(cases):
              "the previous set has ended",
              "   * - ``expect.hex``", "     - 10", "     - one output word {1'b0, tlast, tuser[5:0], tdata[31:0]}",
              "   * - ``meta.hex``", "     - 8",
-             "     - eight lines, in order the chips, tap words, tap sets, expected words, register writes, and the final "
+             "     - eight lines, in order the sample lines, tap words, tap sets, expected words, register writes, and "
+             "the final "
              "BLOCK_COUNT, INPUT_ERROR_COUNT and TAP_ERROR_COUNT", "",
              "Cases", "-----", "",
              ".. list-table::", "   :header-rows: 1", "   :widths: 16 8 8 8 60", "",

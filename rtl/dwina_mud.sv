@@ -89,10 +89,18 @@ module dwina_mud #(
     logic [6:0]  half_index0;
     logic [6:0]  half_index1;
     logic [1:0]  half_contiguous;
+    logic [1:0]  half_beginning;
+    logic [1:0]  half_reload;
+    logic [1:0]  half_cut;
     logic [6:0]  stream_index;
+    logic        stream_new_frame;
     logic        searching;
+    logic        sample_frame_start;
+    logic        sample_frame_search;
     logic [1:0]  release_half;
     logic [1:0]  hold_tail;
+    logic [1:0]  hold_head;
+    logic [4:0]  hold_count;
     logic        search_mark;
 
     // tap set status
@@ -103,6 +111,8 @@ module dwina_mud #(
     logic [6:0]  set_index0;
     logic [6:0]  set_index1;
     logic [1:0]  set_marked;
+    logic [1:0]  set_arriving;
+    logic        tap_frame_start;
     logic        tap_set_error;
     logic [1:0]  set_release;
     logic        tap_search_mark;
@@ -279,11 +289,19 @@ module dwina_mud #(
         .half_index0          (half_index0),
         .half_index1          (half_index1),
         .half_contiguous      (half_contiguous),
+        .half_beginning       (half_beginning),
+        .half_reload          (half_reload),
+        .half_cut             (half_cut),
         .stream_index         (stream_index),
+        .stream_new_frame     (stream_new_frame),
         .searching            (searching),
+        .frame_start          (sample_frame_start),
+        .frame_search_end     (sample_frame_search),
         .ev_input_error       (ev_input_error),
         .release_half         (release_half),
         .hold_tail            (hold_tail),
+        .hold_head            (hold_head),
+        .hold_count           (hold_count),
         .search_mark          (search_mark)
     );
 
@@ -302,6 +320,8 @@ module dwina_mud #(
         .set_index0        (set_index0),
         .set_index1        (set_index1),
         .set_marked        (set_marked),
+        .set_arriving      (set_arriving),
+        .frame_start       (tap_frame_start),
         .ev_tap_error      (tap_set_error),
         .set_release       (set_release),
         .search_mark       (tap_search_mark)
@@ -400,15 +420,25 @@ module dwina_mud #(
         .half_index0          (half_index0),
         .half_index1          (half_index1),
         .half_contiguous      (half_contiguous),
+        .half_beginning       (half_beginning),
+        .half_reload          (half_reload),
+        .half_cut             (half_cut),
         .stream_index         (stream_index),
+        .stream_new_frame     (stream_new_frame),
         .searching            (searching),
+        .sample_frame_start   (sample_frame_start),
+        .sample_frame_search  (sample_frame_search),
         .release_half         (release_half),
         .hold_tail            (hold_tail),
+        .hold_head            (hold_head),
+        .hold_count           (hold_count),
         .search_mark          (search_mark),
         .set_full             (set_full),
         .set_index0           (set_index0),
         .set_index1           (set_index1),
         .set_marked           (set_marked),
+        .set_arriving         (set_arriving),
+        .tap_frame_start      (tap_frame_start),
         .tap_set_error        (tap_set_error),
         .set_release          (set_release),
         .tap_search_mark      (tap_search_mark),

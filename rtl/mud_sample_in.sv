@@ -15,11 +15,19 @@ module mud_sample_in (
     output logic [6:0]  half_index0,
     output logic [6:0]  half_index1,
     output logic [1:0]  half_contiguous,
+    output logic [1:0]  half_beginning,
+    output logic [1:0]  half_reload,
+    output logic [1:0]  half_cut,
     output logic [6:0]  stream_index,
+    output logic        stream_new_frame,
     output logic        searching,
+    output logic        frame_start,
+    output logic        frame_search_end,
     output logic        ev_input_error,
     input  logic [1:0]  release_half,
     input  logic [1:0]  hold_tail,
+    input  logic [1:0]  hold_head,
+    input  logic [4:0]  hold_count,
     input  logic        search_mark
 );
 
@@ -47,8 +55,13 @@ module mud_sample_in (
     logic        head_last;
     logic        drop_word;
     logic        mid_block_mark;
+    logic        head_frame;
+    logic        frame_now;
+    logic        frame_counted;
+    logic        frame_pending;
     logic [9:0]  chip;
     logic        can_write;
+    logic        below_hold;
     logic        write_word;
     logic        short_end;
     logic        complete;
@@ -70,6 +83,9 @@ module mud_sample_in (
     logic [6:0]  event_block_index [2];
     logic        event_contiguous [2];
     logic [6:0]  event_index_after [2];
+    logic        event_cut [2];
+    logic        event_frame [2];
+    logic        event_search [2];
 
     logic [9:0]  half_count [2];
     logic [6:0]  half_index [2];
@@ -108,13 +124,28 @@ module mud_sample_in (
     assign drop_word = (search_now | dropping) & ~head_mark;
     assign mid_block_mark = head_mark & ~search_now & ~dropping & (chip_count != 10'd0);
     assign chip = head_mark ? 10'd0 : chip_count;
-    assign can_write = ~half_busy[target_half] & ~(hold_tail[target_half] & (chip >= TAIL_CHIP));
+    assign can_write = ~half_busy[target_half] & ~(hold_tail[target_half] & (chip >= TAIL_CHIP))
+                       & ~(hold_head[target_half] & (head_mark | (chip_count == 10'd0) | below_hold));
     assign pop = head_valid & ~search_mark & (drop_word | can_write);
     assign write_word = pop & ~drop_word;
     assign short_end = head_last & (chip != 10'd511);
     assign complete = (chip == 10'd511);
     assign block_index = head_mark ? 7'd0 : index_now;
     assign index_after = (block_index == 7'(FRAME_BLOCKS - 1)) ? 7'd0 : block_index + 7'd1;
+
+    // the compare is a cycle old, which is safe because the count only climbs by one and chip 0 is held apart
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            below_hold <= 1'b0;
+        end else begin
+            below_hold <= chip_count < 10'(hold_count);
+        end
+    end
+
+    // chip 0 of a block that takes index 0 starts a frame, counted once also while it waits for a half
+    assign head_frame = head_valid
+                        & (head_mark | (~search_now & ~dropping & (chip_count == 10'd0) & (index_now == 7'd0)));
+    assign frame_now = head_frame & ~frame_counted & ~search_mark;
 
     // a mark on chip 0 of a block that follows on keeps the previous edge
     assign contiguous = follows_kept & ~(head_mark & (search_now | dropping | mid_block_mark));
@@ -133,6 +164,7 @@ module mud_sample_in (
             chip_count <= '0;
             index_now <= '0;
             half_busy <= '0;
+            frame_counted <= 1'b0;
         end else if (search_mark) begin
             search_now <= 1'b1;
             dropping <= 1'b0;
@@ -140,8 +172,10 @@ module mud_sample_in (
             target_half <= 1'b0;
             chip_count <= '0;
             half_busy <= '0;
+            frame_counted <= 1'b0;
         end else begin
             half_busy <= half_busy & ~release_half;
+            frame_counted <= head_frame & ~pop;
             if (pop & drop_word & dropping & head_last) begin
                 dropping <= 1'b0;
             end
@@ -214,6 +248,7 @@ module mud_sample_in (
         event_block_index[0] <= block_index;
         event_contiguous[0] <= contiguous;
         event_index_after[0] <= (short_end | complete) ? index_after : block_index;
+        event_cut[0] <= short_end | mid_block_mark;
         event_half[1] <= event_half[0];
         event_chip[1] <= event_chip[0];
         event_short[1] <= event_short[0];
@@ -221,6 +256,37 @@ module mud_sample_in (
         event_block_index[1] <= event_block_index[0];
         event_contiguous[1] <= event_contiguous[0];
         event_index_after[1] <= event_index_after[0];
+        event_cut[1] <= event_cut[0];
+    end
+
+    // frame starts take the same two cycles as the chips, so a block stored before the start is seen before it
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_frame[0] <= 1'b0;
+            event_frame[1] <= 1'b0;
+        end else begin
+            event_frame[0] <= frame_now;
+            event_frame[1] <= event_frame[0] & ~search_mark;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        event_search[0] <= search_now;
+        event_search[1] <= event_search[0];
+    end
+
+    assign frame_start = event_frame[1];
+    assign frame_search_end = event_search[1];
+
+    // a frame start since the last complete block, so each block knows at its chip 0 whether it reloads the code
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_pending <= 1'b0;
+        end else if (frame_start) begin
+            frame_pending <= 1'b1;
+        end else if (event_valid[1] && event_complete[1]) begin
+            frame_pending <= 1'b0;
+        end
     end
 
     // status seen by the sequencer
@@ -235,6 +301,7 @@ module mud_sample_in (
                 half_full[h] <= 1'b0;
                 half_index[h] <= '0;
                 half_contiguous[h] <= 1'b0;
+                half_reload[h] <= 1'b0;
             end else if (search_mark || release_half[h]) begin
                 half_count[h] <= '0;
                 half_full[h] <= 1'b0;
@@ -245,7 +312,26 @@ module mud_sample_in (
                 if (event_chip[1] == 10'd0) begin
                     half_index[h] <= event_block_index[1];
                     half_contiguous[h] <= event_contiguous[1];
+                    half_reload[h] <= frame_pending | frame_start;
                 end
+            end
+        end
+    end
+
+    // new blocks, in step with the status
+    for (genvar h = 0; h < 2; h++) begin : g_begin
+        assign half_beginning[h] = event_valid[1] & (event_half[1] == 1'(h)) & (event_chip[1] == 10'd0);
+    end
+
+    // a short end or a mark in mid-block hides the count of its half until its status lands, so that no
+    // block starts with the chips of a block already cut off
+    for (genvar h = 0; h < 2; h++) begin : g_cut
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                half_cut[h] <= 1'b0;
+            end else begin
+                half_cut[h] <= (write_word & (short_end | mid_block_mark) & (target_half == 1'(h)))
+                               | (event_valid[0] & event_cut[0] & (event_half[0] == 1'(h)));
             end
         end
     end
@@ -258,11 +344,18 @@ module mud_sample_in (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stream_index <= '0;
+            stream_new_frame <= 1'b1;
             searching <= 1'b1;
         end else if (search_mark) begin
+            stream_new_frame <= 1'b1;
             searching <= 1'b1;
         end else if (event_valid[1]) begin
             stream_index <= event_index_after[1];
+            stream_new_frame <= (event_short[1] | event_complete[1]) & (event_index_after[1] == 7'd0);
+            searching <= 1'b0;
+        end else if (frame_start) begin
+            stream_index <= '0;
+            stream_new_frame <= 1'b0;
             searching <= 1'b0;
         end
     end

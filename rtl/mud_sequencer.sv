@@ -34,10 +34,18 @@ module mud_sequencer #(
     input  logic [6:0]  half_index0,
     input  logic [6:0]  half_index1,
     input  logic [1:0]  half_contiguous,
+    input  logic [1:0]  half_beginning,
+    input  logic [1:0]  half_reload,
+    input  logic [1:0]  half_cut,
     input  logic [6:0]  stream_index,
+    input  logic        stream_new_frame,
     input  logic        searching,
+    input  logic        sample_frame_start,
+    input  logic        sample_frame_search,
     output logic [1:0]  release_half,
     output logic [1:0]  hold_tail,
+    output logic [1:0]  hold_head,
+    output logic [4:0]  hold_count,
     output logic        search_mark,
 
     // tap sets
@@ -45,6 +53,8 @@ module mud_sequencer #(
     input  logic [6:0]  set_index0,
     input  logic [6:0]  set_index1,
     input  logic [1:0]  set_marked,
+    input  logic [1:0]  set_arriving,
+    input  logic        tap_frame_start,
     input  logic        tap_set_error,
     output logic [1:0]  set_release,
     output logic        tap_search_mark,
@@ -106,6 +116,7 @@ module mud_sequencer #(
     localparam int TAIL_GROUPS = (512 + 7 + LANES - 1) / LANES;
     localparam int WINDOW_WORDS = LANES + 15;
     localparam int TIMEOUT = 1000;
+    localparam int PAIRING_WINDOW = 512 * 20 + TIMEOUT;
     localparam int DECISION_CYCLES = 256;
     localparam int READ_DELAY = 5;
     localparam int LAUNCH_DEPTH = 39;
@@ -138,10 +149,15 @@ module mud_sequencer #(
     logic        start_half;
     logic        tail_half;
     logic [9:0]  next_count;
+    logic        next_cut;
+    logic [1:0]  half_edge_ready;
+    logic        edge_ready;
     logic [6:0]  head_index;
     logic        head_contiguous;
     logic [1:0]  index_match0;
     logic [1:0]  index_match1;
+    logic [1:0]  frame_match0;
+    logic [1:0]  frame_match1;
     logic        set_match0;
     logic        set_match1;
     logic        has_set;
@@ -153,17 +169,48 @@ module mud_sequencer #(
     logic        ready_to_start;
     logic        start_block;
     logic        discard_block;
+    logic        head_earlier;
     logic [6:0]  block_index;
     logic        block_half;
     logic [4:0]  next_available;
     logic [6:0]  scrambler_index;
     logic        scrambler_loaded;
+    logic        reload_carry;
+    logic        block_reload;
+    logic        edge_hold_next;
+    logic        edge_half_next;
+    logic [4:0]  edge_count;
+    logic        edge_stored;
     logic [8:0]  decide_count;
     logic        scrambler_done;
     logic        edge_read_done;
 
-    logic [6:0]  stale_target;
-    logic        target_valid;
+    logic signed [1:0] lead;
+    logic signed [1:0] lead_kept;
+    logic signed [1:0] lead_next;
+    logic        sample_frame;
+    logic [13:0] sample_window;
+    logic [13:0] tap_window;
+    logic        sample_recent;
+    logic        tap_recent;
+    logic [1:0]  set_old_frame;
+    logic [1:0]  set_old_next;
+    logic [1:0]  half_old_frame;
+    logic [1:0]  half_old_next;
+    logic signed [1:0] set_frame0;
+    logic signed [1:0] set_frame1;
+    logic signed [1:0] block_frame0;
+    logic signed [1:0] block_frame1;
+    logic signed [1:0] stream_frame;
+    logic [2:0]  frame_below0;
+    logic [2:0]  frame_below1;
+    logic [2:0]  frame_equal0;
+    logic [2:0]  frame_equal1;
+    logic [2:0]  index_below0;
+    logic [2:0]  index_below1;
+    logic [2:0]  set_behind0;
+    logic [2:0]  set_behind1;
+    logic [1:0]  target_source;
     logic        stale0;
     logic        stale1;
     logic [5:0]  tap_error_events;
@@ -235,6 +282,11 @@ module mud_sequencer #(
     localparam logic [1:0] SOURCE_EDGE = 2'd2;
     localparam logic [1:0] SOURCE_CHIP = 2'd3;
 
+    function automatic logic same_frame(input logic signed [1:0] lead_value, input logic set_old,
+                                        input logic block_old);
+        return (lead_value - $signed({1'b0, set_old})) == -$signed({1'b0, block_old});
+    endfunction
+
     localparam logic [1:0] KIND_FIRST = 2'd0;
     localparam logic [1:0] KIND_REGEN = 2'd1;
     localparam logic [1:0] KIND_SECOND = 2'd2;
@@ -243,19 +295,31 @@ module mud_sequencer #(
     assign head_index = head_half ? half_index1 : half_index0;
     assign head_contiguous = half_contiguous[head_half];
     assign next_count = start_half ? half_count0 : half_count1;
+    assign next_cut = start_half ? half_cut[0] : half_cut[1];
+    assign edge_count = next_cut ? 5'd0 : ((next_count >= 10'd16) ? 5'd16 : next_count[4:0]);
+
+    // each half's edge test is made before the head half picks one, which keeps the select off the compare
+    assign half_edge_ready[0] = (half_count0 >= 10'd16) & ~half_cut[0];
+    assign half_edge_ready[1] = (half_count1 >= 10'd16) & ~half_cut[1];
+    assign edge_ready = start_half ? half_edge_ready[0] : half_edge_ready[1];
 
     // both halves' indices are compared with both sets, and the head half picks the result afterwards,
     // because the half select arrives late through its buffer tree
-    assign index_match0 = {set_index0 == half_index1, set_index0 == half_index0};
-    assign index_match1 = {set_index1 == half_index1, set_index1 == half_index0};
+    assign index_match0 = {set_index0 == half_index1, set_index0 == half_index0} & frame_match0;
+    assign index_match1 = {set_index1 == half_index1, set_index1 == half_index0} & frame_match1;
     assign set_match0 = set_full[0] & ~(current_valid & ~current_set) & index_match0[start_half];
     assign set_match1 = set_full[1] & ~(current_valid & current_set) & index_match1[start_half];
     assign has_set = set_match0 | set_match1;
     assign set_chosen = ~set_match0;
     assign ready_to_start = block_idle & cfg_valid & half_full[start_half];
-    assign start_block = ready_to_start & (((next_count >= 10'd16) & has_set) | (wait_count >= 11'(TIMEOUT)))
+    assign start_block = ready_to_start & ((edge_ready & has_set) | (wait_count >= 11'(TIMEOUT)))
                          & (has_set | current_valid);
     assign discard_block = ready_to_start & (wait_count >= 11'(TIMEOUT)) & ~has_set & ~current_valid;
+
+    // a block of an earlier frame is discarded alone, and only a block of the current frame sends the sample
+    // stream back to its search
+    assign head_earlier = start_half ? half_old_frame[1] : half_old_frame[0];
+    assign search_mark = discard_block & ~head_earlier;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -300,7 +364,7 @@ module mud_sequencer #(
         end else if (between_blocks) begin
             block_index <= head_index;
             block_half <= head_half;
-            next_available <= (next_count >= 10'd16) ? 5'd16 : next_count[4:0];
+            next_available <= edge_count;
             previous_valid <= head_contiguous & previous_processed;
         end
     end
@@ -312,7 +376,7 @@ module mud_sequencer #(
         if (block_finished & (block_state == BLOCK_SECOND)) begin
             head_half_next = ~block_half;
         end else if (discard_block) begin
-            head_half_next = 1'b0;
+            head_half_next = head_earlier & ~head_half;
         end else begin
             head_half_next = head_half;
         end
@@ -379,19 +443,107 @@ module mud_sequencer #(
         end
     end
 
-    // stale and superseded sets, the set in use kept as the fallback
-    assign target_valid = (half_full[head_half] & block_idle) | ~searching | (half_full[~block_half] & ~block_idle);
-    always_comb begin
-        if (block_idle) begin
-            stale_target = half_full[head_half] ? head_index : stream_index;
+    // cycles left in which a frame start pairs with the other stream's latest one, with the flags for a
+    // count above zero kept in flops
+    assign sample_frame = sample_frame_start & ~search_mark;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_window <= '0;
+            sample_recent <= 1'b0;
+            tap_window <= '0;
+            tap_recent <= 1'b0;
         end else begin
-            stale_target = half_full[~block_half] ? (block_half ? half_index0 : half_index1) : stream_index;
+            if (sample_frame) begin
+                sample_window <= 14'(PAIRING_WINDOW - 1);
+                sample_recent <= 1'b1;
+            end else if (sample_recent) begin
+                sample_window <= sample_window - 14'd1;
+                sample_recent <= sample_window != 14'd1;
+            end
+            if (tap_frame_start) begin
+                tap_window <= 14'(PAIRING_WINDOW - 1);
+                tap_recent <= 1'b1;
+            end else if (tap_recent) begin
+                tap_window <= tap_window - 14'd1;
+                tap_recent <= tap_window != 14'd1;
+            end
         end
     end
 
-    assign stale0 = target_valid & set_full[0] & ~(current_valid & ~current_set) & (set_index0 < stale_target)
+    // frame lead, the tap stream's frame against the sample stream's
+    // a frame start leads unless the other stream started one inside the window, but the end of the sample
+    // stream's search also takes a leading tap frame of any age, and the search rule clears the lead because
+    // both streams then search
+    assign lead_kept = unmarked_rule ? 2'sd0 : lead;
+
+    always_comb begin
+        if (tap_frame_start & sample_frame) begin
+            lead_next = 2'sd0;
+        end else if (tap_frame_start) begin
+            lead_next = sample_recent ? 2'sd0 : 2'sd1;
+        end else if (sample_frame) begin
+            lead_next = (tap_recent | (sample_frame_search & (lead_kept == 2'sd1))) ? 2'sd0 : -2'sd1;
+        end else begin
+            lead_next = lead_kept;
+        end
+    end
+
+    // sets and stored blocks of an earlier frame
+    assign set_old_next = ~set_arriving & ({2{tap_frame_start}} | set_old_frame);
+    assign half_old_next = ~half_beginning & ({2{sample_frame_start}} | half_old_frame);
+
+    // the set matching takes its frame comparison from flops, which keeps it off the start decision
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lead <= 2'sd0;
+            set_old_frame <= '0;
+            half_old_frame <= '0;
+            frame_match0 <= 2'b11;
+            frame_match1 <= 2'b11;
+        end else begin
+            lead <= lead_next;
+            set_old_frame <= set_old_next;
+            half_old_frame <= half_old_next;
+            frame_match0 <= {same_frame(lead_next, set_old_next[0], half_old_next[1]),
+                             same_frame(lead_next, set_old_next[0], half_old_next[0])};
+            frame_match1 <= {same_frame(lead_next, set_old_next[1], half_old_next[1]),
+                             same_frame(lead_next, set_old_next[1], half_old_next[0])};
+        end
+    end
+
+    // frames relative to the sample stream's
+    assign set_frame0 = lead - $signed({1'b0, set_old_frame[0]});
+    assign set_frame1 = lead - $signed({1'b0, set_old_frame[1]});
+    assign block_frame0 = -$signed({1'b0, half_old_frame[0]});
+    assign block_frame1 = -$signed({1'b0, half_old_frame[1]});
+
+    // stale and superseded sets, the set in use kept as the fallback
+    // the stream's next block is block 0 of a new frame while the stream searches or after block 74
+    assign stream_frame = $signed({1'b0, stream_new_frame});
+
+    // each set is compared with the block in either half and with the stream's next block, and the next
+    // block to start picks the result afterwards, because that choice arrives late
+    assign frame_below0 = {set_frame0 < stream_frame, set_frame0 < block_frame1, set_frame0 < block_frame0};
+    assign frame_below1 = {set_frame1 < stream_frame, set_frame1 < block_frame1, set_frame1 < block_frame0};
+    assign frame_equal0 = {~stream_new_frame & (set_frame0 == 2'sd0), frame_match0};
+    assign frame_equal1 = {~stream_new_frame & (set_frame1 == 2'sd0), frame_match1};
+    assign index_below0 = {set_index0 < stream_index, set_index0 < half_index1, set_index0 < half_index0};
+    assign index_below1 = {set_index1 < stream_index, set_index1 < half_index1, set_index1 < half_index0};
+    assign set_behind0 = frame_below0 | (frame_equal0 & index_below0);
+    assign set_behind1 = frame_below1 | (frame_equal1 & index_below1);
+
+    always_comb begin
+        if (block_idle) begin
+            target_source = half_full[head_half] ? {1'b0, head_half} : 2'd2;
+        end else begin
+            target_source = half_full[~block_half] ? {1'b0, ~block_half} : 2'd2;
+        end
+    end
+
+    assign stale0 = set_full[0] & ~(current_valid & ~current_set) & set_behind0[target_source]
                     & ~(start_block & set_match0);
-    assign stale1 = target_valid & set_full[1] & ~(current_valid & current_set) & (set_index1 < stale_target)
+    assign stale1 = set_full[1] & ~(current_valid & current_set) & set_behind1[target_source]
                     & ~(start_block & set_match1);
 
     // only the arrival of an unmarked set before the sample stream's frame mark throws out a held marked
@@ -450,8 +602,6 @@ module mud_sequencer #(
         end
     end
 
-    assign search_mark = discard_block;
-
     // input halves
     always_comb begin
         release_half = '0;
@@ -459,6 +609,9 @@ module mud_sequencer #(
             release_half[block_half] = 1'b1;
         end
         if (discard_block) begin
+            release_half[start_half] = 1'b1;
+        end
+        if (search_mark) begin
             release_half = 2'b11;
         end
     end
@@ -467,6 +620,24 @@ module mud_sequencer #(
     // also while a block waits for its start
     assign hold_tail[0] = block_idle ? tail_half : (block_half & ~edge_read_done);
     assign hold_tail[1] = block_idle ? ~tail_half : (~block_half & ~edge_read_done);
+
+    // the next block's chips stored at the start stay until the regeneration ends, because a block discarded
+    // after the start would otherwise be overwritten from chip 0 while the edge is read
+    assign edge_hold_next = ~idle_next & (block_state != BLOCK_SECOND)
+                            & ~((block_state == BLOCK_REGEN) & residual_done);
+    assign edge_half_next = between_blocks ? head_half : block_half;
+    assign edge_stored = between_blocks ? (edge_count != 5'd0) : (next_available != 5'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_head <= '0;
+        end else begin
+            hold_head[0] <= edge_hold_next & edge_stored & edge_half_next;
+            hold_head[1] <= edge_hold_next & edge_stored & ~edge_half_next;
+        end
+    end
+
+    assign hold_count = next_available;
 
     // block phases
     always_ff @(posedge clk or negedge rst_n) begin
@@ -518,9 +689,30 @@ module mud_sequencer #(
         end
     end
 
-    // the scrambler's base state follows the block index, also across discarded blocks
-    assign frame_load = (block_state == BLOCK_SCRAMBLER)
-                        & (~scrambler_loaded | (block_index == 7'd0) | (block_index <= scrambler_index));
+    // a block reloads the code when a sample frame start came after chip 0 of the block started before it,
+    // which a block discarded at its start hands on to the next
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reload_carry <= 1'b0;
+        end else if (start_block) begin
+            reload_carry <= 1'b0;
+        end else if (discard_block) begin
+            reload_carry <= reload_carry | half_reload[head_half];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            block_reload <= 1'b0;
+        end else if (between_blocks) begin
+            block_reload <= reload_carry | half_reload[head_half];
+        end else if (block_state == BLOCK_SCRAMBLER) begin
+            block_reload <= 1'b0;
+        end
+    end
+
+    // the scrambler's base state then follows the block index, also across discarded blocks
+    assign frame_load = (block_state == BLOCK_SCRAMBLER) & (~scrambler_loaded | block_reload);
     assign block_advance = (block_state == BLOCK_SCRAMBLER) & ~frame_load;
     assign scrambler_done = frame_load ? (block_index == 7'd0) : (scrambler_index + 7'd1 == block_index);
     assign decide = (block_state == BLOCK_DECIDE) & (decide_count == 9'd0);
@@ -837,7 +1029,8 @@ module mud_sequencer #(
         end
     end
 
-    assign in_rd_en = read_in;
+    // words taken as zero are not read, since the sample input may be writing them
+    assign in_rd_en = read_in & ~read_in_zero;
     assign in_rd_addr = read_in_addr;
     assign res_rd_en = read_res;
     assign res_rd_addr = read_res_addr;

@@ -13,6 +13,8 @@ module mud_tap_in (
     output logic [6:0]  set_index0,
     output logic [6:0]  set_index1,
     output logic [1:0]  set_marked,
+    output logic [1:0]  set_arriving,
+    output logic        frame_start,
     output logic        ev_tap_error,
     input  logic [1:0]  set_release,
     input  logic        search_mark
@@ -46,6 +48,9 @@ module mud_tap_in (
     logic        free_half;
     logic        any_free;
     logic        write_half;
+    logic        head_frame;
+    logic        frame_now;
+    logic        frame_counted;
     logic        word_mark;
     logic        dropped;
     logic        can_take;
@@ -60,6 +65,7 @@ module mud_tap_in (
     logic        event_half [2];
     logic [6:0]  event_index [2];
     logic        event_marked [2];
+    logic        event_frame [2];
 
     logic [6:0]  set_index [2];
 
@@ -105,6 +111,10 @@ module mud_tap_in (
     assign pop = head_valid & can_take;
     assign write_word = pop & ~dropped & ~word_over;
 
+    // word 0 of a set that takes index 0 starts a frame, counted once also while it waits for a half
+    assign head_frame = head_valid & first_word & ~drop_first & (head_mark | (index_now == 7'd0));
+    assign frame_now = head_frame & ~frame_counted;
+
     // a set is judged at its last word, and an unmarked one is ignored while searching
     assign set_end = pop & head_last;
     assign keep_set = ~dropped & ~(search_now & ~word_mark);
@@ -122,8 +132,10 @@ module mud_tap_in (
             set_dropped <= 1'b0;
             set_half <= 1'b0;
             set_mark <= 1'b0;
+            frame_counted <= 1'b0;
         end else begin
             half_busy <= half_busy & ~set_release;
+            frame_counted <= head_frame & ~pop;
 
             if (pop && first_word) begin
                 set_dropped <= drop_first;
@@ -191,6 +203,19 @@ module mud_tap_in (
         end
     end
 
+    // frame starts take the same two cycles, so a set stored before the start is seen before it
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_frame[0] <= 1'b0;
+            event_frame[1] <= 1'b0;
+        end else begin
+            event_frame[0] <= frame_now;
+            event_frame[1] <= event_frame[0];
+        end
+    end
+
+    assign frame_start = event_frame[1];
+
     always_ff @(posedge clk) begin
         event_half[0] <= write_half;
         event_index[0] <= set_index_now;
@@ -221,6 +246,8 @@ module mud_tap_in (
                 set_marked[h] <= event_marked[1];
             end
         end
+
+        assign set_arriving[h] = event_valid[1] & (event_half[1] == 1'(h));
     end
 
     assign set_index0 = set_index[0];

@@ -192,7 +192,7 @@ module dwina_mud_tb;
   logic [35:0] tap_mem [0:MAX_TAP_WORDS-1];
   logic [31:0] tap_start_mem [0:MAX_SETS-1];
   logic [39:0] expect_mem [0:MAX_WORDS-1];
-  logic [43:0] reg_mem [0:MAX_REGS-1];
+  logic [59:0] reg_mem [0:MAX_REGS-1];
   logic [31:0] meta_mem [0:7];
   int chip_total;
   int tap_word_total;
@@ -352,7 +352,7 @@ module dwina_mud_tb;
 
   task automatic write_case_registers();
     for (int i = 0; i < reg_total; i++) begin
-      apb_write(reg_mem[i][43:32], reg_mem[i][31:0]);
+      if (reg_mem[i][59:44] == 0) apb_write(reg_mem[i][43:32], reg_mem[i][31:0]);
     end
   endtask
 
@@ -480,7 +480,8 @@ module dwina_mud_tb;
     if (m_axis_symbol_tvalid && m_axis_symbol_tready) begin
       got = {m_axis_symbol_tlast, m_axis_symbol_tuser, m_axis_symbol_tdata};
       if (out_index >= word_total) begin
-        fail($sformatf("case %s: extra output word %0d (%s)", case_name, out_index, word_text(got)));
+        word_errors++;
+        if (word_errors <= 4) fail($sformatf("case %s: extra output word %0d (%s)", case_name, out_index, word_text(got)));
       end else begin
         want = expect_mem[out_index][38:0];
         if (got !== want) begin
@@ -504,7 +505,8 @@ module dwina_mud_tb;
 
   task automatic report_word_errors();
     if (word_errors > 4) begin
-      fail($sformatf("case %s: %0d of %0d words differ from expect.hex", case_name, word_errors, out_index));
+      fail($sformatf("case %s: %0d of %0d words out differ from expect.hex or exceed its %0d", case_name, word_errors,
+                     out_index, word_total));
     end
   endtask
 
@@ -521,6 +523,10 @@ module dwina_mud_tb;
   int     chips_sent = 0;
   int     in_blocks = 0;
   int     samples_refused = 0;
+  int     first_refused_line = -1;
+  int     sample_line = 0;
+  int     case_taps_refused = 0;
+  int     pause_plan [$];
   bit     samples_done = 1'b1;
   longint in_last_cycle [0:MAX_BLOCKS-1];
   int     in_last_chip [0:MAX_BLOCKS-1];
@@ -538,6 +544,9 @@ module dwina_mud_tb;
     chips_sent = 0;
     in_blocks = 0;
     samples_refused = 0;
+    first_refused_line = -1;
+    sample_line = 0;
+    case_taps_refused = 0;
   endtask
 
   // chip k from slot k on, a refused chip waits
@@ -549,6 +558,7 @@ module dwina_mud_tb;
     bit accepted;
     int i;
     int refused_in_row;
+    int pause;
     forever begin
       wait (plays_started != sample_plays_done);
       samples_done = 1'b0;
@@ -557,6 +567,18 @@ module dwina_mud_tb;
       refused_in_row = 0;
       i = play_first_chip;
       while (i < play_first_chip + play_chips && !traffic_abort) begin
+        sample_line = i;
+
+        // a pause line holds the stream, and the chips after it keep their pace from its end
+        if (chip_mem[i][34]) begin
+          pause = int'(chip_mem[i][31:0]);
+          if (pause_plan.size() > 0) pause = pause_plan.pop_front();
+          skip(pause);
+          slot = cycle;
+          i++;
+          continue;
+        end
+
         if (!presenting && cycle < slot) begin
           skip(slot - cycle);
           if (traffic_abort) break;
@@ -571,6 +593,7 @@ module dwina_mud_tb;
         @(negedge clk);
         accepted = presenting && s_axis_sample_tready;
         if (presenting && !accepted) begin
+          if (first_refused_line < 0) first_refused_line = i;
           samples_refused++;
           refused_in_row++;
           if (refused_in_row == STUCK_CYCLES) begin
@@ -601,6 +624,7 @@ module dwina_mud_tb;
         s_axis_sample_tlast  = 1'b0;
         s_axis_sample_tuser  = 1'b0;
       end
+      sample_line = i;
       samples_done = 1'b1;
       sample_plays_done++;
     end
@@ -637,7 +661,10 @@ module dwina_mud_tb;
           s_axis_tap_tuser  = tap_mem[i][33];
           @(negedge clk);
           accepted = s_axis_tap_tready;
-          if (!accepted) taps_refused++;
+          if (!accepted) begin
+            taps_refused++;
+            case_taps_refused++;
+          end
           refused_in_row = accepted ? 0 : refused_in_row + 1;
           if (refused_in_row == STUCK_CYCLES) begin
             fail($sformatf("case %s: tap word %0d (set %0d) refused for %0d cycles", case_name, i, set, STUCK_CYCLES));
@@ -821,10 +848,30 @@ module dwina_mud_tb;
     if (measure) check_latency();
   endtask
 
+  // a write with a line number waits until the sample stream reaches that line
+  task automatic write_registers_in_traffic();
+    for (int i = 0; i < reg_total; i++) begin
+      if (reg_mem[i][59:44] != 0) begin
+        wait (sample_line >= int'(reg_mem[i][59:44]) || traffic_abort);
+        if (!traffic_abort) apb_write(reg_mem[i][43:32], reg_mem[i][31:0]);
+      end
+    end
+  endtask
+
   task automatic run_case(input string name, input int pace, input bit measure);
     start_case(name, pace);
-    play_all();
+    fork
+      play_all();
+      write_registers_in_traffic();
+    join
     finish_case(measure);
+  endtask
+
+  // Sets that arrive on time after a frame restart find a free half, so no
+  // tap word is refused.
+  task automatic run_restart_case(input string name);
+    run_case(name, CHIP_CYCLES, 1'b0);
+    if (case_taps_refused != 0) fail($sformatf("case %s: tap words refused in %0d cycles", name, case_taps_refused));
   endtask
 
   // irq and its status bit
@@ -914,6 +961,44 @@ module dwina_mud_tb;
       end
     join
     finish_case(1'b0);
+  endtask
+
+  // Block 2 ends short after block 1 has taken 16 of its chips as the next
+  // edge. Block 3 may fill the boundary register, and its third chip is
+  // refused until block 1 has read that edge.
+  task automatic run_edge_discarded();
+    int short_end;
+    int length;
+    run_case("edge_discarded", CHIP_CYCLES, 1'b0);
+    short_end = -1;
+    length = 0;
+    for (int i = 0; i < chip_total; i++) begin
+      length++;
+      if (chip_mem[i][32]) begin
+        if (length < 512 && short_end < 0) short_end = i;
+        length = 0;
+      end
+    end
+    $display("case edge_discarded: first chip refused on line %0d, sample chips refused in %0d cycles",
+             first_refused_line, samples_refused);
+    if (first_refused_line != short_end + 3) begin
+      fail($sformatf("case edge_discarded: first chip refused on line %0d, expected %0d", first_refused_line,
+                     short_end + 3));
+    end
+  endtask
+
+  // The stream pauses after each block from block 1 on, so each starts at its
+  // limit with no chip of the next block stored. At LANES = 5 each pause puts
+  // the write of one of the next block's chips 2 to 9 on the cycle in which
+  // the block in progress would read it, with RG raw chips 514 to 519, the RG
+  // prologue's word 7 and the P1 window's words 8 and 9, in that order.
+  localparam int EDGE_PAUSES = 9;
+  localparam int EDGE_PAUSE_CYCLES [EDGE_PAUSES] = '{6274, 6258, 6239, 6220, 6201, 6182, 4475, 4116, 4097};
+
+  task automatic run_edge_pauses();
+    foreach (EDGE_PAUSE_CYCLES[i]) pause_plan.push_back(EDGE_PAUSE_CYCLES[i]);
+    run_case("edge_pause", CHIP_CYCLES, 1'b0);
+    pause_plan.delete();
   endtask
 
   // both halves full
@@ -1315,6 +1400,7 @@ module dwina_mud_tb;
   initial begin
     int    seed;
     string plan [$];
+    string restarts [$];
     int    pace;
     bit    measure;
     pace = CHIP_CYCLES;
@@ -1343,16 +1429,21 @@ module dwina_mud_tb;
       "last_symbol": plan = '{"last_symbol"};
       "edges": begin
         run_case("frame_end", CHIP_CYCLES, 1'b0);
-        plan = '{"last_block"};
+        run_case("last_block", CHIP_CYCLES, 1'b1);
+        run_edge_discarded();
+        run_edge_pauses();
       end
       "taps": begin
         missing_first_set("last_block");
         plan = '{"taps_missing", "taps_skipped", "taps_late"};
+        restarts = '{"restart_late_set", "frame_end_late"};
         measure = 1'b0;
       end
       "framing": begin
         run_framing();
-        plan = '{"frame_search", "marked_second"};
+        plan = '{"frame_search", "marked_second", "scramble_frame"};
+        restarts = '{"restart_short_set", "restart_long_set", "restart_short_block", "restart_mid_block",
+                     "restart_first_block", "marked_twice"};
         measure = 1'b0;
       end
       "backpressure": run_backpressure();
@@ -1381,6 +1472,9 @@ module dwina_mud_tb;
 
     foreach (plan[i]) begin
       run_case(plan[i], pace, measure);
+    end
+    foreach (restarts[i]) begin
+      run_restart_case(restarts[i]);
     end
     if (test_name == "fast_input") check_fast_input();
 

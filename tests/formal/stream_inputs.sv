@@ -27,15 +27,25 @@ module stream_inputs (
     logic [6:0] half_index0;
     logic [6:0] half_index1;
     logic [1:0] half_contiguous;
+    logic [1:0] half_beginning;
+    logic [1:0] half_reload;
+    logic [1:0] half_cut;
     logic [6:0] stream_index;
+    logic       stream_new_frame;
     logic       searching;
+    logic       sample_frame_start;
+    logic       sample_frame_search;
     logic [1:0] release_half;
     logic [1:0] hold_tail;
+    logic [1:0] hold_head;
+    logic [4:0] hold_count;
     logic       search_mark;
     logic [1:0] set_full;
     logic [6:0] set_index0;
     logic [6:0] set_index1;
     logic [1:0] set_marked;
+    logic [1:0] set_arriving;
+    logic       tap_frame_start;
     logic       tap_set_error;
     logic [1:0] set_release;
     logic       tap_search_mark;
@@ -64,13 +74,17 @@ module stream_inputs (
         .s_axis_sample_tvalid(sample_valid), .s_axis_sample_tready(), .s_axis_sample_tlast(sample_last),
         .s_axis_sample_tuser(sample_mark), .in_wr_en(), .in_wr_addr(), .in_wr_data(), .half_full(half_full),
         .half_count0(half_count0), .half_count1(half_count1), .half_index0(half_index0), .half_index1(half_index1),
-        .half_contiguous(half_contiguous), .stream_index(stream_index), .searching(searching), .ev_input_error(),
-        .release_half(stream_release_half), .hold_tail(hold_tail), .search_mark(stream_search_mark));
+        .half_contiguous(half_contiguous), .half_beginning(half_beginning), .half_reload(half_reload),
+        .half_cut(half_cut), .stream_index(stream_index), .stream_new_frame(stream_new_frame),
+        .searching(searching), .frame_start(sample_frame_start), .frame_search_end(sample_frame_search),
+        .ev_input_error(), .release_half(stream_release_half), .hold_tail(hold_tail), .hold_head(hold_head),
+        .hold_count(hold_count), .search_mark(stream_search_mark));
 
     mud_tap_in u_tap_in (.clk(clk), .rst_n(rst_n), .s_axis_tap_tdata(tap_data), .s_axis_tap_tvalid(tap_valid),
         .s_axis_tap_tready(), .s_axis_tap_tlast(tap_last), .s_axis_tap_tuser(tap_mark), .tap_wr_en(),
         .tap_wr_addr(), .tap_wr_data(), .set_full(set_full), .set_index0(set_index0), .set_index1(set_index1),
-        .set_marked(set_marked), .ev_tap_error(tap_set_error), .set_release(stream_set_release),
+        .set_marked(set_marked), .set_arriving(set_arriving), .frame_start(tap_frame_start),
+        .ev_tap_error(tap_set_error), .set_release(stream_set_release),
         .search_mark(stream_tap_search_mark));
 
     // the engine's replies to the sequencer are free, which covers every timing of the engine
@@ -80,9 +94,14 @@ module stream_inputs (
         .cfg_force_mod(32'd0), .scramble_init(), .eq_shift(), .chip_shift(), .rg_shift(), .active_threshold(),
         .mod_low(), .mod_high(), .force_enable(), .force_active(), .force_mod(), .half_full(half_full),
         .half_count0(half_count0), .half_count1(half_count1), .half_index0(half_index0), .half_index1(half_index1),
-        .half_contiguous(half_contiguous), .stream_index(stream_index), .searching(searching),
-        .release_half(release_half), .hold_tail(hold_tail), .search_mark(search_mark), .set_full(set_full),
-        .set_index0(set_index0), .set_index1(set_index1), .set_marked(set_marked), .tap_set_error(tap_set_error),
+        .half_contiguous(half_contiguous), .half_beginning(half_beginning), .half_reload(half_reload),
+        .half_cut(half_cut), .stream_index(stream_index), .stream_new_frame(stream_new_frame),
+        .searching(searching), .sample_frame_start(sample_frame_start),
+        .sample_frame_search(sample_frame_search),
+        .release_half(release_half), .hold_tail(hold_tail), .hold_head(hold_head), .hold_count(hold_count),
+        .search_mark(search_mark), .set_full(set_full), .set_index0(set_index0), .set_index1(set_index1),
+        .set_marked(set_marked), .set_arriving(set_arriving), .tap_frame_start(tap_frame_start),
+        .tap_set_error(tap_set_error),
         .set_release(set_release), .tap_search_mark(tap_search_mark), .frame_load(), .block_advance(),
         .pass_start(), .first_pass(), .chip_mode(), .second_pass(), .engine_active(), .classifier_clear(),
         .decide(), .previous_valid(), .first_pass_done(first_pass_done), .residual_done(residual_done),
@@ -269,6 +288,9 @@ module stream_inputs (
         end
         assert (u_sequencer.block_idle == (u_sequencer.block_state == 3'd0));
         if (!u_sequencer.block_idle) assert (half_full[u_sequencer.block_half]);
+
+        // the copies of the head half agree, so a block discarded alone frees the half that it fills
+        assert (u_sequencer.start_half == u_sequencer.head_half && u_sequencer.tail_half == u_sequencer.head_half);
     end
 `endif
 `endif
