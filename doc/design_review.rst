@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work began. Each fault was shown by
 working a concrete case through the plan, and the plan was then fixed. Rows R15 to R17 were found later,
-also from the plan, rows R18 to R22 in a review of the widened floorplan, and rows R23 to R26 in a review of the thinned
-rail stacks of the grid, which was given only the requirements, the specification and the change. A testbench run is named
+also from the plan, rows R18 to R22 in a review of the widened floorplan, rows R23 to R26 in a review of the thinned
+rail stacks of the grid, which was given only the requirements, the specification and the change, rows R27 to R31
+from cases worked through the block rules and the RTL after the RTL freeze, and rows R32 to R37 in a review of
+their repair, which was given only the requirements, the specification and the repaired rules. A testbench run is named
 by its plusargs, and the flow stage or check that covers a row is named where no simulation does.
 
 .. list-table::
@@ -230,3 +232,84 @@ by its plusargs, and the flow stage or check that covers a row is named where no
        detailed-route passes before and after, and the route stage runs on the new grid. Pads on
        tracks were not tried.
      - ``make route``
+   * - R27
+     - Tap sets are judged stale only by their index against the next block to start, and not at all
+       while the sample stream searches. After a first block discarded for want of a set, sets 1 and 2 of
+       its frame fill both tap halves and the tap stream is refused for good; a set stored before a
+       mid-block mark, or a late set 74, pairs with the next frame's block of its index.
+     - serious
+     - Each stream's block or set of index 0 starts a frame, sets pair with blocks of the same frame and
+       index, and a set of an earlier frame than the next block to start is discarded and counted, also
+       while the sample stream searches.
+     - ``+test=framing`` (restart_short_set, restart_long_set, restart_short_block, restart_mid_block),
+       ``+test=taps`` (restart_late_set, frame_end_late)
+   * - R28
+     - Two marked sets complete before the sample stream's mark after a core reset: block 0 pairs with the
+       first, whose frame the second mark has restarted.
+     - minor
+     - A frame start on the stream that already leads replaces its unpaired frame, so the first set is
+       discarded and counted and block 0 pairs with the second.
+     - ``+test=framing`` (marked_twice)
+   * - R29
+     - A block that starts with fewer than 16 chips of the next block stored reads the rest of those
+       words while the sample input writes them, which the macro leaves undefined.
+     - serious
+     - Words taken as zero are not read.
+     - ``+test=edges`` (edge_pause, with the SRAM model's check of a read of a word written on the same
+       edge)
+   * - R30
+     - The next block is discarded after the start and the block after it is written into the same half
+       from chip 0 while its chips are still read as the next edge, so the block in progress can take
+       another block's chips and its decisions can change.
+     - serious
+     - The chips of the block after it are refused until RG of the block in progress ends.
+     - ``+test=edges`` (edge_discarded)
+   * - R31
+     - A new frame whose first started block has a higher index than the previous frame's last started
+       block continues the old frame's scrambling code, also after a write of SCRAMBLE_INIT.
+     - serious
+     - The first block started after a sample frame start or a core reset reloads the code from its own
+       copy of SCRAMBLE_INIT.
+     - ``+test=framing`` (scramble_frame)
+   * - R32
+     - Frames paired only in the order in which they start never pair again once one stream has started
+       one frame more than the other: a core reset released between the two marks of a frame boundary,
+       or one spurious ``tlast`` on either stream, and no block pairs with its own set until ``rst_n``.
+     - serious
+     - A frame start pairs with the other stream's latest frame start within 11,240 cycles (one block at
+       real time and the start limit), and the end of the sample stream's search pairs with an unpaired
+       tap frame of any age.
+     - directed simulations of the RTL in a scratch bench, not kept (core reset between the marks, a spurious
+       ``tlast`` on each stream); the testbench has no case of it
+   * - R33
+     - A marked block followed at once by another marked block after a core reset: the first has no set
+       and no previous set, so it is discarded and the search drops the second frame's blocks.
+     - minor
+     - A block of an earlier frame than the sample stream's latest is discarded without a search.
+     - ``+test=framing`` (restart_first_block)
+   * - R34
+     - Frame marks on both streams in the same cycle while the tap stream leads give a result that depends
+       on their order, against the interface.
+     - minor
+     - Frame starts in the same cycle pair (the window of R32).
+     - directed simulations of the RTL in a scratch bench, not kept
+   * - R35
+     - The moment at which a frame start counts was not stated, and a marked set whose word 0 waits for a
+       free tap half could not free a stale held set.
+     - minor
+     - A frame start counts at the handshake of chip 0 or of tap word 0, and stored sets and blocks are
+       judged in that cycle.
+     - directed simulations of the RTL in a scratch bench, not kept
+   * - R36
+     - The reload of the scrambling code was undefined for a block of a frame that a later mark replaced.
+     - minor
+     - A block reloads when a sample frame start came after chip 0 of the block started before it and no
+       later than its own chip 0.
+     - directed simulations of the RTL in a scratch bench, not kept
+   * - R37
+     - The documents said that a write of SCRAMBLE_INIT takes effect at the next frame start, but each
+       block copies the register at its start, long after the frame mark.
+     - minor
+     - The documents say that the write takes effect from the first block started in a frame 1 µs or
+       more after it.
+     - the specification and the interface

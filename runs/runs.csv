@@ -126,3 +126,8 @@ r13-closure3,Closure stage,closure round 1 (stopped by the end of the session),,
 trim-i,Trim stage,trim stage (whole in the flow) on closure-7b,0.066,0.000,0.080,,0,,,"openroad flow/trim.tcl of commit 9d23434 on closure-7b's database, its route in a session of its own on 8 threads: router 269, 126, 38, 0 with no stop; about 36 min; build/trim/dwina_mud.odb has trim-h's MD5 sum and its figures (SRAM address inputs 0.1253 to 0.1410 ns)"
 r13-closure4,Closure stage,closure round 1 (stopped by the end of the session),,,,,48,,,"stage of commit 9d23434 on r13-ant, run by make signoff in the r13 build: round session as r13-closure3 line for line; route session 1 stopped on the same pin, session 2 repeats r13-closure3's counts (28,846 after pass 1, 997 after pass 17, 2,714 after 18, 416 after 19); markers after passes 5 and 10 (3,456 and 1,730) three fifths in the north band, worst at the channel mouths beside IN0 and between IN2 and IN3; 73, 71, 68, 65, 48, 48 after passes 30 to 35 (pass 31 alone 73 min on one thread), stopped in pass 36; nothing of round 1 kept"
 closure-resume,Closure stage,closure round 7 antenna passes (scratch),0.066,0.000,0.080,,0,,,"stage of commit 80a2522 with CLOSURE_START=7 on closure-7b's database kept as round7_routed.odb with a test stamp: the stage took the kept route and ran both antenna passes in sessions of their own (pass 1: 8 SRAM pin nets routed again, router 224 to 0, 2 antenna nets after; pass 2: 7 diodes, router 80 to 0, 1 antenna net after); result +0.066/+0.080 ns, 2 slew pins in the timer's list; about 35 min"
+rules-a,Block rules at frame restarts,bench (RTL before the repair),,,,,,,,"bench with the eleven new cases on the RTL of commit d59ba2d: each new case fails (tap stream refused for good in restart_short_set, restart_long_set, restart_short_block and frame_end_late; wrong words in restart_mid_block, restart_late_set, marked_twice, restart_first_block, edge_discarded and scramble_frame; SRAM model stop in edge_pause); old cases pass apart from marked_second (2 tap errors expected under the repaired rules)"
+rules-b,Block rules at frame restarts,"bench, coverage, mutants",,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 8 on commit 3ce4671's tree: bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with survivors 0, 6, 92, 96, 99 and 111; 414 s for mutants"
+r14,Block rules at frame restarts,synthesis,,,,,,,,"synthesis of the repaired RTL in make signoff (build /var/cache/dwina/r14): 51,888 cells, 50,463 without buffers and ties"
+r14-place,Block rules at frame restarts,placement,0.057,0.000,,,,756324,53.2,"placement stage of the same make signoff, 8 threads: setup +0.057 ns at ss with ideal clocks after repair"
+r14-cts,Block rules at frame restarts,clock tree,0.008,0.000,0.148,,,,,"clock-tree stage of the same make signoff: setup +0.008 ns, hold +0.148 ns in the stage's report"

@@ -1,0 +1,111 @@
+Block rules at frame restarts
+=============================
+
+Four faults were found by working cases through the block rules and the RTL, each with input that the
+interface allows, at both lane counts (5 and 7). Tap sets were judged stale only by their index against
+the next block to start, so a set of an earlier frame whose index was at or above the new frame's next
+index outlived a restart and, with the set in use, held both tap halves. The engine read words of the
+other input half at and beyond the number stored at a start, which it takes as zero, while the sample
+input wrote them. A next block discarded after the start was replaced in its half from chip 0 while its
+chips were still read as the next edge. And the scrambling code was reloaded only for block 0 or for a
+block index not above the last started one, so a new frame whose first started block had a higher index
+continued the old frame's code.
+
+The repair gives each stream frames (every block or set of index 0 starts one), pairs sets with blocks
+by frame and index, discards sets of an earlier frame than the next block to start, no longer reads the
+words taken as zero, refuses the block after a discarded next block until RG of the block in progress
+ends, and reloads the code in the first block started after a sample frame start (Dwina-MUD
+specification, section Block rules, and design review R27 to R31).
+
+Review of the repair
+--------------------
+
+The first version paired frames only in the order in which they started. A review of that version,
+given only the requirements, the specification and the repaired rules, worked cases through it by hand
+and with a small counter model in a scratch folder, and showed that it never pairs again once one stream
+has started one frame more than the other (a core reset released between the two marks of a frame
+boundary, or one spurious ``tlast``): no block pairs with its own set until ``rst_n`` (R32). Frame starts
+now pair with the other stream's latest one within 11,240 cycles, one block at real time and the start
+limit. The review's other findings (R33 to R37) were mended with it.
+
+Cases
+-----
+
+Each new case was run on the RTL before the repair and after it, in the bench (``signoff run --only
+design,bench``, LANES = 5), and at LANES = 7 in a scratch copy of the bench that sets the parameter, where
+only words, counts and ``tready`` checks apply, since the bench's latency figures are for five lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 40 30
+
+   * - case
+     - run
+     - before the repair
+     - after
+   * - restart_short_set
+     - framing
+     - tap word 128 (set 3) refused for 60,000 cycles, 0 of 960 words, BLOCK_COUNT 0 (3 expected)
+     - pass
+   * - restart_long_set
+     - framing
+     - tap word 158 refused for 60,000 cycles, 0 words
+     - pass
+   * - restart_short_block
+     - framing
+     - tap word 146 refused for 60,000 cycles, 0 words
+     - pass
+   * - restart_mid_block
+     - framing
+     - word 640 differs, 330 of 1,600 words match, TAP_ERROR_COUNT 5 (1 expected)
+     - pass
+   * - restart_late_set
+     - taps
+     - word 960 differs, TAP_ERROR_COUNT 6 (2 expected), taps refused for 29,048 cycles
+     - pass
+   * - frame_end_late
+     - taps
+     - word 640 differs, tap word 171 refused for 60,000 cycles, TAP_ERROR_COUNT 77 (75 expected)
+     - pass
+   * - marked_twice
+     - framing
+     - word 0 differs (block 0 paired with the first marked set)
+     - pass
+   * - restart_first_block
+     - framing
+     - 0 of 640 words, BLOCK_COUNT 0 (2 expected)
+     - pass
+   * - edge_discarded
+     - edges
+     - word 320 differs, no chip of the following block refused
+     - pass, the following block refused for 4,802 cycles
+   * - scramble_frame
+     - framing
+     - word 320 differs, 1,344 words out for 960
+     - pass
+   * - edge_pause
+     - edges
+     - the SRAM model stops on ``port 1 reads word 2 while port 0 writes it`` (IN0)
+     - pass, no collision at any of its nine pauses
+
+edge_pause pauses the stream after a block for nine lengths, found with a logging copy of the SRAM model
+in a scratch folder, each of which made the RTL before the repair read one of the words 2 to 9 of the
+other half on the edge that wrote it. The lengths follow this RTL's cycle timing at five lanes, so a
+pipeline change can move them off those words while the case still passes. marked_second now counts 2
+tap errors, not 1, because its stored set 1 belongs to the frame that the second mark replaces.
+
+The review's cases (a core reset between the marks of a frame boundary with taps behind or ahead, a
+spurious ``tlast`` on either stream, three marked sets after one sample mark, same-cycle marks while the
+tap stream leads) were run only in a directed bench of the RTL in a scratch folder, not kept: 24 of 24
+cases pass at LANES 5 and 7, and the first version of the repair fails 7 of them. The testbench has no
+case of R32.
+
+Results
+-------
+
+``signoff run --only lock,design,bench,coverage,mutants`` passes on the repaired tree (bench 16 of 16
+items, coverage 3 of 3, mutants 2 of 2 with survivors 0, 6, 92, 96, 99 and 111; see run record
+"Mutation survivors"). ``make formal`` passes with the stream-input proofs connected to the new ports and
+one added assertion (the three copies of the head half agree). Synthesis gives 51,888 cells, 50,463
+without buffers and ties (51,748 and 50,340 before), and 13,104 flops (13,044). Gate-level simulation,
+equivalence and layout of the repaired RTL were not part of these runs.

@@ -46,7 +46,7 @@ design"), all on the frozen RTL.
 | withdrawn 512x32 macro | none in netlist, database, GDS, LEF | none in the synthesized and final netlists, final database and GDS |
 | buffer read latency | 4 cycles | 4 in every configuration (`make -f tb/tb.mk buffer_tb`) |
 | block latency, block cycles | at most 10,240 | 9,025 and 8,705 (bench `+test=workload`) |
-| cell count | about 37,000 | 50,340 without buffers and ties (L = 5, synthesis of run r13); trim-h's netlist: 50,315 |
+| cell count | about 37,000 | 50,463 without buffers and ties (L = 5, synthesis of run r14, current RTL); 50,340 before the block-rule repair (r13); trim-h's netlist: 50,315 |
 | starting utilization | 46% | 46.2% in the floorplan check of place-13 (commit 3188b5f, CI); 46.0% in the first whole run |
 | outline | rectangle at least 4:1, die at most 3.47 mm2 | die 4,994.68 x 690.88 um (3.451 mm2), 7.2:1, frozen in the floorplan |
 | signal layers | met1 to met4 | met1 to met4, met5 supplies only (`scripts/check_targets.tcl`) |
@@ -66,11 +66,20 @@ are estimates.
 ## Status
 
 The RTL was frozen at commit 4f89ee9. A later RTL change needs a reason from a report, a review or a
-failing test. Two have been made since. Commit 5d25839 computes the transform's prefix carries as
+failing test. Three have been made since. Commit 5d25839 computes the transform's prefix carries as
 whole vectors, because that function took half of the bench's simulation time; yosys sat proves the
 new function equal to the old one. The lanes no longer register the four bits of their sum row above
 bit 21, which are constant ones, because the RTL check could not pair those flops and what they feed
-(run record "Synthesis for the RTL proof"); yosys sat proves the bits constant (`make formal`).
+(run record "Synthesis for the RTL proof"); yosys sat proves the bits constant (`make formal`). Commit
+3ce4671 repairs the block rules at frame restarts, the reads of next-edge words that are being written,
+the refusal after a next block discarded after a start, and the reload of the scrambling code at a frame
+start, because eleven testbench cases failed on the RTL before it (run record "Block rules at frame
+restarts", design review R27 to R37).
+
+No layout of the current RTL is finished. Every layout figure below and in the table of targets is of
+trim-h, which was built from the RTL before commit 3ce4671 and so does not contain the repaired block
+rules. `make signoff` on the current tree rebuilds every stage from the current RTL; its first run
+(r14) is under way and is recorded in runs/runs.csv as far as it has come.
 
 The design is not signed off. The whole `signoff run --record` on the current final design (trim-h,
 build/signoff/full16, 4 cores, commit 814326b) gives SIGNOFF OPEN in 2,538 s: 28 checks pass, none
