@@ -662,20 +662,40 @@ def require_pause_range(case, limits):
             raise SystemExit("%s: outcome depends on the pause at %d cycles" % (case.name, cycles))
 
 
+# RG of a block ends no earlier than P1, D and RG after its start, at the five lanes built
+LANES = 5
+RG_END_CYCLES = 32 * -(-mud.CHIPS // LANES) + 256 + 16 * -(-(mud.CHIPS + mud.CARRY) // LANES)
+
+
 def case_edge_discarded(rng):
-    blocks = standard_blocks(rng, 2) + [BlockPlan(2, mixed_codes(rng, 10), kind="short", length=40),
-                                        BlockPlan(3, mixed_codes(rng, 10))]
-    sets = normal_sets(2) + [(2, 1, False, 2 * mud.CHIPS + 30), (3, "normal", False, 2 * mud.CHIPS + 40 + 100)]
+    blocks = standard_blocks(rng, 2) + [BlockPlan(2, mixed_codes(rng, 10), kind="short", length=160),
+                                        BlockPlan(3, mixed_codes(rng, 10)),
+                                        BlockPlan(4, mixed_codes(rng, 10), kind="short", length=70),
+                                        BlockPlan(0, mixed_codes(rng, 10), mark=True)]
+    sets = normal_sets(2) + [(0, "normal", True, 2 * mud.CHIPS + 160 + 170)]
     case = build("edge_discarded",
-                 "Blocks 0 and 1 with their sets. Block 2 ends with tlast on chip 39 (short: one input error), so "
+                 "Blocks 0 and 1 with their sets. Block 2 ends with tlast on chip 159 (short: one input error), so "
                  "block 1 starts at its chip 15 with 16 chips of it as the next edge, and block 2 is discarded after "
-                 "that start. A one-word set keeps the pairing (one tap error). Block 3 follows at once with its "
-                 "set. Its first two chips are taken into the boundary register and the rest are refused until "
-                 "block 1 has read its next edge, so block 1 uses the 16 chips of block 2. The refused chips are "
-                 "then sent back to back until the stream is on time again.",
+                 "that start. Block 3 follows at once. Its first two chips are taken into the boundary register and "
+                 "the rest are refused until RG of block 1 ends, so block 1 uses the 16 chips of block 2. The "
+                 "refused chips are then sent back to back until the stream is on time again. The set of block 3 "
+                 "is never sent, so block 3 starts at its 1,000-cycle limit with the set of block 1 (one tap "
+                 "error) and 16 chips of block 4 as the next edge. Block 4 ends with tlast on chip 69 (one input "
+                 "error) and is discarded after that start, in the other half. The marked block 0 of a new frame "
+                 "follows, with its marked set sent 170 chips into block 3. The marked chip 0 is taken into the "
+                 "boundary register fewer than 11,240 cycles after the tap frame start, so the two frame starts "
+                 "pair, and it waits there until RG of block 3 ends, after that window has closed. The frame start "
+                 "is counted once, so block 0 is processed with its own set.",
                  blocks, sets, rng, trailing=32)
-    if not any("held until" in text for _, text in run(case).log):
-        raise SystemExit("edge_discarded: the next block is never held")
+    engine = run(case)
+    if sum("held until" in text for _, text in engine.log) != 2:
+        raise SystemExit("edge_discarded: the block after each short block is not held")
+
+    # the pairing window of the tap mark must end while the marked chip still waits
+    tap_mark = [time for stream, time, _, _ in engine.frame_starts if stream == "tap"][-1]
+    in_progress = engine.blocks_started[2][0]
+    if tap_mark + mud.PAIRING_WINDOW + engine.margin > in_progress.start + RG_END_CYCLES:
+        raise SystemExit("edge_discarded: the marked chip 0 stops waiting within the pairing window of the tap mark")
     return case
 
 

@@ -1,19 +1,35 @@
 Mutation survivors
 ==================
 
-The mutants check of sign-off leaves five survivors on the current RTL (numbers of the mutants list of
-the last CI run): 30 and 98 remove the reset of ``u_despread.select_valid`` and of
-``u_despread.u_fht.out_valid``, 92 sticks ``~word_mark`` at 1 in ``u_tap_in.keep_set``, 95 sticks
-``event_chip[1] == 10'd0`` at 1 in ``u_sample_in.half_contiguous``, and 111 sticks ``~head_mark`` at 0
-in ``u_tap_in.drop_first``. Each was read against the RTL and found equivalent at the ports under the
+The mutants check of sign-off leaves four survivors on the current RTL (numbers of the mutants list of
+the run below): 99 removes the reset of ``u_despread.u_fht.out_valid``, 92 sticks ``~word_mark`` at 1 in
+``u_tap_in.keep_set``, 96 sticks ``event_chip[1] == 10'd0`` at 1 in ``u_sample_in.half_contiguous``, and
+111 sticks ``~head_mark`` at 0 in ``u_tap_in.drop_first``. Before the block-rule repair of commit 3ce4671
+the same mutations were numbered 98, 92, 95 and 111, and the draw also held 30, which removes the reset of
+``u_despread.select_valid``; the repair's new expressions moved the numbering, and 30 now names a
+classifier mutant that the bench catches. tests/formal still compares ``select_valid`` without its reset
+with the original. Each survivor was read against the RTL and found equivalent at the ports under the
 specification's assumptions (power-up reset, test_mode low in func, the stream handshakes of the
 *Dwina-MUD interface* and the schedule of the *Dwina-MUD specification*, sections Indices and pairing
-to Block edges), and tests/formal now proves each one (`make formal`).
+to Block edges), and tests/formal proves each one (`make formal`).
+
+The repair first left two more survivors, in its own logic (run rules-b): 0 sticks ``edge_hold_next``
+at 1 in ``u_sequencer.hold_head``, so the refusal after a next block discarded after a start outlasts
+RG, and 6 inverts ``pop`` in ``u_sample_in.frame_counted``, so a frame-start chip that waits at the head
+of the boundary register is counted again every cycle. The case edge_discarded (run ``+test=edges``) now
+discards a next block in each input half and checks that each refusal ends at least 32 G cycles (P2)
+before the last word of the block in progress, and its marked block 0 waits there past the 11,240-cycle
+pairing window after the tap stream's mark. Mutant 0 fails it with ``line 1768 taken -1 cycles before the
+last word of block 2, at least 3296 expected``, mutant 6 with 320 of 1,280 words wrong and
+TAP_ERROR_COUNT 3 for 1. The correct design releases each refusal 3,363 cycles before that word, so the
+check has 67 cycles of margin. ``signoff run --only design,bench,coverage,mutants -j 6`` on that tree:
+bench 28.2 s, lines 99.69% and branches 99.61%, mutants 30 of 30 and 16 of 20 in control logic (bar 14),
+survivors 92, 96, 99 and 111.
 
 Reasons
 -------
 
-- 30 and 98: every reader of the two flops is reset by the same core reset, and the reset
+- 99 (and select_valid without its reset): every reader of the two flops is reset by the same core reset, and the reset
   synchronizer gives a clock edge inside every core reset, at which the flop without reset loads 0.
   Only a core reset shorter than a clock period in test mode shows the difference, and that is outside
   the specification.
@@ -24,7 +40,7 @@ Reasons
   and rejects the dropped set at its end. It writes up to 48 words of that set into a free half, but
   only before the first block since the last core reset, and every set that is later read is written
   whole after them.
-- 95: every later chip of a block carries the flag of its chip 0, and the flag is cleared only by a
+- 96: every later chip of a block carries the flag of its chip 0, and the flag is cleared only by a
   discard or by the release of the half that a block reads, neither of which can happen while that
   half is written. Reloading the flag at every chip writes the value that it already holds.
 
@@ -75,7 +91,7 @@ the flag, and the mutant reloads it. These two failing runs are not part of `mak
 Open
 ----
 
-- The proofs of 92, 95 and 111 stop at the sequencer. The engine's replies are free, which covers
+- The proofs of 92, 96 and 111 stop at the sequencer. The engine's replies are free, which covers
   every timing of the engine, but the whole top level is not in the proof.
 - Deeper covers with the real sequencer were reached by hand only (abc bmc3): the tap search started
   by the sequencer at step 102 (215 s), a tap read at step 559 (1,057 s), and a flag of 1 carried at

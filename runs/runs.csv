@@ -131,3 +131,4 @@ rules-b,Block rules at frame restarts,"bench, coverage, mutants",,,,,,,,"signoff
 r14,Block rules at frame restarts,synthesis,,,,,,,,"synthesis of the repaired RTL in make signoff (build /var/cache/dwina/r14): 51,888 cells, 50,463 without buffers and ties"
 r14-place,Block rules at frame restarts,placement,0.057,0.000,,,,756324,53.2,"placement stage of the same make signoff, 8 threads: setup +0.057 ns at ss with ideal clocks after repair"
 r14-cts,Block rules at frame restarts,clock tree,0.008,0.000,0.148,,,,,"clock-tree stage of the same make signoff: setup +0.008 ns, hold +0.148 ns in the stage's report"
+r14-gr,Block rules at frame restarts,route stage global route (stopped by its rule),,,,69,,,,"route stage of the same make signoff: global route 5.62 m, 69 gcells over capacity (209 units), worst 4 tracks over in one at x 1.81 mm y 642 um, where the channel between IN2 and IN3 meets the north band; 35 of the 69 in the north band at x 1.75 to 2.0 mm, 14 in the south band there; stopped on the stage's rule of at most 100 gcells of at most two tracks"

@@ -13,6 +13,8 @@ module dwina_mud_tb;
   localparam int  BLOCK_LATENCY_CYCLES = 9025;
   localparam int  BLOCK_CYCLES = BLOCK_LATENCY_CYCLES - NEXT_EDGE_CYCLES;
   localparam int  LAST_BLOCK_LATENCY_CYCLES = BLOCK_CYCLES + START_TIMEOUT_CYCLES;
+  localparam int  GROUPS = (512 + 4) / 5;
+  localparam int  SECOND_PASS_CYCLES = 32 * GROUPS;
 
   localparam int  MAX_CHIPS = 16384;
   localparam int  MAX_TAP_WORDS = 2048;
@@ -523,7 +525,7 @@ module dwina_mud_tb;
   int     chips_sent = 0;
   int     in_blocks = 0;
   int     samples_refused = 0;
-  int     first_refused_line = -1;
+  int     refused_lines [$];
   int     sample_line = 0;
   int     case_taps_refused = 0;
   int     pause_plan [$];
@@ -544,7 +546,7 @@ module dwina_mud_tb;
     chips_sent = 0;
     in_blocks = 0;
     samples_refused = 0;
-    first_refused_line = -1;
+    refused_lines.delete();
     sample_line = 0;
     case_taps_refused = 0;
   endtask
@@ -593,7 +595,7 @@ module dwina_mud_tb;
         @(negedge clk);
         accepted = presenting && s_axis_sample_tready;
         if (presenting && !accepted) begin
-          if (first_refused_line < 0) first_refused_line = i;
+          if (refused_in_row == 0) refused_lines.push_back(i);
           samples_refused++;
           refused_in_row++;
           if (refused_in_row == STUCK_CYCLES) begin
@@ -963,28 +965,58 @@ module dwina_mud_tb;
     finish_case(1'b0);
   endtask
 
-  // Block 2 ends short after block 1 has taken 16 of its chips as the next
-  // edge. Block 3 may fill the boundary register, and its third chip is
-  // refused until block 1 has read that edge.
+  // Each short block ends after the block in progress has taken 16 of its
+  // chips as the next edge. The next block may fill the boundary register,
+  // and its third chip is refused until RG of the block in progress ends, so
+  // that chip is taken at least the 32 G cycles of P2 before the last word
+  // of that block.
+  task automatic check_edge_hold(input int short_end, input int block);
+    int refused;
+    longint ahead;
+    refused = -1;
+    foreach (refused_lines[k]) begin
+      if (refused < 0 && refused_lines[k] > short_end) refused = refused_lines[k];
+    end
+    if (refused != short_end + 3) begin
+      fail($sformatf("case edge_discarded: first chip refused after line %0d is on line %0d, expected %0d", short_end,
+                     refused, short_end + 3));
+      return;
+    end
+    if (block >= out_blocks) begin
+      fail($sformatf("case edge_discarded: block %0d in progress at line %0d never ended", block, short_end));
+      return;
+    end
+    ahead = out_last_cycle[block] - in_chip_cycle[refused];
+    $display("case edge_discarded: line %0d taken %0d cycles before the last word of block %0d", refused, ahead, block);
+    if (ahead < SECOND_PASS_CYCLES) begin
+      fail($sformatf("case edge_discarded: line %0d taken %0d cycles before the last word of block %0d, at least %0d expected",
+                     refused, ahead, block, SECOND_PASS_CYCLES));
+    end
+  endtask
+
   task automatic run_edge_discarded();
-    int short_end;
     int length;
+    int full;
+    int holds;
     run_case("edge_discarded", CHIP_CYCLES, 1'b0);
-    short_end = -1;
+    $display("case edge_discarded: sample chips refused in %0d cycles", samples_refused);
     length = 0;
+    full = 0;
+    holds = 0;
     for (int i = 0; i < chip_total; i++) begin
+      if (chip_mem[i][34]) continue;
       length++;
       if (chip_mem[i][32]) begin
-        if (length < 512 && short_end < 0) short_end = i;
+        if (length == 512) begin
+          full++;
+        end else if (full > 0) begin
+          check_edge_hold(i, full - 1);
+          holds++;
+        end
         length = 0;
       end
     end
-    $display("case edge_discarded: first chip refused on line %0d, sample chips refused in %0d cycles",
-             first_refused_line, samples_refused);
-    if (first_refused_line != short_end + 3) begin
-      fail($sformatf("case edge_discarded: first chip refused on line %0d, expected %0d", first_refused_line,
-                     short_end + 3));
-    end
+    if (holds == 0) fail("case edge_discarded: no short block after a kept one");
   endtask
 
   // The stream pauses after each block from block 1 on, so each starts at its

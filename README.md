@@ -53,7 +53,7 @@ design"), all on the frozen RTL.
 | static IR drop | at most 3% per rail | 0.96% (15.3 mV) with one rail stack in four (eco-2); 0.90% (14.4 mV) with every stack (route-2), fed at the met5 supply pins |
 | global-route overflow | none | 70 gcells, 64 by one track and 6 by two, in the north band over IN0 to IN3 (r13-route, synthesis of run r13); 91 units, one listed gcell (route-2); 128 units in 3 gcells with the thinned rail stacks (route-4, earlier synthesis), 205 units in 78 gcells before (cts-3) |
 | routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command), LVS and antennas pass (trim-h): no antenna net after the trim stage; closure-7b had 1 antenna net after the antenna stage, seven closure rounds and a second session after the last round's route (2 on closure-7; 998 before the antenna stage, 214 after it, 17 on closure-3, 14 on closure-4b, 28 on closure-5, 12 on closure-6, 9 on closure-7a); route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
-| bench, all twelve runs | at most 40 s | 27.5 s (`signoff run --only bench,coverage,mutants` at commit 5d25839; 52.2 s in the first whole run) |
+| bench, all twelve runs | at most 40 s | 28.2 s on the current tree (`signoff run --only design,bench,coverage,mutants -j 6`, run record "Mutation survivors"; 37.8 s on a loaded machine); 27.5 s at commit 5d25839 |
 | scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of trim-h (the scan-shift recipe run by hand, 237 s, scan isolation proof included); first routed design: 140 s |
 | clock-tree slew, every corner and mode | within each cell's limit | none over on trim-h; worst 605 ps at ss, 385 ps at tt, 265 ps at ff, on pclk's clock_leaf_1280 (the clock-slew recipe run by hand, 477 s); first routed design: 601 ps at ss on clk |
 
@@ -194,13 +194,15 @@ trim-h by the recipes of the views and views-check rules (845 s), views-check pa
 and doc/integration.rst describes them. The floorplan check of `make check` reads the placed
 database and was not rerun.
 
-Known weaknesses: the five mutation survivors change nothing at the ports, which tests/formal proves
-(`make formal`, 37 s), so the bench has no test for them. Survivors 30 and 98 (`u_despread.select_valid`
-and `u_despread.u_fht.out_valid` without their resets) are compared with the original flops at every
-edge out of reset. Survivors 92, 95 and 111 (the tap input's set rules and the sample input's edge
-flag) are proved by induction on the stream inputs and the sequencer, with the engine's replies free, so
+Known weaknesses: the four mutation survivors change nothing at the ports, which tests/formal proves
+(`make formal`, 16 s), so the bench has no test for them. Survivor 99 (`u_despread.u_fht.out_valid`
+without its reset) and `u_despread.select_valid` without its reset are compared with the original flops
+at every edge out of reset. Survivors 92, 96 and 111 (the tap input's set rules and the sample input's
+edge flag) are proved by induction on the stream inputs and the sequencer, with the engine's replies free, so
 the rest of the top level is not in those proofs (run record "Mutation survivors");
-16QAM and 64QAM are told apart poorly by the fourth moment of 32 symbols (34.7% and 41.1%
+the review's cases of frames that must pair again after a core reset between two marks or a
+spurious `tlast` (design review R32, R34 to R36) were run only in a directed bench outside the repository,
+and the bench's 2b check ends 67 cycles inside its bound (run record "Mutation survivors"); 16QAM and 64QAM are told apart poorly by the fourth moment of 32 symbols (34.7% and 41.1%
 misclassification at 24 dB, Dwina-MUD specification, section Modulation misclassification); the
 neighbours have not agreed the block's height (design review R19).
 
