@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began. Each fa
 working a concrete case through the plan, and the plan was then fixed. Rows R15 to R17 were found later,
 also from the plan, rows R18 to R22 in a review of the widened floorplan, rows R23 to R26 in a review of the thinned
 rail stacks of the grid, which was given only the requirements, the specification and the change, rows R27 to R31
-from cases worked through the block rules and the RTL after the RTL freeze, and rows R32 to R37 in a review of
-their repair, which was given only the requirements, the specification and the repaired rules. A testbench run is named
+from cases worked through the block rules and the RTL after the RTL freeze, rows R32 to R37 in a review of
+their repair, which was given only the requirements, the specification and the repaired rules, and row R38 while
+its test cases were written. A testbench run is named
 by its plusargs, and the flow stage or check that covers a row is named where no simulation does.
 
 .. list-table::
@@ -279,8 +280,7 @@ by its plusargs, and the flow stage or check that covers a row is named where no
      - A frame start pairs with the other stream's latest frame start within 11,240 cycles (one block at
        real time and the start limit), and the end of the sample stream's search pairs with an unpaired
        tap frame of any age.
-     - directed simulations of the RTL in a scratch bench, not kept (core reset between the marks, a spurious
-       ``tlast`` on each stream); the testbench has no case of it
+     - ``+test=framing`` (realign_spurious_tlast), ``+test=resets`` (realign_reset)
    * - R33
      - A marked block followed at once by another marked block after a core reset: the first has no set
        and no previous set, so it is discarded and the search drops the second frame's blocks.
@@ -292,7 +292,7 @@ by its plusargs, and the flow stage or check that covers a row is named where no
        on their order, against the interface.
      - minor
      - Frame starts in the same cycle pair (the window of R32).
-     - directed simulations of the RTL in a scratch bench, not kept
+     - ``+test=framing`` (same_cycle_lead)
    * - R35
      - The moment at which a frame start counts was not stated, and a marked set whose word 0 waits for a
        free tap half could not free a stale held set.
@@ -313,3 +313,13 @@ by its plusargs, and the flow stage or check that covers a row is named where no
      - The documents say that the write takes effect from the first block started in a frame 1 µs or
        more after it.
      - the specification and the interface
+   * - R38
+     - A spurious ``tlast`` in block 74 runs the sample index one ahead, so the rest of that block is a
+       short block 0 that starts a sample frame. With the taps ahead, the next frame's marked set pairs
+       with that frame and is discarded as below the next index when the short block ends, and the
+       marked block 0 that follows reuses set 73.
+     - minor
+     - None: one frame's block 0 uses the previous set and counts one tap error more, and the frame's
+       later blocks pair with their own sets. The interface's row on marks fewer than 11,240 cycles
+       apart names the case.
+     - the model (a variant of realign_spurious_tlast, not kept as a case)

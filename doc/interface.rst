@@ -450,7 +450,8 @@ cycle a snapshot lands                             and either order is allowed. 
 Frame marks on both streams in the same cycle      Each stream takes its own mark, and the set pairs with block 0.
                                                    The order of the two marks does not matter.
 Frame marks on both streams fewer than 11,240      The two frames pair in either order, so the marked set pairs
-cycles apart                                       with block 0.
+cycles apart                                       with block 0. A short block 0 that ends between the two marks
+                                                   discards the set first (design review R38).
 Tap set completed in the cycle its block starts    The start decision uses the sets stored before that cycle, so
                                                    the set is late.
 Output stall while the next block waits for its    The stall holds the block in progress and the half it uses.

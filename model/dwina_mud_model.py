@@ -492,19 +492,19 @@ class Engine:
                 self.tap_errors += 1
                 self.log.append((now, "tap set %d stale, discarded" % s.index))
 
-    def pair_frames(self, stream, now):
+    def pair_frames(self, stream, now, ends_search=False):
         """a frame start pairs with the other stream's latest one within the window, else it leads"""
         other = self.last_frame["tap" if stream == "sample" else "sample"]
         if other is not None:
             self.margins.append((None, "frame starts against the pairing window", abs(now - other - PAIRING_WINDOW)))
-        self.frame_starts.append((stream, now, self.lead, bool(self.held or self.queue)))
+        self.frame_starts.append((stream, now, self.lead, bool(self.held or self.queue), ends_search))
         self.last_frame[stream] = now
         if other is not None and now - other < PAIRING_WINDOW:
             return 0
         return 1 if stream == "tap" else -1
 
     def sample_frame_start(self, now, ends_search):
-        lead = self.pair_frames("sample", now)
+        lead = self.pair_frames("sample", now, ends_search)
         self.lead = 0 if ends_search and self.lead == 1 else lead
         self.frame += 1
         self.wrapped = False
@@ -882,11 +882,16 @@ class Engine:
                 self.margins.append((None, "next set after a purge of held sets", later[0] - purge))
 
         # the order of two frame starts matters unless neither stream led and nothing was stored
-        for i, (stream, time, lead, stored) in enumerate(self.frame_starts):
+        for i, (stream, time, lead, stored, _) in enumerate(self.frame_starts):
             if stream != "tap":
                 continue
-            for j, (other, other_time, other_lead, other_stored) in enumerate(self.frame_starts):
+            for j, (other, other_time, other_lead, other_stored, ends_search) in enumerate(self.frame_starts):
                 if other != "sample":
+                    continue
+
+                # Marks taken on one edge give the same outcome in either order while the sample stream
+                # searches, because no block is stored and every set held before them is of an earlier frame.
+                if other_time == time and ends_search:
                     continue
                 first = (lead, stored) if i < j else (other_lead, other_stored)
                 if first != (0, False):

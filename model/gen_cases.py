@@ -692,7 +692,7 @@ def case_edge_discarded(rng):
         raise SystemExit("edge_discarded: the block after each short block is not held")
 
     # the pairing window of the tap mark must end while the marked chip still waits
-    tap_mark = [time for stream, time, _, _ in engine.frame_starts if stream == "tap"][-1]
+    tap_mark = [time for stream, time, _, _, _ in engine.frame_starts if stream == "tap"][-1]
     in_progress = engine.blocks_started[2][0]
     if tap_mark + mud.PAIRING_WINDOW + engine.margin > in_progress.start + RG_END_CYCLES:
         raise SystemExit("edge_discarded: the marked chip 0 stops waiting within the pairing window of the tap mark")
@@ -726,11 +726,71 @@ def case_scramble_frame(rng):
     return case
 
 
+def case_realign_spurious_tlast(rng):
+    blocks = [BlockPlan(b, [None] * mud.CODES, kind="short", length=1, mark=(b == 0)) for b in range(72)]
+    cut = mixed_codes(rng, 10)
+    blocks += [BlockPlan(72, mixed_codes(rng, 10)), BlockPlan(73, cut, kind="short", length=400),
+               BlockPlan(73, cut, skip=400), BlockPlan(74, mixed_codes(rng, 10))]
+    first = 72 + 3 * mud.CHIPS
+    blocks += standard_blocks(rng, 2)
+    sets = [(b, 1, b == 0, 10) for b in range(72)]
+    sets += [(b, "normal", False, 72 + mud.CHIPS * (b - 72) + 100) for b in (72, 73, 74)]
+    sets += [(0, "normal", True, first - 30), (1, "normal", False, first + mud.CHIPS + 100)]
+    return build("realign_spurious_tlast",
+                 "The end of a frame. After the frame mark the sample stream sends 72 blocks of one chip each (72 "
+                 "input errors) and the tap stream 72 sets of one word (72 tap errors), then block 72 in full with "
+                 "its set. Block 73 carries a spurious tlast on chip 399 as well as the one on chip 511, so its two "
+                 "parts are the short blocks 73 and 74 (two input errors), and its set 73, stored 100 chips in, is "
+                 "discarded at the spurious tlast (one tap error). The sample index now runs one ahead of the "
+                 "source, and block 74 of the source takes index 0 and starts a sample frame one block early. "
+                 "Its set 74 belongs to an earlier frame and is discarded when it completes (one tap error). "
+                 "The marked set of the next frame starts 30 chips before the marked block 0, fewer than 11,240 "
+                 "cycles after that sample frame start, so the two pair, and the sample frame mark pairs with the "
+                 "tap mark in turn. Block 74 of the source, now of an earlier frame than the sample stream's, has no "
+                 "set of its own and starts at its 1,000-cycle limit with set 72 (one tap error). Blocks 0 and 1 of "
+                 "the next frame are processed with their own sets. The taps rotate 22 degrees a block, so sets 0, "
+                 "72 and 74 all differ.",
+                 blocks, sets, rng, rotation=22.0, trailing=32)
+
+
+def case_realign_reset(rng):
+    blocks = [BlockPlan(74, mixed_codes(rng, 10), skip=412), BlockPlan(0, mixed_codes(rng, 10), mark=True),
+              BlockPlan(1, mixed_codes(rng, 10), kind="partial", length=300)]
+    first = 100 + mud.CHIPS + 300
+    blocks += standard_blocks(rng, 2)
+    sets = [(1, "normal", False, 100 + mud.CHIPS + 100), (0, "normal", True, first - 30),
+            (1, "normal", False, first + mud.CHIPS + 100)]
+    return build("realign_reset",
+                 "The traffic after a core reset released between the frame marks of the two streams. Before the "
+                 "reset the testbench sends a marked tap set, which the reset empties. The sample stream drops the "
+                 "last 100 chips of a frame and then takes the marked block 0, so it has started one frame more "
+                 "than the tap stream, which drops the unmarked set 1 while it searches. Block 0 reaches its "
+                 "1,000-cycle limit with no set and none before it, so it is discarded (one tap error) and the "
+                 "sample stream searches, dropping the rest of the 300 chips of block 1. The marked set of the next "
+                 "frame starts 30 chips before the marked block 0, the two frame starts pair, and blocks 0 and 1 of "
+                 "that frame are processed with their own sets.",
+                 blocks, sets, rng, trailing=32)
+
+
+def case_same_cycle_lead(rng):
+    blocks = [BlockPlan(74, mixed_codes(rng, 10), skip=412),
+              BlockPlan(0, mixed_codes(rng, 10), mark=True, pauses=[1]), BlockPlan(1, mixed_codes(rng, 10))]
+    sets = [(30, "normal", True, 5), (0, "normal", True, 100), (1, "normal", False, 100 + mud.CHIPS + 100)]
+    return build("same_cycle_lead",
+                 "The stream begins with the last 100 chips of a frame, dropped while the sample stream searches. "
+                 "Meanwhile a marked set computed for another channel completes and is held, so the tap stream "
+                 "leads by a frame. The sample stream then pauses for one cycle, so that the marked chip 0 of "
+                 "block 0 and word 0 of the next marked set are taken on the same edge, which the testbench checks. "
+                 "The two frame starts pair, the held set belongs to an earlier frame than block 0 and is discarded "
+                 "at once (one tap error), and blocks 0 and 1 are processed with their own sets.",
+                 blocks, sets, rng, trailing=32)
+
 CASES = [case_workload, case_r4, case_override, case_last_symbol, case_taps_missing, case_taps_skipped,
          case_taps_short, case_taps_long, case_taps_late, case_framing, case_last_block, case_frame_search,
          case_saturation, case_classifier_peak, case_marked_second, case_frame_end, case_restart_short_set,
          case_restart_long_set, case_restart_short_block, case_restart_mid_block, case_restart_late_set,
-         case_frame_end_late, case_restart_first_block, case_marked_twice, case_edge_discarded, case_scramble_frame, case_edge_pause]
+         case_frame_end_late, case_restart_first_block, case_marked_twice, case_edge_discarded, case_scramble_frame, case_edge_pause,
+         case_realign_spurious_tlast, case_realign_reset, case_same_cycle_lead]
 
 
 # files

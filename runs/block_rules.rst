@@ -96,9 +96,36 @@ tap errors, not 1, because its stored set 1 belongs to the frame that the second
 
 The review's cases (a core reset between the marks of a frame boundary with taps behind or ahead, a
 spurious ``tlast`` on either stream, three marked sets after one sample mark, same-cycle marks while the
-tap stream leads) were run only in a directed bench of the RTL in a scratch folder, not kept: 24 of 24
-cases pass at LANES 5 and 7, and the first version of the repair fails 7 of them. The testbench has no
-case of R32.
+tap stream leads) were first run in a directed bench of the RTL in a scratch folder, not kept: 24 of 24
+cases pass at LANES 5 and 7, and the first version of the repair fails 7 of them. Three of them are now
+bench cases, each seen to fail on the first version of the repair (kept in a scratch folder) and to pass
+on the current RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 40 28
+
+   * - case
+     - run
+     - first version of the repair
+     - current RTL
+   * - realign_spurious_tlast
+     - framing
+     - word 320 differs, 842 of 1,472 words wrong, TAP_ERROR_COUNT 0x4d (0x4b expected)
+     - pass
+   * - realign_reset
+     - resets
+     - 0 words out (640 expected), BLOCK_COUNT 0 (2), TAP_ERROR_COUNT 4 (1)
+     - pass
+   * - same_cycle_lead
+     - framing
+     - word 0 differs, then tap word 98 refused for 60,000 cycles
+     - pass
+
+realign_reset holds the traffic after the reset's release, since the model starts only from a core reset,
+and the bench makes the tap mark before the reset itself with a marked set of unused words. The three
+cases add 152,056 cycles to the bench's 2,157,962 (7%). A variant of realign_spurious_tlast with the
+spurious ``tlast`` in block 74, run in the model only, showed design review R38.
 
 Results
 -------

@@ -528,6 +528,7 @@ module dwina_mud_tb;
   int     refused_lines [$];
   int     sample_line = 0;
   int     case_taps_refused = 0;
+  longint set_taken_cycle [0:MAX_SETS-1];
   int     pause_plan [$];
   bit     samples_done = 1'b1;
   longint in_last_cycle [0:MAX_BLOCKS-1];
@@ -549,6 +550,7 @@ module dwina_mud_tb;
     refused_lines.delete();
     sample_line = 0;
     case_taps_refused = 0;
+    foreach (set_taken_cycle[k]) set_taken_cycle[k] = -1;
   endtask
 
   // chip k from slot k on, a refused chip waits
@@ -673,6 +675,7 @@ module dwina_mud_tb;
             traffic_abort = 1'b1;
           end
           step();
+          if (accepted && i == set_first[set]) set_taken_cycle[set] = cycle;
           if (accepted) i++;
         end
         if (!traffic_abort) begin
@@ -873,6 +876,69 @@ module dwina_mud_tb;
   // tap word is refused.
   task automatic run_restart_case(input string name);
     run_case(name, CHIP_CYCLES, 1'b0);
+    if (case_taps_refused != 0) fail($sformatf("case %s: tap words refused in %0d cycles", name, case_taps_refused));
+  endtask
+
+  // the last marked chip and the last marked tap word 0 on one edge
+  task automatic run_same_edge_case(input string name);
+    int chip_line;
+    int set;
+    run_restart_case(name);
+    chip_line = -1;
+    set = -1;
+    for (int i = 0; i < chip_total; i++) begin
+      if (!chip_mem[i][34] && chip_mem[i][33]) chip_line = i;
+    end
+    for (int k = 0; k < set_total; k++) begin
+      if (tap_mem[set_first[k]][33]) set = k;
+    end
+    if (chip_line < 0 || set < 0) begin
+      fail($sformatf("case %s: no marked chip or no marked tap set", name));
+    end else if (in_chip_cycle[chip_line] != set_taken_cycle[set]) begin
+      fail($sformatf("case %s: marked chip taken on cycle %0d and word 0 of marked set %0d on cycle %0d, expected one edge",
+                     name, in_chip_cycle[chip_line], set, set_taken_cycle[set]));
+    end
+  endtask
+
+  // marked tap set of unused words
+  localparam int SET_WORDS = 48;
+
+  task automatic send_marked_set(input string what);
+    int word;
+    int refused;
+    word = 0;
+    refused = 0;
+    s_axis_tap_tvalid = 1'b1;
+    while (word < SET_WORDS && refused < STUCK_CYCLES) begin
+      s_axis_tap_tdata = 32'h0123_4567 ^ word;
+      s_axis_tap_tlast = word == SET_WORDS - 1;
+      s_axis_tap_tuser = word == 0;
+      @(negedge clk);
+      if (s_axis_tap_tready) word++;
+      else refused++;
+      step();
+    end
+    s_axis_tap_tvalid = 1'b0;
+    s_axis_tap_tlast  = 1'b0;
+    s_axis_tap_tuser  = 1'b0;
+    if (word < SET_WORDS) fail($sformatf("%s: marked tap set refused for %0d cycles", what, refused));
+  endtask
+
+  // The tap stream takes a marked set, so it has started a frame, and the
+  // core reset is released before the sample stream's mark. The case holds
+  // the traffic after the release.
+  task automatic core_reset_between_marks(input string name);
+    start_case(name, CHIP_CYCLES);
+    send_marked_set(name);
+    offer_garbage();
+    #(clk_period_ns / 4.0);
+    assert_core();
+    hold_minimum();
+    step();
+    release_core();
+    idle_inputs();
+    play_all();
+    finish_case(1'b0);
     if (case_taps_refused != 0) fail($sformatf("case %s: tap words refused in %0d cycles", name, case_taps_refused));
   endtask
 
@@ -1475,7 +1541,7 @@ module dwina_mud_tb;
         run_framing();
         plan = '{"frame_search", "marked_second", "scramble_frame"};
         restarts = '{"restart_short_set", "restart_long_set", "restart_short_block", "restart_mid_block",
-                     "restart_first_block", "marked_twice"};
+                     "restart_first_block", "marked_twice", "realign_spurious_tlast"};
         measure = 1'b0;
       end
       "backpressure": run_backpressure();
@@ -1488,6 +1554,7 @@ module dwina_mud_tb;
         core_reset_in_traffic("override");
         apb_reset_in_traffic("override");
         both_resets_in_traffic("override", 2);
+        core_reset_between_marks("realign_reset");
       end
       "power_up": begin
         power_up_apb_first("override");
@@ -1509,6 +1576,7 @@ module dwina_mud_tb;
       run_restart_case(restarts[i]);
     end
     if (test_name == "fast_input") check_fast_input();
+    if (test_name == "framing") run_same_edge_case("same_cycle_lead");
 
     // a short or long set moves no decision in time, so these two take the
     // input ahead of real time, with blocks waiting on the 1,000-cycle limit

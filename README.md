@@ -200,9 +200,10 @@ without its reset) and `u_despread.select_valid` without its reset are compared 
 at every edge out of reset. Survivors 92, 96 and 111 (the tap input's set rules and the sample input's
 edge flag) are proved by induction on the stream inputs and the sequencer, with the engine's replies free, so
 the rest of the top level is not in those proofs (run record "Mutation survivors");
-the review's cases of frames that must pair again after a core reset between two marks or a
-spurious `tlast` (design review R32, R34 to R36) were run only in a directed bench outside the repository,
-and the bench's 2b check ends 67 cycles inside its bound (run record "Mutation survivors"); 16QAM and 64QAM are told apart poorly by the fourth moment of 32 symbols (34.7% and 41.1%
+the review's cases R35 and R36 (when a frame start counts, the code reload for a block of a replaced
+frame) were run only in a directed bench outside the repository; after a spurious `tlast` in block 74
+with the taps ahead, the next frame's block 0 reuses the previous set (design review R38); and the
+bench's 2b check ends 67 cycles inside its bound (run record "Mutation survivors"); 16QAM and 64QAM are told apart poorly by the fourth moment of 32 symbols (34.7% and 41.1%
 misclassification at 24 dB, Dwina-MUD specification, section Modulation misclassification); the
 neighbours have not agreed the block's height (design review R19).
 
