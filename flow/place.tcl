@@ -191,6 +191,26 @@ foreach {flop points} $pin_points {
 }
 puts "pin registers: [llength $pin_registers] fixed beside their macros"
 
+# stream registers: the registers that take a bit of the sample or tap stream through at most two gates
+# stand in the top rows under its pin and are held there too. Left free, the sample stream's skid went
+# 1 mm east of its pins, and the stream and the sequencer's frame logic then crowded the mouth of the
+# channel between IN2 and IN3, where global routing ran 4 tracks over.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match s_axis_* [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [$core yMax]
+    foreach flop [pin_registers_taking [$bterm getNet] 2] {
+        if {[$flop getPlacementStatus] eq "FIRM"} continue
+        set master [$flop getMaster]
+        set y [expr {$y - [$master getHeight]}]
+        $flop setLocation [expr {$x - [$master getWidth] / 2}] $y
+        $flop setPlacementStatus FIRM
+        lappend pin_registers $flop
+    }
+}
+puts "pin and stream registers: [llength $pin_registers] fixed"
+
 # wirelength-driven with routability passes: in timing-driven mode the resizer recomputes every timing
 # check on the ideal clock nets (6,000 pins on clk) for each net that it repairs, and its first pass did not
 # end in 20 minutes; without the routability passes the window and the lanes under IN3 packed their wiring
