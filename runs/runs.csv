@@ -134,3 +134,4 @@ r14-cts,Block rules at frame restarts,clock tree,0.008,0.000,0.148,,,,,"clock-tr
 r14-gr,Block rules at frame restarts,route stage global route (stopped by its rule),,,,69,,,,"route stage of the same make signoff: global route 5.62 m, 69 gcells over capacity (209 units), worst 4 tracks over in one at x 1.81 mm y 642 um, where the channel between IN2 and IN3 meets the north band; 35 of the 69 in the north band at x 1.75 to 2.0 mm, 14 in the south band there; stopped on the stage's rule of at most 100 gcells of at most two tracks"
 r14-c1,Stream registers under their pins,route stage global route (scratch),-1.835,,0.007,261,,,,"soft blockages 100 um wide over five north-band channel mouths: placed -0.286 ns, tree +0.004 / +0.149 ns; 5.869 m, 261 gcells over by up to 2 tracks; the cluster moved onto IN3's top-edge pins (not kept)"
 r14-c2,Stream registers under their pins,route stage global route (scratch),-1.796,,-0.041,0,,,,"138 stream registers held under their pins in global placement (flow/place.tcl): placed -0.123 ns, tree +0.011 / +0.150 ns; 5.628 m, no gcell over capacity; after the route stage's repair -0.245 ns on one classifier endpoint, hold +0.052 ns, no overflow"
+r14-route,Stream registers under their pins,route stage (detailed route running),-0.245,,0.052,0,1100,,,"make signoff of commit 711d7d9 in the r14 build, from r14-c2's tree: global route 0 gcells over capacity, repair -0.245 ns on one classifier endpoint, hold +0.052 ns; detailed route on 14 threads 84,403 markers after the first pass, 59,839, 55,325, 16,620, 6,806, 4,387, 3,066, 2,304, 1,839 and 1,100 after the tenth (about 67 min, the first pass slowed by a CI run beside it), still running when recorded"

@@ -47,7 +47,7 @@ design"), all on the frozen RTL.
 | buffer read latency | 4 cycles | 4 in every configuration (`make -f tb/tb.mk buffer_tb`) |
 | block latency, block cycles | at most 10,240 | 9,025 and 8,705 (bench `+test=workload`) |
 | cell count | about 37,000 | 50,463 without buffers and ties (L = 5, synthesis of run r14, current RTL); 50,340 before the block-rule repair (r13); trim-h's netlist: 50,315 |
-| starting utilization | 46% | 46.2% in the floorplan check of place-13 (commit 3188b5f, CI); 46.0% in the first whole run |
+| starting utilization | 46% | 46.3% in the floorplan check of CI on the current netlist (commit 711d7d9); 46.2% on place-13 (commit 3188b5f); 46.0% in the first whole run |
 | outline | rectangle at least 4:1, die at most 3.47 mm2 | die 4,994.68 x 690.88 um (3.451 mm2), 7.2:1, frozen in the floorplan |
 | signal layers | met1 to met4 | met1 to met4, met5 supplies only (`scripts/check_targets.tcl`) |
 | static IR drop | at most 3% per rail | 0.96% (15.3 mV) with one rail stack in four (eco-2); 0.90% (14.4 mV) with every stack (route-2), fed at the met5 supply pins |
@@ -78,8 +78,12 @@ restarts", design review R27 to R37).
 
 No layout of the current RTL is finished. Every layout figure below and in the table of targets is of
 trim-h, which was built from the RTL before commit 3ce4671 and so does not contain the repaired block
-rules. `make signoff` on the current tree rebuilds every stage from the current RTL; its first run
-(r14) is under way and is recorded in runs/runs.csv as far as it has come.
+rules. `make signoff` on the current tree rebuilds every stage from the current RTL. Its first run
+(r14) placed the design (setup +0.057 ns) and built the tree (+0.008 ns, hold +0.148 ns), and its route
+stage stopped on its own rule at 69 gcells over capacity, at the mouth of the channel between IN2 and IN3.
+With the stream registers held under their pins (commit 711d7d9, run record "Stream registers under their
+pins") the global route has no gcell over capacity and the stage's repair leaves -0.245 ns on one
+classifier endpoint (r14-c2). Its detailed route (14 threads) stood at 1,100 markers after its tenth pass, about 67 minutes in (84,403 after the first), when this was written, and nothing after it has run.
 
 The design is not signed off. The whole `signoff run --record` on the current final design (trim-h,
 build/signoff/full16, 4 cores, commit 814326b) gives SIGNOFF OPEN in 2,538 s: 28 checks pass, none
