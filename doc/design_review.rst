@@ -299,13 +299,13 @@ by its plusargs, and the flow stage or check that covers a row is named where no
      - minor
      - A frame start counts at the handshake of chip 0 or of tap word 0, and stored sets and blocks are
        judged in that cycle.
-     - directed simulations of the RTL in a scratch bench, not kept
+     - ``+test=framing`` (marked_set_waits, tap word 0), ``+test=edges`` (edge_discarded, chip 0)
    * - R36
      - The reload of the scrambling code was undefined for a block of a frame that a later mark replaced.
      - minor
      - A block reloads when a sample frame start came after chip 0 of the block started before it and no
        later than its own chip 0.
-     - directed simulations of the RTL in a scratch bench, not kept
+     - ``+test=framing`` (scramble_after_mark)
    * - R37
      - The documents said that a write of SCRAMBLE_INIT takes effect at the next frame start, but each
        block copies the register at its start, long after the frame mark.

@@ -785,12 +785,74 @@ def case_same_cycle_lead(rng):
                  "at once (one tap error), and blocks 0 and 1 are processed with their own sets.",
                  blocks, sets, rng, trailing=32)
 
+
+def case_marked_set_waits(rng):
+    blocks = [BlockPlan(74, mixed_codes(rng, 10), skip=412)]
+    blocks += [BlockPlan(0, mixed_codes(rng, 10), mark=True) for _ in range(2)]
+    first = 100 + mud.CHIPS
+    sets = [(0, "normal", True, 5), (30, "normal", True, first + 50), (0, "normal", True, first + 100)]
+    case = build("marked_set_waits",
+                 "The stream begins with the last 100 chips of a frame, dropped while the sample stream searches. "
+                 "Meanwhile the marked set of block 0 completes, and the sample frame mark that ends the search "
+                 "pairs with it. Block 0 is followed at once by block 0 of a new frame, more than 11,240 cycles "
+                 "after the tap mark, so the sample stream leads, and block 0 of the first frame starts 15 chips "
+                 "into the new one with its own set, which then stays in one tap half as the set last used. A "
+                 "marked set computed for another channel starts 50 chips into the new frame, pairs with its sample "
+                 "frame start and is stored in the other half. A second marked set follows 50 chips later and finds "
+                 "both halves held, so its word 0 waits in the boundary register. Its frame start counts at the "
+                 "handshake of word 0 and pairs with the same sample frame start, so the held set belongs to an "
+                 "earlier frame than the next block and is discarded in that cycle (one tap error), which frees its "
+                 "half for the waiting set. Block 0 of the new frame is processed with the second marked set.",
+                 blocks, sets, rng, trailing=32)
+    engine = run(case)
+    if not any("stale" in text for _, text in engine.log):
+        raise SystemExit("marked_set_waits: the first marked set is not discarded as stale")
+    return case
+
+
+SCRAMBLE_THIRD = 16 * 142
+
+
+def case_scramble_after_mark(rng):
+    first = mud.code_init(SCRAMBLE_FIRST)
+    second = mud.code_init(SCRAMBLE_SECOND)
+    third = mud.code_init(SCRAMBLE_THIRD)
+    blocks = [BlockPlan(0, mixed_codes(rng, 10), mark=True, init=first),
+              BlockPlan(0, mixed_codes(rng, 10), mark=True, kind="short", length=200, pauses=[1500, 1000],
+                        init=second),
+              BlockPlan(1, mixed_codes(rng, 10), init=second), BlockPlan(0, mixed_codes(rng, 10), mark=True, init=third)]
+    restart = mud.CHIPS + 200 + mud.CHIPS
+    sets = [(0, "normal", True, 0), (0, "normal", True, mud.CHIPS + 100), (1, "normal", False, mud.CHIPS + 200 + 100),
+            (0, "normal", True, restart + 100)]
+    case = build("scramble_after_mark",
+                 "Block 0 of a frame on scrambling code %d, processed at its 1,000-cycle limit, after which the "
+                 "stream pauses for 2,500 cycles. 1,500 cycles into the pause SCRAMBLE_INIT is written for code "
+                 "%d. The next frame's marked block 0 ends with tlast on chip 199 (short: one input error), and its "
+                 "marked set falls below the next index (one tap error). Block 1 follows with its set and is "
+                 "followed at once by the marked block 0 of a third frame, so block 1 starts 15 chips after that "
+                 "frame start. It is still the first block started in its own frame and loads code %d. 200 chips "
+                 "into the third frame, while block 1 runs, SCRAMBLE_INIT is written for code %d. Block 0 of the "
+                 "third frame is the first block started in that frame and loads code %d from its own copy."
+                 % (SCRAMBLE_FIRST, SCRAMBLE_SECOND, SCRAMBLE_SECOND, SCRAMBLE_THIRD, SCRAMBLE_THIRD),
+                 blocks, sets, rng, writes=[register("SCRAMBLE_INIT", first)], trailing=32)
+    marks = [n for n, item in enumerate(case.samples) if not isinstance(item, mud.Pause) and item[2]]
+    second_pause = [n for n, item in enumerate(case.samples) if isinstance(item, mud.Pause)][1]
+    case.timed = [(second_pause, mud.REGISTERS["SCRAMBLE_INIT"], second),
+                  (marks[2] + 200, mud.REGISTERS["SCRAMBLE_INIT"], third)]
+    engine = run(case)
+    restart_time = [time for stream, time, _, _, _ in engine.frame_starts if stream == "sample"][-1]
+    if engine.blocks_started[1][0].start < restart_time:
+        raise SystemExit("scramble_after_mark: block 1 starts before the third frame's mark")
+    return case
+
+
 CASES = [case_workload, case_r4, case_override, case_last_symbol, case_taps_missing, case_taps_skipped,
          case_taps_short, case_taps_long, case_taps_late, case_framing, case_last_block, case_frame_search,
          case_saturation, case_classifier_peak, case_marked_second, case_frame_end, case_restart_short_set,
          case_restart_long_set, case_restart_short_block, case_restart_mid_block, case_restart_late_set,
          case_frame_end_late, case_restart_first_block, case_marked_twice, case_edge_discarded, case_scramble_frame, case_edge_pause,
-         case_realign_spurious_tlast, case_realign_reset, case_same_cycle_lead]
+         case_realign_spurious_tlast, case_realign_reset, case_same_cycle_lead, case_marked_set_waits,
+         case_scramble_after_mark]
 
 
 # files

@@ -127,6 +127,56 @@ and the bench makes the tap mark before the reset itself with a marked set of un
 cases add 152,056 cycles to the bench's 2,157,962 (7%). A variant of realign_spurious_tlast with the
 spurious ``tlast`` in block 74, run in the model only, showed design review R38.
 
+Review rows R35 and R36 had been checked only in that directed bench, and each now has a bench case
+written from the specification. marked_set_waits sends a second marked set while the set last used and
+a first marked set of the same sample frame hold both tap halves, so its word 0 waits in the boundary
+register and must free the first set's half by its own frame start. scramble_after_mark writes
+SCRAMBLE_INIT between the starts of three blocks and lets a block start 15 chips after the next frame's
+mark, so that block must load its own frame's code, and the next frame's block 0 must load the code
+written after that start. The chip 0 side of R35 was already in edge_discarded, whose marked chip 0 waits
+in the boundary register. Each case was run in the bench on the current RTL and on scratch copies of it
+in which the rule was broken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 34 40
+
+   * - case
+     - run
+     - broken copy
+     - result on that copy
+   * - marked_set_waits
+     - framing
+     - the tap frame start counts when word 0 is written into a half, not at its handshake
+     - word 320 differs, 320 of 640 words wrong (block 0 of the new frame took the first marked set),
+       tap words refused in 8,562 cycles
+   * - edge_discarded
+     - edges
+     - the sample frame start counts when chip 0 is written into a half
+     - word 960 differs, 320 of 1,280 words wrong, TAP_ERROR_COUNT 3 (1 expected)
+   * - scramble_after_mark
+     - framing
+     - a later sample frame start clears the reload of a block already stored
+     - word 320 differs (block 1 continues code 368), 832 of 1,152 words wrong, 1,152 words out (960
+       expected), and realign_spurious_tlast also fails
+   * - scramble_after_mark
+     - framing
+     - the same, with a reload also for a block index not above the last started one
+     - the same failure, and no other case fails
+   * - scramble_after_mark
+     - framing
+     - the reload is judged at the start, from a sample frame start since the previous start
+     - word 640 differs (block 0 of the third frame does not reload), 1,152 words out, and
+       marked_set_waits, realign_spurious_tlast, restart_late_set and frame_end_late also fail
+
+Every case passes on the current RTL, where marked_set_waits has its tap words refused in 4 cycles. The
+bench fails that case when they are refused in 1,000 cycles or more, the start limit. A stored block
+that continues an earlier code at a higher index reads a valid code, so only a write of SCRAMBLE_INIT
+between the starts shows the fault. The other cases catch it only where the index runs back and the
+scrambler must step round. A tap frame start counted one cycle late, through a third register stage,
+passes every case, because the generator keeps every decision at least 200 cycles from its limit. The
+two new cases add 85,132 cycles to the bench's 2,310,018 (3.7%).
+
 Results
 -------
 

@@ -900,6 +900,18 @@ module dwina_mud_tb;
     end
   endtask
 
+  // The last marked set finds both tap halves held. Its frame start at the
+  // handshake of word 0 makes the held set stale and frees that half, so the
+  // set is taken long before any start limit.
+  task automatic run_waiting_set_case(input string name);
+    run_case(name, CHIP_CYCLES, 1'b0);
+    $display("case %s: tap words refused in %0d cycles", name, case_taps_refused);
+    if (case_taps_refused >= START_TIMEOUT_CYCLES) begin
+      fail($sformatf("case %s: tap words refused in %0d cycles, fewer than %0d expected", name, case_taps_refused,
+                     START_TIMEOUT_CYCLES));
+    end
+  endtask
+
   // marked tap set of unused words
   localparam int SET_WORDS = 48;
 
@@ -1539,7 +1551,7 @@ module dwina_mud_tb;
       end
       "framing": begin
         run_framing();
-        plan = '{"frame_search", "marked_second", "scramble_frame"};
+        plan = '{"frame_search", "marked_second", "scramble_frame", "scramble_after_mark"};
         restarts = '{"restart_short_set", "restart_long_set", "restart_short_block", "restart_mid_block",
                      "restart_first_block", "marked_twice", "realign_spurious_tlast"};
         measure = 1'b0;
@@ -1576,7 +1588,10 @@ module dwina_mud_tb;
       run_restart_case(restarts[i]);
     end
     if (test_name == "fast_input") check_fast_input();
-    if (test_name == "framing") run_same_edge_case("same_cycle_lead");
+    if (test_name == "framing") begin
+      run_same_edge_case("same_cycle_lead");
+      run_waiting_set_case("marked_set_waits");
+    end
 
     // a short or long set moves no decision in time, so these two take the
     // input ahead of real time, with blocks waiting on the 1,000-cycle limit

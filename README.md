@@ -204,8 +204,9 @@ without its reset) and `u_despread.select_valid` without its reset are compared 
 at every edge out of reset. Survivors 92, 96 and 111 (the tap input's set rules and the sample input's
 edge flag) are proved by induction on the stream inputs and the sequencer, with the engine's replies free, so
 the rest of the top level is not in those proofs (run record "Mutation survivors");
-the review's cases R35 and R36 (when a frame start counts, the code reload for a block of a replaced
-frame) were run only in a directed bench outside the repository; after a spurious `tlast` in block 74
+a tap frame start counted one cycle late passes every bench case, since the cases keep every decision
+at least 200 cycles from its limit, and no case offers a marked tap word 0 while `s_axis_tap_tready` is
+already low (run record "Block rules at frame restarts"); after a spurious `tlast` in block 74
 with the taps ahead, the next frame's block 0 reuses the previous set (design review R38); and the
 bench's 2b check ends 67 cycles inside its bound (run record "Mutation survivors"); 16QAM and 64QAM are told apart poorly by the fourth moment of 32 symbols (34.7% and 41.1%
 misclassification at 24 dB, Dwina-MUD specification, section Modulation misclassification); the
