@@ -135,3 +135,4 @@ r14-gr,Block rules at frame restarts,route stage global route (stopped by its ru
 r14-c1,Stream registers under their pins,route stage global route (scratch),-1.835,,0.007,261,,,,"soft blockages 100 um wide over five north-band channel mouths: placed -0.286 ns, tree +0.004 / +0.149 ns; 5.869 m, 261 gcells over by up to 2 tracks; the cluster moved onto IN3's top-edge pins (not kept)"
 r14-c2,Stream registers under their pins,route stage global route (scratch),-1.796,,-0.041,0,,,,"138 stream registers held under their pins in global placement (flow/place.tcl): placed -0.123 ns, tree +0.011 / +0.150 ns; 5.628 m, no gcell over capacity; after the route stage's repair -0.245 ns on one classifier endpoint, hold +0.052 ns, no overflow"
 r14-route,Stream registers under their pins,route stage (detailed route running),-0.245,,0.052,0,1100,,,"make signoff of commit 711d7d9 in the r14 build, from r14-c2's tree: global route 0 gcells over capacity, repair -0.245 ns on one classifier endpoint, hold +0.052 ns; detailed route on 14 threads 84,403 markers after the first pass, 59,839, 55,325, 16,620, 6,806, 4,387, 3,066, 2,304, 1,839 and 1,100 after the tenth (about 67 min, the first pass slowed by a CI run beside it), still running when recorded"
+bench-r35,Block rules at frame restarts,bench,,,,,,,,"signoff run --only design,bench,coverage,mutants -j 2 on the tree of commit cb8da9d (cases marked_set_waits and scramble_after_mark added), niced beside the route stage's router on 14 threads: bench 38.89 s (2,395,150 simulated cycles, 2,310,018 before), lines 99.69% and branches 99.61%, mutants 30 of 30 and 16 of 20 in control logic, survivors 92, 96, 99, 111; 19 min 47 s"
