@@ -6,8 +6,8 @@ working a concrete case through the plan, and the plan was then fixed. Rows R15 
 also from the plan, rows R18 to R22 in a review of the widened floorplan, rows R23 to R26 in a review of the thinned
 rail stacks of the grid, which was given only the requirements, the specification and the change, rows R27 to R31
 from cases worked through the block rules and the RTL after the RTL freeze, rows R32 to R37 in a review of
-their repair, which was given only the requirements, the specification and the repaired rules, and row R38 while
-its test cases were written. A testbench run is named
+their repair, which was given only the requirements, the specification and the repaired rules, row R38 while
+its test cases were written, and rows R39 to R41 when the documents were read against the RTL after it. A testbench run is named
 by its plusargs, and the flow stage or check that covers a row is named where no simulation does.
 
 .. list-table::
@@ -323,3 +323,27 @@ by its plusargs, and the flow stage or check that covers a row is named where no
        later blocks pair with their own sets. The interface's row on marks fewer than 11,240 cycles
        apart names the case.
      - the model (a variant of realign_spurious_tlast, not kept as a case)
+   * - R39
+     - A spurious frame mark on one tap set makes the tap stream lead. Its sets are neither used nor
+       stale until the next sample frame start or tap mark, so with the set last used in the other half
+       ``s_axis_tap_tready`` stays low and every block in between reuses the old set.
+     - minor
+     - None: the tap stream pairs again at the next frame start, which can be up to a frame (10 ms)
+       later, and each block in between counts a missing set. The interface names the case.
+     - a directed simulation of the RTL in a scratch bench, not kept (a spurious mark on set 3 held
+       ``tready`` low from block 3 to the sample mark at block 8)
+   * - R40
+     - A tap mark that replaces a leading, unpaired tap frame gives that frame's stored sets the sample
+       stream's latest frame, so a set of the replaced frame can pair by index with a block of the
+       current frame with no error.
+     - minor
+     - None: the replaced sets are discarded while the sample stream searches, and otherwise judged by
+       their index like any other set. The specification and the interface state the rule.
+     - a directed simulation of the RTL in a scratch bench, not kept
+   * - R41
+     - After a set that is never sent, a later set sent one block early completes before the block
+       before its own starts and is used by that block, with no tap error.
+     - minor
+     - None: the index is counted and not sent, so the block cannot tell the set from its own. The
+       specification states it.
+     - the model (a variant of taps_skipped, not kept as a case)

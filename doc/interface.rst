@@ -176,14 +176,23 @@ order when room appears. A short set held there is counted when it is written.
 * No half of the input buffer is free for the arriving block, because one half holds the block in
   progress and the other a complete block waiting to start. This happens only when samples arrive
   faster than real time or the symbol stream is stalled.
-* The arriving block has reached chip 496 in its half, and the block in progress has not yet read the
-  previous block's last 16 chips from that half in its first pass.
-* The block in that half before the arriving one was discarded after the block in progress stored its
-  first chips as the next edge, and the block in progress has not yet ended RG.
+* The arriving block has reached chip 496 in its half, and the kept block before it has not yet read
+  that half's words 496 to 511 in its first pass. This holds also while that block waits for its start
+  and no block is in progress, as before the configuration lands after a core reset (Dwina-MUD
+  specification, section Input buffer halves).
+* The arriving chip would restart at chip 0 the half that holds the chips taken as the next edge by the
+  block in progress, and that block has not yet ended RG. The chip is chip 0 after a discard of the
+  block in that half, or a frame mark in mid-block, whose partial block is discarded and counted only
+  when the mark is written (Dwina-MUD specification, section Block edges).
 
 ``s_axis_tap_tready`` is low while the core is in reset, with the same bound, and while both halves of
-the tap buffer are occupied. A half holds a set from its arrival until a later block starts with a set
-of its own, because the set last used is kept for a block whose set is missing.
+the tap buffer are occupied. A half is freed when its set is discarded (Dwina-MUD specification,
+section Start of a block), and a set that a block uses is kept until a later block starts with a set
+of its own, for a block whose set is missing. A set of a tap frame that leads the sample stream is
+neither used nor discarded as stale until the sample stream's next frame start or the next tap mark,
+which counts also on word 0 of a set that waits for a half. With the set last used in the other half, a
+spurious mark on one tap set therefore holds ``tready`` low until one of these, which can be up to a
+frame later.
 
 ``m_axis_symbol_tready`` may be low in any cycle. The block holds up to 32 words in its output FIFO,
 and a stall that fills it holds the second pass of the block in progress. No word is lost. While the
@@ -205,8 +214,8 @@ cycles with ``m_axis_symbol_tready`` held high:
   block's index for the first block started in a frame and otherwise the number of indices skipped
   since the block started before it, at most 74.
 * ``block_latency_cycles`` runs from the handshake of the block's last chip to that of its last symbol
-  word, with chips arriving one every 20 cycles and the tap set on time. It is the same for every
-  block.
+  word, with chips arriving one every 20 cycles and the tap set on time. It is ``block_cycles`` plus
+  320, so it is the same for every block that skips no index.
 
 A block that starts at the 1,000-cycle limit, such as the last block before the stream stops, has a
 latency of ``block_cycles`` plus 1,000. The figures depend on the number of lanes (``LANES``, with
@@ -246,8 +255,8 @@ Address  Name                   Access  Reset       Fields
 =======  =====================  ======  ==========  ===================================================
 0x000    ID                     RO      0x4D554431  [31:0] identifier
 0x004    CONFIG_STATUS          RO      0x00000001  [0] SEND_PENDING, [1] CORE_CONFIGURED
-0x010    SCRAMBLE_INIT          RW      0x00000001  [17:0] x register of the scrambling code at a frame
-                                                    start
+0x010    SCRAMBLE_INIT          RW      0x00000001  [17:0] X register of the scrambling code at chip 0
+                                                    of block 0
 0x014    SCALE                  RW      0x000A0608  [3:0] EQ_SHIFT (8), [11:8] CHIP_SHIFT (6),
                                                     [19:16] RG_SHIFT (10)
 0x018    ACTIVE_THRESHOLD       RW      0x00000200  [23:0] energy at or above which a code is active
@@ -256,8 +265,8 @@ Address  Name                   Access  Reset       Fields
 0x024    FORCE_ACTIVE           RW      0x00000000  [15:0] bit k is the forced activity of code k
 0x028    FORCE_MOD              RW      0x00000000  [2k+1:2k] forced modulation of code k
 0x040    BLOCK_COUNT            RO      0x00000000  [15:0] blocks output since the core's reset
-0x044    INPUT_ERROR_COUNT      RO      0x00000000  [15:0] sample stream errors
-0x048    TAP_ERROR_COUNT        RO      0x00000000  [15:0] tap stream errors
+0x044    INPUT_ERROR_COUNT      RO      0x00000000  [15:0] input errors, listed under Error handling
+0x048    TAP_ERROR_COUNT        RO      0x00000000  [15:0] tap errors, listed under Error handling
 0x04C    LAST_ACTIVE            RO      0x00000000  [15:0] bit k set when code k was active
 0x050    LAST_MOD               RO      0x00000000  [2k+1:2k] modulation of code k
 0x060    IRQ_STATUS             W1C     0x00000000  [0] BLOCK_DONE, [1] INPUT_ERROR, [2] TAP_ERROR
@@ -286,9 +295,11 @@ to end. A write therefore takes effect at the first block that starts after the 
 has landed.
 
 A write is in force for every block that starts 1 µs (40 ``pclk`` cycles) or more after the write's
-access phase (SCRAMBLE_INIT from the first block started in a frame after that). Writes to several registers can land in separate transfers, and a block that starts
-between them uses the values landed so far. Software that changes several registers together writes them
-within one interval between two block starts, at least 1 µs before the second.
+access phase, and SCRAMBLE_INIT from the first block started in a frame after that (Dwina-MUD
+specification, section Scrambling code). Writes to several registers can land in separate transfers,
+and a block that starts between them uses the values landed so far. Software that changes several
+registers together writes them within one interval between two block starts, at least 1 µs before the
+second.
 
 CORE_CONFIGURED is set when a transfer is acknowledged and cleared while the core is in reset, so it
 reads 1 once the core holds the current configuration after its last reset. SEND_PENDING reads 1 from
@@ -358,8 +369,9 @@ The two resets can be released in either order at power-up:
 
 * With ``presetn`` released first, software can write the configuration while the core is still held.
   The writes are sent once the core leaves reset, and the first block uses them.
-* With ``rst_n`` released first, the reset values are sent once ``presetn`` is released. Chips are
-  accepted, but no block starts before that transfer lands, and blocks use the reset values until
+* With ``rst_n`` released first, the reset values are sent once ``presetn`` is released. No block
+  starts before that transfer lands, so the sample stream takes the first block and the next block up
+  to its chip 495 and is then refused (section `Stream handshakes`_). Blocks use the reset values until
   software's writes land. Software that needs its own values from the first block writes them before
   the first frame mark on the sample stream.
 
@@ -395,7 +407,8 @@ starts each stream after a core reset, are those of the Dwina-MUD specification 
    * - ``tuser[0]`` on chip 0 of a block
      - The block becomes block 0 of a new frame.
      - none
-   * - Chips before the first frame mark after a core reset
+   * - Chips while the sample stream searches for its frame mark (after a core reset, or after a block
+       discarded for want of a set)
      - Dropped, with ``tready`` high.
      - none
    * - ``tlast`` on tap word n, n < 47 (short set)
@@ -408,7 +421,7 @@ starts each stream after a core reset, are those of the Dwina-MUD specification 
    * - Set not stored when its block starts at the 1,000-cycle limit (missing set)
      - The block uses the previous block's set.
      - TAP_ERROR_COUNT
-   * - Missing set for the first block after a core reset
+   * - Missing set while no block has started since the core reset (no previous set)
      - The block is discarded and the sample stream searches for a frame mark again, unless the block
        belongs to an earlier frame than the sample stream's latest.
      - TAP_ERROR_COUNT
@@ -418,13 +431,15 @@ starts each stream after a core reset, are those of the Dwina-MUD specification 
      - TAP_ERROR_COUNT
    * - Frame mark on a set while the tap stream leads by a frame that no sample frame start has paired
        (such as a second marked set before the sample stream's mark)
-     - The sets of the replaced frame are discarded.
-     - TAP_ERROR_COUNT, each
-   * - Sets before the first tap frame mark after a core reset
+     - The sets of the replaced frame belong to the sample stream's latest frame and are judged as in
+       the row above, so all of them are discarded while the sample stream searches.
+     - TAP_ERROR_COUNT, for each set discarded
+   * - Sets while the tap stream searches for its frame mark (after a core reset, or after the discard
+       of a marked set in the row below)
      - Dropped, with ``tready`` high.
      - none
-   * - Unmarked set completed while a marked set is held and the sample stream has not yet seen its
-       frame mark
+   * - Unmarked set completed while a marked set is held and the sample stream searches for its frame
+       mark
      - The marked set is discarded and the tap stream searches for a frame mark again.
      - TAP_ERROR_COUNT
    * - Next block's first chips not stored at the 1,000-cycle limit
@@ -436,29 +451,33 @@ Coinciding requests
 
 Where two requests meet on one register or resource, the outcome is as follows.
 
-=================================================  ==============================================================
-Case                                               Outcome
-=================================================  ==============================================================
-Configuration write while a transfer is in flight  The transfer carries the values loaded at its start. The write
-                                                   sets SEND_PENDING again and its value follows in the next
-                                                   transfer. The register reads back the new value at once.
-Write of 1 to an IRQ_STATUS bit in the cycle a     The bit stays set, so no event is lost. Other bits clear as
-snapshot sets the same bit                         written.
-Read of a count or other status register in the    The read returns the whole old value or the whole new value,
-cycle a snapshot lands                             and either order is allowed. All status registers of one
-                                                   snapshot change on the same ``pclk`` edge.
-Frame marks on both streams in the same cycle      Each stream takes its own mark, and the set pairs with block 0.
-                                                   The order of the two marks does not matter.
-Frame marks on both streams fewer than 11,240      The two frames pair in either order, so the marked set pairs
-cycles apart                                       with block 0. A short block 0 that ends between the two marks
-                                                   discards the set first (design review R38).
-Tap set completed in the cycle its block starts    The start decision uses the sets stored before that cycle, so
-                                                   the set is late.
-Output stall while the next block waits for its    The stall holds the block in progress and the half it uses.
-successor's chips                                  The next block's 1,000 cycles count from the end of that block,
-                                                   so no chip that the block refused is taken as zero. The stall
-                                                   adds its length to the latency.
-Sample and tap words transferred in the same       Both are accepted. The streams are independent.
-cycle
-Reset asserted in the cycle of a stream transfer   The word is not accepted, since ``tready`` falls with the reset.
-=================================================  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Configuration write while a transfer is in flight
+     - The transfer carries the values loaded at its start. The write sets SEND_PENDING again and its
+       value follows in the next transfer. The register reads back the new value at once.
+   * - Write of 1 to an IRQ_STATUS bit in the cycle a snapshot sets the same bit
+     - The bit stays set, so no event is lost. Other bits clear as written.
+   * - Read of a count or other status register in the cycle a snapshot lands
+     - The read returns the whole old value or the whole new value, and either order is allowed. All
+       status registers of one snapshot change on the same ``pclk`` edge.
+   * - Frame marks on both streams in the same cycle or fewer than 11,240 cycles apart
+     - The two frames pair in either order, so the marked set pairs with block 0 (Dwina-MUD
+       specification, section Indices and pairing). When a short block 0 of the sample stream ends
+       between the two marks, as after a spurious ``tlast`` in block 74, the set pairs with that block's
+       frame and is discarded when that block ends, and the marked block 0 uses the set last used. The
+       discarded set and the missing set of block 0 each count one tap error.
+   * - Tap set completed in the cycle its block starts
+     - The set is late (Dwina-MUD specification, section Start of a block).
+   * - Output stall while the next block waits for its successor's chips
+     - The stall holds the block in progress and the half it uses. The next block's 1,000 cycles count
+       from the end of that block (Dwina-MUD specification, section Start of a block), so no chip that
+       the block refused is taken as zero. The stall adds its length to the latency.
+   * - Sample and tap words transferred in the same cycle
+     - Both are accepted. The streams are independent.
+   * - Reset asserted in the cycle of a stream transfer
+     - The word is not accepted, since ``tready`` falls with the reset.

@@ -175,9 +175,10 @@ tail is
   tail[2n' + p] = rs(sum over j = n' + 1..7 of g[2j + p] t[512 + n' - j], RG_SHIFT)
 
 and the next block's residual words 0 to 6 are sat(xnext - tail, 8), where xnext is the next block's
-stored sample, or zero where that chip is missing. Words 7 to 15 of the next block are taken unchanged.
-These words are held in registers for P2 of the current block only. The next block's own stored samples
-are not changed, and that block later subtracts the same tail through its carried chips.
+stored sample, or zero where that chip is missing. The equalizer of chip 511 reaches no further than
+word 6 of the next block, so its later words do not enter P2. These words are held in registers for P2
+of the current block only. The next block's own stored samples are not changed, and that block later
+subtracts the same tail through its carried chips.
 
 Second pass and output
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -207,16 +208,15 @@ and the code bits of the chip are
 
 with cI = +1 for zI = 0 and -1 for zI = 1, and cQ likewise. zQ is the I sequence advanced by 131,072
 chips, and Y[16] is not one of its taps. ``python3 model/dwina_mud_model.py --scrambler`` checks this
-equality over a frame for three start states, and fails when Y[16] is added to the list.
+equality over a frame for three start states.
 
-The first block started in each frame (after a frame mark, the wrap after 74 or a core reset) loads X
-from its copy of SCRAMBLE_INIT and Y with all ones, and the frame's later blocks continue that code, so
-a write of SCRAMBLE_INIT takes effect from the first block started in a frame 1 µs or more after the
-write. A block is the first started in its frame when a frame start of the sample stream, or a core
-reset, came after chip 0 of the block started before it and no later than its own chip 0. SCRAMBLE_INIT for scrambling code
-number N is the X register after N steps from x(0) = 1, which is 0x00001 for code 0 and 0x01362 for
-code 592. The block with index b uses chips 512 b to 512 b + 511 of the frame, so the code follows the
-block index also after discarded blocks. Every pass of a block replays the same 512 chips.
+The first block started in each frame loads X from its copy of SCRAMBLE_INIT and Y with all ones, and
+the frame's later blocks continue that code. A block is the first started in its frame when a frame
+start of the sample stream, or a core reset, came after chip 0 of the block started before it and no
+later than its own chip 0. SCRAMBLE_INIT for scrambling code number N is the X register after N steps
+from x(0) = 1, which is 0x00001 for code 0 and 0x01362 for code 592. The block with index b uses chips
+512 b to 512 b + 511 of the frame, so the code follows the block index also after discarded blocks.
+Every pass of a block replays the same 512 chips.
 
 Operating point
 ~~~~~~~~~~~~~~~
@@ -427,9 +427,10 @@ Indices and pairing
 
 The sample stream and the tap stream each count their own index. After a core reset each stream drops
 its input until its own frame mark (``tuser[0]`` on a chip, or on word 0 of a set), which starts index
-0. Each later block or set, kept or discarded, takes the next index, and the index returns to 0 after
-74 or at the next mark. A short or long set takes an index like any other, so later sets stay paired.
-The dropped overrun of a long block takes no index.
+0, and so does a stream that the rules under `Start of a block`_ send back to its search. Each later
+block or set, kept or discarded, takes the next index, and the index returns to 0 after 74 or at the
+next mark. A short or long set takes an index like any other, so later sets stay paired. The dropped
+overrun of a long block takes no index.
 
 Each block or set that takes index 0 starts a frame of its stream, at the handshake of the block's chip 0
 or of the set's word 0, whether it is later kept or not. A frame start pairs with the other stream's
@@ -437,13 +438,15 @@ latest frame start if that came fewer than 11,240 cycles before it (one block at
 1,000-cycle start limit), even if that frame is already paired, and frame starts in the same cycle pair.
 A sample frame start that ends the sample stream's search also pairs with an unpaired tap frame of any
 age. A frame start that pairs with none makes its stream lead by one frame, and a later one on the
-leading stream replaces the unpaired frame. Blocks and sets stored before a frame start of their own
-stream belong to an earlier frame than those after it. A set pairs with the block of the same frame and
-index.
+leading stream replaces the unpaired frame, whose stored blocks or sets then belong to the other
+stream's latest frame. Blocks and sets stored before a frame start of their own stream belong to an
+earlier frame than those after it. A set pairs with the block of the same frame and index.
 
 Because the index is counted and not sent, a set that is never sent moves every later set of the frame
-onto the index before its own. Those sets then complete after their blocks have started and are
-discarded, and the blocks reuse the last good set until the next frame mark.
+onto the index before its own, until the next frame mark. Each of those sets pairs with the block
+before its own. A set that completes after that block has started is discarded as late, and the block
+reuses the set last used. A set that completes before that block starts is used by it, and no error is
+counted.
 
 Input buffer halves
 ~~~~~~~~~~~~~~~~~~~
@@ -465,26 +468,26 @@ The next block to start is the oldest kept block that has not started, or, when 
 sample stream's next block, which is block 0 of a new frame while the stream searches for its frame mark
 and from the end of block 74 until the next chip 0. A block starts when the engine is idle, the
 configuration has landed, and its 512 chips, its tap set and the first 16 chips of the block arriving
-in the other half are stored. If this is not so by the 1,000th rising edge after the later of its last
-chip's handshake and the end of the previous block, it starts at the next edge without what is missing.
-The decision in a cycle uses what was stored before that cycle.
+in the other half are stored. A block whose tap set or next chips are not stored by the 1,000th rising
+edge after the latest of its last chip's handshake, the end of the previous block and the landing of the
+configuration starts at the next edge without them. The decision in a cycle uses what was stored
+before that cycle.
 
 At the start the tap set is chosen:
 
 * The stored set of the block's frame and index is used, and the half of the set used before it is
   freed.
 * With no such set, the set of the previous block is used again and a tap error is counted.
-* With no previous set (the first block after a core reset), the block is discarded, a tap error is
-  counted and the sample stream searches for a frame mark again. A block partly received, and any block
-  waiting, is dropped without a count. A block of an earlier frame than the sample stream's latest starts
-  no search, and the blocks of the newer frame stay.
+* With no previous set (no block has started since the core reset), the block is discarded, a tap
+  error is counted and the sample stream searches for a frame mark again. A block partly received, and
+  any block waiting, is dropped without a count. A block of an earlier frame than the sample stream's
+  latest starts no search, and the blocks of the newer frame stay.
 
 A stored set of an earlier frame than the next block to start, or of the same frame with a lower index,
 is discarded and counted at once, whether this follows from a block start, a discarded block, a frame
 start on either stream or the completion of the set itself. The set last used is kept for a later
-missing set and is not judged. A set therefore counts twice when it is late, once as missing and once
-when it is discarded, and so does the earlier of two marked sets that complete before the sample
-stream's mark. While the sample stream searches for its frame mark, a complete unmarked set that
+missing set and is not judged. A late set therefore counts twice, once as missing and once when it is
+discarded. While the sample stream searches for its frame mark, a complete unmarked set that
 arrives while a marked set is held is not kept, the marked set is discarded and counted as one tap
 error, and the tap stream searches for a mark again, so that neither stream leads.
 
@@ -500,9 +503,11 @@ directly keeps it. Otherwise the previous edge is zero.
 
 The next edge is the first chips of the block arriving in the other half at the start, whether or not
 that block is later kept. The number stored at the start (up to 16) is taken, and the rest are zero.
-That block's chips are read in P1 and in RG, and the words taken as zero are not read. When that block
-is discarded after the start, the chips of the block after it are refused until RG of the block in
-progress ends, so that no word read as the next edge is written again while it is read.
+That block's chips are read in P1 and in RG, and the words taken as zero are not read. Until RG of the
+block in progress ends, no chip that would restart that half at chip 0 is written into it, so that no
+word read as the next edge is written again while it is read. The chip 0 that follows a discard of that
+block after the start waits, and so does a frame mark in mid-block, which discards the partial block
+and counts its input error only when it is written.
 
 Memories
 --------
@@ -814,7 +819,18 @@ any difference. The cases are listed with their scenarios in *Test cases*.
 
 The model times a case at one chip every 20 cycles, with each tap set sent back to back after the
 number of chips given for it. A block's processing is taken as 5,920 and as 8,840 cycles, and the
-generator refuses a case whose outcome differs between the two or whose start decisions fall within
-200 cycles of a tap set's completion, of a next chip's arrival or of the 1,000-cycle limit. It also
-refuses an unmarked set that completes within 200 cycles of the sample stream starting or ending its
-search, and a set that begins within 200 cycles of the discard of a held marked set.
+generator refuses a case whose outcome differs between the two, or in which two of the following events
+fall within 200 cycles of each other:
+
+* a block's start or discard and a tap set's completion or the discard of a short or cut block
+* a block's start or discard and a register write, from 200 cycles before the write until 200 cycles
+  after it lands
+* a block's start before the 1,000-cycle limit and that limit
+* a start at the limit with fewer than 16 next chips and the next chip stored after it
+* a frame start and the end of the 11,240-cycle pairing window of the other stream's latest frame start
+* frame starts of the two streams whose order changes the outcome
+* the discard of a next-edge block and the start or the end of RG of the block in progress
+* an unmarked set's completion and the sample stream starting or ending its search
+* the discard of a held marked set and the first word of the next set
+
+The case ``edge_pause`` is also refused when its outcome moves with the length of its pauses.

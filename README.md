@@ -72,9 +72,9 @@ new function equal to the old one. The lanes no longer register the four bits of
 bit 21, which are constant ones, because the RTL check could not pair those flops and what they feed
 (run record "Synthesis for the RTL proof"); yosys sat proves the bits constant (`make formal`). Commit
 3ce4671 repairs the block rules at frame restarts, the reads of next-edge words that are being written,
-the refusal after a next block discarded after a start, and the reload of the scrambling code at a frame
-start, because eleven testbench cases failed on the RTL before it (run record "Block rules at frame
-restarts", design review R27 to R37).
+the refusal after a next block discarded after a start, and the reload of the scrambling code by the
+first block started in a frame, because eleven testbench cases failed on the RTL before it (run record
+"Block rules at frame restarts", design review R27 to R38).
 
 No layout of the current RTL is finished. Every layout figure below and in the table of targets is of
 trim-h, which was built from the RTL before commit 3ce4671 and so does not contain the repaired block
@@ -206,7 +206,10 @@ edge flag) are proved by induction on the stream inputs and the sequencer, with 
 the rest of the top level is not in those proofs (run record "Mutation survivors");
 a tap frame start counted one cycle late passes every bench case, since the cases keep every decision
 at least 200 cycles from its limit, and no case offers a marked tap word 0 while `s_axis_tap_tready` is
-already low (run record "Block rules at frame restarts"); after a spurious `tlast` in block 74
+already low (run record "Block rules at frame restarts"); a spurious mark on one tap set can hold
+`s_axis_tap_tready` low for up to a frame, a set of a replaced tap frame can pair by index with a block
+of the current frame, and after a set that is never sent, a set sent one block early is used without a
+tap error (design review R39 to R41); after a spurious `tlast` in block 74
 with the taps ahead, the next frame's block 0 reuses the previous set (design review R38); and the
 bench's 2b check ends 67 cycles inside its bound (run record "Mutation survivors"); 16QAM and 64QAM are told apart poorly by the fourth moment of 32 symbols (34.7% and 41.1%
 misclassification at 24 dB, Dwina-MUD specification, section Modulation misclassification); the
