@@ -18,7 +18,7 @@ $(STAMPS)/stitch: build/place/$(TOP).odb FORCE
 $(STAMPS)/cts: build/stitch/$(TOP).odb FORCE
 	@scripts/stamp $@ flow/cts.tcl flow/corners.tcl $(SETUP) build/stitch/$(TOP).odb
 $(STAMPS)/route: build/cts/$(TOP).odb FORCE
-	@scripts/stamp $@ flow/route.tcl flow/corners.tcl $(SETUP) build/cts/$(TOP).odb
+	@scripts/stamp $@ flow/route.tcl flow/route_session.tcl flow/corners.tcl $(SETUP) build/cts/$(TOP).odb
 $(STAMPS)/eco: build/route/$(TOP).odb FORCE
 	@scripts/stamp $@ flow/eco.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/route/$(TOP).odb
 $(STAMPS)/antenna: build/eco/$(TOP).odb FORCE
