@@ -746,5 +746,28 @@ design's macro views. Results:
    * - 2 passes in at most 2 sessions
      - accepted with 112 markers left, all in the router's report
 
-No route of this design has run with it yet, and DRT-1231 itself was not met on the example. The change
-alters the closure and trim stages' stamps, so their next runs start over.
+DRT-1231 itself was not met on the example. The change alters the closure and trim stages' stamps, so
+their next runs start over.
+
+The route stage now routes in the same sessions, on its global route, which it keeps with the stage's
+stamp so that a rerun after a stop goes straight to the detailed route (commit bf0ac82). Its first run on
+this design (r14-route2, 14 threads) is the mechanism's first run on a real database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - outcome
+   * - 1, from the global route
+     - 84,250 markers after the first pass, 3 after the 22nd, 3 after the 25th (1 h 34 min)
+   * - 2, from session 1's database
+     - stopped after 3 min in its first pass, DRT-1231 on ``u_scrambler.work_y[2]_reg/SET_B``
+   * - 3, the same database, that pin's net cleared
+     - stopped after 4 min, DRT-1231 on ``u_regs.status_input_error_count[14]_reg/RESET_B``
+   * - 4, the same database, both nets cleared
+     - 3 markers after the first pass, 2 after the 25th (20 min); the route was accepted with 2 met1
+       shorts in lane 3, which the post-route stage's route takes up
+
+Each stop on a pin without access named one pin only, and the session limit counts those stops, so
+three of the four sessions went on the two stops. The stage kept 2 markers that a fifth session might
+have cleared.

@@ -134,5 +134,6 @@ r14-cts,Block rules at frame restarts,clock tree,0.008,0.000,0.148,,,,,"clock-tr
 r14-gr,Block rules at frame restarts,route stage global route (stopped by its rule),,,,69,,,,"route stage of the same make signoff: global route 5.62 m, 69 gcells over capacity (209 units), worst 4 tracks over in one at x 1.81 mm y 642 um, where the channel between IN2 and IN3 meets the north band; 35 of the 69 in the north band at x 1.75 to 2.0 mm, 14 in the south band there; stopped on the stage's rule of at most 100 gcells of at most two tracks"
 r14-c1,Stream registers under their pins,route stage global route (scratch),-1.835,,0.007,261,,,,"soft blockages 100 um wide over five north-band channel mouths: placed -0.286 ns, tree +0.004 / +0.149 ns; 5.869 m, 261 gcells over by up to 2 tracks; the cluster moved onto IN3's top-edge pins (not kept)"
 r14-c2,Stream registers under their pins,route stage global route (scratch),-1.796,,-0.041,0,,,,"138 stream registers held under their pins in global placement (flow/place.tcl): placed -0.123 ns, tree +0.011 / +0.150 ns; 5.628 m, no gcell over capacity; after the route stage's repair -0.245 ns on one classifier endpoint, hold +0.052 ns, no overflow"
-r14-route,Stream registers under their pins,route stage (detailed route running),-0.245,,0.052,0,1100,,,"make signoff of commit 711d7d9 in the r14 build, from r14-c2's tree: global route 0 gcells over capacity, repair -0.245 ns on one classifier endpoint, hold +0.052 ns; detailed route on 14 threads 84,403 markers after the first pass, 59,839, 55,325, 16,620, 6,806, 4,387, 3,066, 2,304, 1,839 and 1,100 after the tenth (about 67 min, the first pass slowed by a CI run beside it), still running when recorded"
+r14-route,Stream registers under their pins,route stage (stopped),-0.245,,0.052,0,576,,,"make signoff of commit 711d7d9 in the r14 build, from r14-c2's tree: global route 0 gcells over capacity, repair -0.245 ns on one classifier endpoint, hold +0.052 ns; detailed route on 14 threads 84,403 markers after the first pass, 59,839, 55,325, 16,620, 6,806, 4,387, 3,066, 2,304, 1,839, 1,100, 748 and 576 after the twelfth (about 1 h 21 min), then stopped by the end of the session; the stage kept no routed database"
+r14-route2,Stream registers under their pins,route stage,-0.245,,0.052,0,2,,,"make signoff of commit bf0ac82 (detailed route in bounded, resumable sessions) in the r14 build: global route and repair as r14-route (repeated exactly, 0 gcells over capacity, -0.245 ns, hold +0.052 ns); route session 1 from 84,250 markers after the first pass to 3 after pass 22 and the 25th (1 h 34 min); sessions 2 and 3 stopped within 4 min on pins without access (DRT-1231: u_scrambler.work_y[2]_reg/SET_B, then u_regs.status_input_error_count[14]_reg/RESET_B), each clearing the wires of the nets on the pins found so far; session 4 went on from session 1's database with both nets cleared and ended its 25 passes at 2 markers (met1 shorts in lane 3, left to the post-route stage's route); the stage about 2 h 20 min"
 bench-r35,Block rules at frame restarts,bench,,,,,,,,"signoff run --only design,bench,coverage,mutants -j 2 on the tree of commit cb8da9d (cases marked_set_waits and scramble_after_mark added), niced beside the route stage's router on 14 threads: bench 38.89 s (2,395,150 simulated cycles, 2,310,018 before), lines 99.69% and branches 99.61%, mutants 30 of 30 and 16 of 20 in control logic, survivors 92, 96, 99, 111; 19 min 47 s"
