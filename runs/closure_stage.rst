@@ -765,7 +765,7 @@ this design (r14-route2, 14 threads) is the mechanism's first run on a real data
    * - 3, the same database, that pin's net cleared
      - stopped after 4 min, DRT-1231 on ``u_regs.status_input_error_count[14]_reg/RESET_B``
    * - 4, the same database, both nets cleared
-     - 3 markers after the first pass, 2 after the 25th (20 min); the route was accepted with 2 met1
+     - 24 markers after the first pass, 3 after the fourth, 2 after the 25th (20 min); accepted with 2 met1
        shorts in lane 3, which the post-route stage's route takes up
 
 Each stop on a pin without access named one pin only, and the session limit counts those stops, so
