@@ -22,7 +22,7 @@ $(STAMPS)/route: build/cts/$(TOP).odb FORCE
 $(STAMPS)/eco: build/route/$(TOP).odb FORCE
 	@scripts/stamp $@ flow/eco.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/route/$(TOP).odb
 $(STAMPS)/antenna: build/eco/$(TOP).odb FORCE
-	@scripts/stamp $@ flow/antenna.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/eco/$(TOP).odb build/eco/$(TOP).slow.spef build/eco/$(TOP).fast.spef
+	@scripts/stamp $@ flow/antenna.tcl flow/route_session.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/eco/$(TOP).odb build/eco/$(TOP).slow.spef build/eco/$(TOP).fast.spef
 $(STAMPS)/closure: build/antenna/$(TOP).odb FORCE
 	@scripts/stamp $@ flow/closure.tcl flow/route_session.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/antenna/$(TOP).odb
 $(STAMPS)/trim: build/closure/$(TOP).odb FORCE
