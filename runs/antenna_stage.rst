@@ -81,3 +81,10 @@ extraction at ss:
 
 The stage repairs once. The nets left break the side-area rule as in the trial, and a second round
 with its own detailed route is the next step; it was not run.
+
+The stage's detailed route now runs in the bounded, resumable sessions of the closure stage (commit
+9a21276), and the repaired database is kept with the stage's stamp. On the current RTL's layout (run
+r14-ant) the repair placed 3,194 diodes on 905 nets. Route session 1 went from 27,831 markers after the
+first pass to 4 after the 25th (about 50 min on 14 threads), and session 2 went on from its database to 0
+in 9 passes (9 min). check_antennas then reported 161 nets over the rule, and the stage's extraction
+read -0.680 ns (TNS -2.293) at ss with 216 slew and 37 capacitance pins, all left to the closure stage.

@@ -83,7 +83,15 @@ rules. `make signoff` on the current tree rebuilds every stage from the current 
 stage stopped on its own rule at 69 gcells over capacity, at the mouth of the channel between IN2 and IN3.
 With the stream registers held under their pins (commit 711d7d9, run record "Stream registers under their
 pins") the global route has no gcell over capacity and the stage's repair leaves -0.245 ns on one
-classifier endpoint (r14-c2). Its detailed route (14 threads) stood at 1,100 markers after its tenth pass, about 67 minutes in (84,403 after the first), when this was written, and nothing after it has run.
+classifier endpoint (r14-c2). The route, post-route and antenna stages have since run on that placement
+with their detailed routes in bounded, resumable sessions (runs r14-route2, r14-eco and r14-ant, run
+records "Closure stage" and "Antenna repair after detailed routing"): 2 markers left by the route stage,
+0 by the post-route stage (-1.114 ns at ss on its extraction) and 0 by the antenna stage, which leaves
+161 nets over the antenna rule, -0.680 ns (TNS -2.293 ns), hold +0.052 ns, 216 slew and 37 capacitance
+pins for the closure stage. The worst endpoints are the classifier's `power[6]` and `power[5]`, whose
+register sits on the west half of the tree, far from its logic. The closure stage's first round
+estimated +0.101 ns after its repair and was in its detailed route when this was written; the closure,
+trim, finish and GDS stages and the sign-off run on this layout have not run to the end.
 
 The design is not signed off. The whole `signoff run --record` on the current final design (trim-h,
 build/signoff/full16, 4 cores, commit 814326b) gives SIGNOFF OPEN in 2,538 s: 28 checks pass, none
