@@ -14,8 +14,12 @@ source flow/route_session.tcl
 # writes build/closure/roundN.odb; CLOSURE_START restarts at a later round from the database of the round
 # before. A round that has finished leaves the stage's stamp in roundN.done, and a rerun of the stage with
 # the same stamp starts after the last such round, so that a stage stopped by the end of a session goes on
-# from where it stood.
-set rounds 7
+# from where it stood. CLOSURE_ROUNDS (7 unless set) is the last round that the stage runs: a round's
+# route took four hours on the current RTL's layout (run r14-close1), so a layout can be finished from
+# fewer rounds, with what they leave unmet, and a later run with more rounds goes on after the last round
+# done. The Makefile keeps the number in a stamp of its own, so the rounds' markers do not depend on it.
+set rounds [expr {[info exists ::env(CLOSURE_ROUNDS)] ? $::env(CLOSURE_ROUNDS) : 7}]
+if {![string is integer -strict $rounds] || $rounds < 1} { error "closure: CLOSURE_ROUNDS is $rounds, not a round number" }
 set start [expr {[info exists ::env(CLOSURE_START)] ? $::env(CLOSURE_START) : 1}]
 set reports build/closure/reports
 file mkdir $reports
