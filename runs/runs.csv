@@ -137,5 +137,6 @@ r14-c2,Stream registers under their pins,route stage global route (scratch),-1.7
 r14-route,Stream registers under their pins,route stage (stopped),-0.245,,0.052,0,576,,,"make signoff of commit 711d7d9 in the r14 build, from r14-c2's tree: global route 0 gcells over capacity, repair -0.245 ns on one classifier endpoint, hold +0.052 ns; detailed route on 14 threads 84,403 markers after the first pass, 59,839, 55,325, 16,620, 6,806, 4,387, 3,066, 2,304, 1,839, 1,100, 748 and 576 after the twelfth (about 1 h 21 min), then stopped by the end of the session; the stage kept no routed database"
 r14-route2,Stream registers under their pins,route stage,-0.245,,0.052,0,2,,,"make signoff of commit bf0ac82 (detailed route in bounded, resumable sessions) in the r14 build: global route and repair as r14-route (repeated exactly, 0 gcells over capacity, -0.245 ns, hold +0.052 ns); route session 1 from 84,250 markers after the first pass to 3 after pass 22 and the 25th (1 h 34 min); sessions 2 and 3 stopped within 4 min on pins without access (DRT-1231: u_scrambler.work_y[2]_reg/SET_B, then u_regs.status_input_error_count[14]_reg/RESET_B), each clearing the wires of the nets on the pins found so far; session 4 went on from session 1's database with both nets cleared and ended its 25 passes at 2 markers (met1 shorts in lane 3, left to the post-route stage's route); the stage about 2 h 20 min"
 bench-r35,Block rules at frame restarts,bench,,,,,,,,"signoff run --only design,bench,coverage,mutants -j 2 on the tree of commit cb8da9d (cases marked_set_waits and scramble_after_mark added), niced beside the route stage's router on 14 threads: bench 38.89 s (2,395,150 simulated cycles, 2,310,018 before), lines 99.69% and branches 99.61%, mutants 30 of 30 and 16 of 20 in control logic, survivors 92, 96, 99, 111; 19 min 47 s"
+bench-idle,Block rules at frame restarts,bench,,,,,,,,"signoff run --only design,bench -j 6 on the tree of commit c166a52 (same RTL, bench and cases as cb8da9d) with no other run on the machine: bench 16 of 16 items pass, rtl_simulation_s 22.37 (limit 40), the bench check 29 s"
 r14-eco,Straight guides for the post-route stage,post-route stage,-1.114,-3.481,0.052,,0,,,"eco stage of make signoff (commit bf0ac82) on r14-route2: the route stage's database read -1.548 ns (TNS -31.864) with 728 slew and 141 capacitance pins on its extraction; repair to +0.003 ns estimated; 712 nets rerouted, 108 of 121 detoured nets on straight guides; route attempt 1 stopped on DRT-1231 at u_scrambler.work_y[2]_reg/SET_B (net core_rst_n_tree_1_15, the pin that also stopped the route stage's session 2), attempt 2 with that net cleared routed 7,957 markers to 0 in 33 passes; rerouted design -1.114 ns, TNS -3.481, hold +0.052 ns, 98 slew and 18 capacitance pins; the stage about 66 min"
 r14-ant,Antenna repair after detailed routing,antenna stage,-0.680,-2.293,0.052,,0,,,"antenna stage of make signoff (commit 9a21276, route in sessions) on r14-eco: 905 nets over the rule, 3,194 diodes, 905 nets rerouted; route session 1 27,831 markers after the first pass to 4 after the 25th (about 50 min, 14 threads), session 2 from its database to 0 in 9 passes (9 min); 161 antenna nets after; stage extraction -0.680 ns, TNS -2.293, hold +0.052 ns, 216 slew and 37 capacitance pins; the stage about 60 min"
