@@ -24,7 +24,7 @@ $(STAMPS)/eco: build/route/$(TOP).odb FORCE
 $(STAMPS)/antenna: build/eco/$(TOP).odb FORCE
 	@scripts/stamp $@ flow/antenna.tcl flow/route_session.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/eco/$(TOP).odb build/eco/$(TOP).slow.spef build/eco/$(TOP).fast.spef
 $(STAMPS)/closure: build/antenna/$(TOP).odb FORCE
-	@scripts/stamp $@ flow/closure.tcl flow/route_session.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/antenna/$(TOP).odb
+	@scripts/stamp $@ flow/closure.tcl flow/route_session.tcl flow/macro_guides.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/antenna/$(TOP).odb
 # the last round of the closure stage (flow/closure.tcl); its stamp holds the number alone
 CLOSURE_ROUNDS ?= 7
 export CLOSURE_ROUNDS
@@ -32,7 +32,7 @@ $(STAMPS)/closure-rounds: FORCE
 	@mkdir -p $(STAMPS); [ -f $@ ] && [ "$$(cat $@)" = "$(CLOSURE_ROUNDS)" ] || echo "$(CLOSURE_ROUNDS)" > $@
 build/closure/$(TOP).odb: $(STAMPS)/closure-rounds
 $(STAMPS)/trim: build/closure/$(TOP).odb FORCE
-	@scripts/stamp $@ flow/trim.tcl flow/route_session.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/closure/$(TOP).odb build/closure/$(TOP).slow.spef build/closure/$(TOP).fast.spef
+	@scripts/stamp $@ flow/trim.tcl flow/route_session.tcl flow/macro_guides.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/closure/$(TOP).odb build/closure/$(TOP).slow.spef build/closure/$(TOP).fast.spef
 $(STAMPS)/finish: build/trim/$(TOP).odb FORCE
 	@scripts/stamp $@ flow/finish.tcl $(SETUP) build/trim/$(TOP).odb
 $(STAMPS)/gds: build/final/$(TOP).def build/kit/.done FORCE

@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/corners.tcl
 source flow/post_route.tcl
 source flow/route_session.tcl
+source flow/macro_guides.tcl
 
 # The closure stage repairs the antenna stage's result on the parasitics of the sign-off corners: the
 # antenna nets left over, setup, hold, slew and load, then routes what changed. The antenna stage's diodes
@@ -1043,6 +1044,8 @@ if {[info exists ::env(CLOSURE_AFTER)]} {
     close $channel
     lappend macro_nets {*}$onward
     set cleared [remove_wires $macro_nets]
+    set off_macros [guide_off_macros closure [macro_shorts $reports/drc_round$round.rpt]]
+    incr cleared [llength $off_macros]
     guide_setup 2 1
     guide_macro_pin_nets $nets_file
     set guided 0
@@ -1059,7 +1062,7 @@ if {[info exists ::env(CLOSURE_AFTER)]} {
         # without -allow_congestion the new guides are marked congested, and the router refuses them (DRT-0352)
         if {$antennas > 0} { repair_antennas $diode -iterations 1 -allow_congestion }
         # the repair leaves the nets that have no wire with an empty one, which the router refuses (DRT-0310)
-        if {$cleared > 0} { remove_wires $macro_nets }
+        if {$cleared > 0} { remove_wires [concat $macro_nets $off_macros] }
         puts "closure: round $round, antenna pass 1, [expr {[llength [$block getInsts]] - $cells_before}] diodes added"
         write_db build/closure/round${round}_after1.odb
     }
@@ -1150,6 +1153,7 @@ if {[info exists ::env(CLOSURE_ROUND)]} {
     puts "closure: round $round, $locked cells locked, wires of $rerouted nets removed"
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_round$round.rpt
     puts "closure: round $round, wires of [release_failing_paths] nets on failing paths removed"
+    guide_off_macros closure
     straighten_detours closure 2 1
     guide_macro_pin_nets build/closure/round${round}_macro.nets
     # the stage routes this database in sessions of its own (flow/route_session.tcl)

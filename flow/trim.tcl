@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/corners.tcl
 source flow/post_route.tcl
 source flow/route_session.tcl
+source flow/macro_guides.tcl
 
 # The trim stage mends the last slew, load and antenna misses of the closure stage's result, cell by cell,
 # on its extracted parasitics, and routes only the nets that change.
@@ -182,6 +183,7 @@ set locked [legalize_changed $places]
 set rerouted [remove_changed_wires $pins_before]
 puts "trim: $locked cells locked, wires of $rerouted nets removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
+guide_off_macros trim
 
 # The SRAM pin stands on met3. The run's stretch nearest the pin goes on met2, which joins the gate only at
 # met3 and carries no side area there, and the rest of the run on met4, which joins the gate together with
