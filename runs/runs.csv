@@ -140,3 +140,5 @@ bench-r35,Block rules at frame restarts,bench,,,,,,,,"signoff run --only design,
 bench-idle,Block rules at frame restarts,bench,,,,,,,,"signoff run --only design,bench -j 6 on the tree of commit c166a52 (same RTL, bench and cases as cb8da9d) with no other run on the machine: bench 16 of 16 items pass, rtl_simulation_s 22.37 (limit 40), the bench check 29 s"
 r14-eco,Straight guides for the post-route stage,post-route stage,-1.114,-3.481,0.052,,0,,,"eco stage of make signoff (commit bf0ac82) on r14-route2: the route stage's database read -1.548 ns (TNS -31.864) with 728 slew and 141 capacitance pins on its extraction; repair to +0.003 ns estimated; 712 nets rerouted, 108 of 121 detoured nets on straight guides; route attempt 1 stopped on DRT-1231 at u_scrambler.work_y[2]_reg/SET_B (net core_rst_n_tree_1_15, the pin that also stopped the route stage's session 2), attempt 2 with that net cleared routed 7,957 markers to 0 in 33 passes; rerouted design -1.114 ns, TNS -3.481, hold +0.052 ns, 98 slew and 18 capacitance pins; the stage about 66 min"
 r14-ant,Antenna repair after detailed routing,antenna stage,-0.680,-2.293,0.052,,0,,,"antenna stage of make signoff (commit 9a21276, route in sessions) on r14-eco: 905 nets over the rule, 3,194 diodes, 905 nets rerouted; route session 1 27,831 markers after the first pass to 4 after the 25th (about 50 min, 14 threads), session 2 from its database to 0 in 9 passes (9 min); 161 antenna nets after; stage extraction -0.680 ns, TNS -2.293, hold +0.052 ns, 216 slew and 37 capacitance pins; the stage about 60 min"
+r14-close1,Closure stage,closure round 1,-0.360,-0.533,0.052,,17,,,"round 1 of make signoff's closure stage (commit 9a21276) on r14-ant: repair to +0.101 ns estimated, 1,173 nets rerouted; route sessions of 25 passes: 35,696 markers after pass 0 and 120 after pass 24 (session 1, about 1 h 35 min on 14 threads), then 60, 14 and 17 (sessions 2 to 4, about 2 h 35 min together); on the routed database's extraction -0.360 ns at ss, TNS -0.533, hold +0.052, 35 slew and 13 capacitance pins; 15 of the 17 markers were shorts of net5227 (wire5228 buf_16 to wire5227 buf_16, 1.2 mm) to IN2, whose global route with -allow_congestion ran 480 um over the bank on met1"
+r14-close1a,Closure stage,closure round 1 session after the route (stopped),,,,,72,,,"the session after round 1's route (commit 9a21276): 31 SRAM pin nets cleared, 16 output buffers moved, 138 diodes; its route from 5,458 markers to 72 after 20 passes of its second session, 29 of them still net5227's shorts to IN2; stopped to take commit 395dcfe, whose session after the route gives the shorted net straight guides; round 1's kept route was restamped by hand with that commit's stage stamp (its round session now also guides such nets before the route, which round 1 ran without)"
