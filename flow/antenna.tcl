@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/post_route.tcl
+source flow/macro_guides.tcl
 source flow/route_session.tcl
 set reports build/antenna/reports
 file mkdir $reports
@@ -81,6 +82,7 @@ if {[file exists build/antenna/repaired.odb] && [file exists build/antenna/repai
         set wire [[[$inst findITerm DIODE] getNet] getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+    guide_off_macros antenna
     set unrouted 0
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} { incr unrouted }

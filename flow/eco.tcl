@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/post_route.tcl
+source flow/macro_guides.tcl
 set reports build/eco/reports
 file mkdir $reports
 
@@ -73,6 +74,7 @@ set rerouted [remove_changed_wires $pins_before]
 puts "eco: $locked cells locked, wires of $rerouted nets removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 
+guide_off_macros eco
 straighten_detours eco 1 0
 write_db build/eco/guided.odb
 
