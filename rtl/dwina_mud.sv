@@ -113,6 +113,7 @@ module dwina_mud #(
     logic [1:0]  set_marked;
     logic [1:0]  set_arriving;
     logic        tap_frame_start;
+    logic        tap_set_begins;
     logic        tap_set_error;
     logic [1:0]  set_release;
     logic        tap_search_mark;
@@ -322,6 +323,7 @@ module dwina_mud #(
         .set_marked        (set_marked),
         .set_arriving      (set_arriving),
         .frame_start       (tap_frame_start),
+        .set_begins        (tap_set_begins),
         .ev_tap_error      (tap_set_error),
         .set_release       (set_release),
         .search_mark       (tap_search_mark)
@@ -439,6 +441,7 @@ module dwina_mud #(
         .set_marked           (set_marked),
         .set_arriving         (set_arriving),
         .tap_frame_start      (tap_frame_start),
+        .tap_set_begins       (tap_set_begins),
         .tap_set_error        (tap_set_error),
         .set_release          (set_release),
         .tap_search_mark      (tap_search_mark),

@@ -55,6 +55,7 @@ module mud_sequencer #(
     input  logic [1:0]  set_marked,
     input  logic [1:0]  set_arriving,
     input  logic        tap_frame_start,
+    input  logic        tap_set_begins,
     input  logic        tap_set_error,
     output logic [1:0]  set_release,
     output logic        tap_search_mark,
@@ -116,7 +117,6 @@ module mud_sequencer #(
     localparam int TAIL_GROUPS = (512 + 7 + LANES - 1) / LANES;
     localparam int WINDOW_WORDS = LANES + 15;
     localparam int TIMEOUT = 1000;
-    localparam int PAIRING_WINDOW = 512 * 20 + TIMEOUT;
     localparam int DECISION_CYCLES = 256;
     localparam int READ_DELAY = 5;
     localparam int LAUNCH_DEPTH = 39;
@@ -189,10 +189,19 @@ module mud_sequencer #(
     logic signed [1:0] lead_kept;
     logic signed [1:0] lead_next;
     logic        sample_frame;
-    logic [13:0] sample_window;
-    logic [13:0] tap_window;
-    logic        sample_recent;
-    logic        tap_recent;
+    logic        sample_counted_next;
+    logic        block_began;
+    logic        began_half;
+    logic        block_begins;
+    logic        sample_fresh;
+    logic        sample_fresh_now;
+    logic        sample_counted;
+    logic        tap_fresh;
+    logic        tap_fresh_now;
+    logic        tap_answered;
+    logic        tap_rejoin;
+    logic        sample_rejoin;
+    logic        tap_replace;
     logic [1:0]  set_old_frame;
     logic [1:0]  set_old_next;
     logic [1:0]  half_old_frame;
@@ -443,51 +452,74 @@ module mud_sequencer #(
         end
     end
 
-    // cycles left in which a frame start pairs with the other stream's latest one, with the flags for a
-    // count above zero kept in flops
+    // frame freshness, no later block or set of a stream's latest frame begun yet
+    // a block begins with its chip 0 status, and its index is read from its half a cycle later
     assign sample_frame = sample_frame_start & ~search_mark;
+    assign sample_counted_next = stream_new_frame & ~sample_frame_search;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sample_window <= '0;
-            sample_recent <= 1'b0;
-            tap_window <= '0;
-            tap_recent <= 1'b0;
+            block_began <= 1'b0;
+            began_half <= 1'b0;
         end else begin
-            if (sample_frame) begin
-                sample_window <= 14'(PAIRING_WINDOW - 1);
-                sample_recent <= 1'b1;
-            end else if (sample_recent) begin
-                sample_window <= sample_window - 14'd1;
-                sample_recent <= sample_window != 14'd1;
-            end
-            if (tap_frame_start) begin
-                tap_window <= 14'(PAIRING_WINDOW - 1);
-                tap_recent <= 1'b1;
-            end else if (tap_recent) begin
-                tap_window <= tap_window - 14'd1;
-                tap_recent <= tap_window != 14'd1;
-            end
+            block_began <= |half_beginning;
+            began_half <= half_beginning[1];
         end
     end
 
+    assign block_begins = block_began & ((began_half ? half_index1 : half_index0) != 7'd0);
+    assign sample_fresh_now = sample_fresh & ~block_begins;
+    assign tap_fresh_now = tap_fresh & ~tap_set_begins;
+
     // frame lead, the tap stream's frame against the sample stream's
-    // a frame start leads unless the other stream started one inside the window, but the end of the sample
-    // stream's search also takes a leading tap frame of any age, and the search rule clears the lead because
-    // both streams then search
-    assign lead_kept = unmarked_rule ? 2'sd0 : lead;
+    // a start on the lagging stream pairs with the leading frame however late, a start on the leading stream
+    // replaces its frame, and with neither leading a start leads unless it rejoins the latest pair
+    // the tap search clears the lead because both streams then search, and a sample search drops a leading
+    // sample frame, whose blocks are gone
+    assign lead_kept = (unmarked_rule | (search_mark & (lead == -2'sd1))) ? 2'sd0 : lead;
+
+    // a tap mark rejoins while neither latest frame has gone past index 0, and a sample mark rejoins a tap
+    // frame that answered it and is still fresh, unless the sample frame is a fresh marked block 0
+    assign tap_rejoin = (lead_kept == 2'sd0) & tap_fresh_now & sample_fresh_now;
+    assign sample_rejoin = (lead_kept == 2'sd0) & tap_fresh_now & tap_answered & ~(sample_fresh_now & ~sample_counted);
 
     always_comb begin
         if (tap_frame_start & sample_frame) begin
             lead_next = 2'sd0;
         end else if (tap_frame_start) begin
-            lead_next = sample_recent ? 2'sd0 : 2'sd1;
+            lead_next = ((lead_kept == -2'sd1) | tap_rejoin) ? 2'sd0 : 2'sd1;
         end else if (sample_frame) begin
-            lead_next = (tap_recent | (sample_frame_search & (lead_kept == 2'sd1))) ? 2'sd0 : -2'sd1;
+            lead_next = ((lead_kept == 2'sd1) | sample_rejoin) ? 2'sd0 : -2'sd1;
         end else begin
             lead_next = lead_kept;
         end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_fresh <= 1'b0;
+            sample_counted <= 1'b0;
+            tap_fresh <= 1'b0;
+            tap_answered <= 1'b0;
+        end else begin
+            if (sample_frame) begin
+                sample_fresh <= 1'b1;
+                sample_counted <= sample_counted_next;
+            end else begin
+                sample_fresh <= sample_fresh_now & ~search_mark;
+            end
+            if (tap_frame_start) begin
+                tap_fresh <= 1'b1;
+                tap_answered <= ~sample_frame & ((lead_kept == -2'sd1) | (tap_rejoin & tap_answered));
+            end else begin
+                tap_fresh <= tap_fresh_now & ~unmarked_rule;
+                tap_answered <= tap_answered & ~search_mark;
+            end
+        end
+    end
+
+    // a tap mark on the leading stream discards the sets of the frame it replaces, which no block can use
+    assign tap_replace = tap_frame_start & (lead == 2'sd1);
 
     // sets and stored blocks of an earlier frame
     assign set_old_next = ~set_arriving & ({2{tap_frame_start}} | set_old_frame);
@@ -541,10 +573,10 @@ module mud_sequencer #(
         end
     end
 
-    assign stale0 = set_full[0] & ~(current_valid & ~current_set) & set_behind0[target_source]
-                    & ~(start_block & set_match0);
-    assign stale1 = set_full[1] & ~(current_valid & current_set) & set_behind1[target_source]
-                    & ~(start_block & set_match1);
+    assign stale0 = set_full[0] & ~(current_valid & ~current_set)
+                    & (set_behind0[target_source] | (tap_replace & ~set_old_frame[0])) & ~(start_block & set_match0);
+    assign stale1 = set_full[1] & ~(current_valid & current_set)
+                    & (set_behind1[target_source] | (tap_replace & ~set_old_frame[1])) & ~(start_block & set_match1);
 
     // only the arrival of an unmarked set before the sample stream's frame mark throws out a held marked
     // set, and the arriving set is dropped with it, while a marked set arriving beside an unmarked one stays

@@ -15,6 +15,7 @@ module mud_tap_in (
     output logic [1:0]  set_marked,
     output logic [1:0]  set_arriving,
     output logic        frame_start,
+    output logic        set_begins,
     output logic        ev_tap_error,
     input  logic [1:0]  set_release,
     input  logic        search_mark
@@ -48,9 +49,11 @@ module mud_tap_in (
     logic        free_half;
     logic        any_free;
     logic        write_half;
-    logic        head_frame;
+    logic        head_begin;
+    logic        head_zero;
+    logic        begin_counted;
     logic        frame_now;
-    logic        frame_counted;
+    logic        later_now;
     logic        word_mark;
     logic        dropped;
     logic        can_take;
@@ -66,6 +69,7 @@ module mud_tap_in (
     logic [6:0]  event_index [2];
     logic        event_marked [2];
     logic        event_frame [2];
+    logic        event_later [2];
 
     logic [6:0]  set_index [2];
 
@@ -111,9 +115,11 @@ module mud_tap_in (
     assign pop = head_valid & can_take;
     assign write_word = pop & ~dropped & ~word_over;
 
-    // word 0 of a set that takes index 0 starts a frame, counted once also while it waits for a half
-    assign head_frame = head_valid & first_word & ~drop_first & (head_mark | (index_now == 7'd0));
-    assign frame_now = head_frame & ~frame_counted;
+    // word 0 of a set is counted once also while it waits for a half, and starts a frame at index 0
+    assign head_begin = head_valid & first_word & ~drop_first;
+    assign head_zero = head_mark | (index_now == 7'd0);
+    assign frame_now = head_begin & ~begin_counted & head_zero;
+    assign later_now = head_begin & ~begin_counted & ~head_zero;
 
     // a set is judged at its last word, and an unmarked one is ignored while searching
     assign set_end = pop & head_last;
@@ -132,10 +138,10 @@ module mud_tap_in (
             set_dropped <= 1'b0;
             set_half <= 1'b0;
             set_mark <= 1'b0;
-            frame_counted <= 1'b0;
+            begin_counted <= 1'b0;
         end else begin
             half_busy <= half_busy & ~set_release;
-            frame_counted <= head_frame & ~pop;
+            begin_counted <= head_begin & ~pop;
 
             if (pop && first_word) begin
                 set_dropped <= drop_first;
@@ -203,18 +209,23 @@ module mud_tap_in (
         end
     end
 
-    // frame starts take the same two cycles, so a set stored before the start is seen before it
+    // frame starts and later sets take the same two cycles, so a set stored before them is seen first
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_frame[0] <= 1'b0;
             event_frame[1] <= 1'b0;
+            event_later[0] <= 1'b0;
+            event_later[1] <= 1'b0;
         end else begin
             event_frame[0] <= frame_now;
             event_frame[1] <= event_frame[0];
+            event_later[0] <= later_now;
+            event_later[1] <= event_later[0];
         end
     end
 
     assign frame_start = event_frame[1];
+    assign set_begins = event_later[1];
 
     always_ff @(posedge clk) begin
         event_half[0] <= write_half;
