@@ -376,9 +376,6 @@ def process_block(cfg, x_words, taps, ci, cq, prev_words=None, next_words=None, 
 CONFIG_LANDING = 77
 RG_END = (5, 8)
 
-# two frame starts this close pair: one block of chips and the start limit
-PAIRING_WINDOW = CHIPS * PACE + TIMEOUT
-
 
 @dataclasses.dataclass
 class Block:
@@ -388,7 +385,6 @@ class Block:
     contiguous: bool
     serial: int
     frame: int
-    earlier: bool = False
     start: int = None
     timeout: bool = False
     next_count: int = 0
@@ -401,7 +397,7 @@ class TapSet:
     index: int
     words: list
     marked: bool
-    earlier: bool = False
+    frame: int
 
 
 @dataclasses.dataclass
@@ -411,6 +407,12 @@ class Pause:
 
 class ScheduleError(Exception):
     pass
+
+
+def count_begun(frame, now):
+    frame["begun"] += 1
+    if frame["begun"] == 2:
+        frame["second"] = now
 
 
 class Engine:
@@ -432,9 +434,13 @@ class Engine:
         self.discards = []
         self.writes = []
 
-        # the tap stream's frame against the sample stream's, -1 to +1
-        self.lead = 0
-        self.last_frame = {"sample": None, "tap": None}
+        # frames of both streams, numbered from 1 after the core reset, and the tap frame that leads
+        self.partner = {}
+        self.tap_leading = None
+        self.sample_frames = {}
+        self.tap_frames = {}
+        self.tap_frame = 0
+        self.takeovers = []
 
         # sample side
         self.searching = True
@@ -465,56 +471,106 @@ class Engine:
         self.started_frame = None
         self.frame_init = None
 
-    # frames, counted from the sample stream's current one
+    # frames and their pairing
 
     def set_frame(self, taps):
-        return self.lead - int(taps.earlier)
+        """sample frame of a set, or None for a tap frame that pairs with none"""
+        if taps.frame in self.partner:
+            return self.partner[taps.frame]
+        if taps.frame == self.tap_leading:
+            return self.frame + 1
+        return None
 
-    def block_frame(self, block):
-        return -int(block.earlier)
+    def sample_partner(self, frame):
+        return next((t for t, s in self.partner.items() if s == frame), None)
+
+    def lead(self):
+        """the tap stream's frame against the sample stream's, -1 to +1"""
+        if self.tap_leading is not None:
+            return 1
+        if self.frame and self.sample_partner(self.frame) is None:
+            return -1
+        return 0
 
     def target(self):
         """frame and index of the next block to start"""
         if self.queue:
-            return self.block_frame(self.queue[0]), self.queue[0].index
+            return self.queue[0].frame, self.queue[0].index
         if self.searching or self.wrapped:
-            return 1, 0
-        return 0, self.index
+            return self.frame + 1, 0
+        return self.frame, self.index
 
     def pairs(self, taps, block):
-        return self.set_frame(taps) == self.block_frame(block) and taps.index == block.index
+        return self.set_frame(taps) == block.frame and taps.index == block.index
 
     def drop_stale_sets(self, now):
         target = self.target()
         for s in list(self.held):
-            if (self.set_frame(s), s.index) < target:
+            frame = self.set_frame(s)
+            if frame is None or (frame, s.index) < target:
                 self.held.remove(s)
                 self.tap_errors += 1
                 self.log.append((now, "tap set %d stale, discarded" % s.index))
 
-    def pair_frames(self, stream, now, ends_search=False):
-        """a frame start pairs with the other stream's latest one within the window, else it leads"""
-        other = self.last_frame["tap" if stream == "sample" else "sample"]
-        if other is not None:
-            self.margins.append((None, "frame starts against the pairing window", abs(now - other - PAIRING_WINDOW)))
-        self.frame_starts.append((stream, now, self.lead, bool(self.held or self.queue), ends_search))
-        self.last_frame[stream] = now
-        if other is not None and now - other < PAIRING_WINDOW:
-            return 0
-        return 1 if stream == "tap" else -1
+    def corrects_wrap(self, frames, marked):
+        """a mark on the second block or set of a frame that its own stream started by an index wrap"""
+        if not frames or not marked:
+            return None
+        previous = frames[max(frames)]
+        if previous["marked"] or previous["begun"] != 1:
+            return None
+        return previous
 
-    def sample_frame_start(self, now, ends_search):
-        lead = self.pair_frames("sample", now, ends_search)
-        self.lead = 0 if ends_search and self.lead == 1 else lead
+    def sample_frame_start(self, now, ends_search, marked):
+        previous = self.corrects_wrap(self.sample_frames, marked)
+        self.frame_starts.append(("sample", now, self.lead(), bool(self.held or self.queue), ends_search))
         self.frame += 1
+        self.sample_frames[self.frame] = {"start": now, "marked": marked, "begun": 1, "second": None,
+                                          "started": None}
+        latest = self.tap_frames.get(self.tap_frame)
+        if self.tap_leading is not None:
+            self.partner[self.tap_leading] = self.frame
+            self.tap_leading = None
+            self.log.append((now, "sample frame %d pairs with the leading tap frame" % self.frame))
+        elif latest is not None and self.tap_frame in self.partner and \
+                (latest["start"] == now or (previous is not None and self.partner[self.tap_frame] == self.frame - 1)):
+            self.partner[self.tap_frame] = self.frame
+            self.log.append((now, "sample frame %d takes over tap frame %d" % (self.frame, self.tap_frame)))
+        else:
+            self.log.append((now, "sample frame %d leads" % self.frame))
         self.wrapped = False
-        for block in self.queue:
-            block.earlier = True
 
-    def tap_frame_start(self, now):
-        self.lead = self.pair_frames("tap", now)
-        for s in self.held:
-            s.earlier = True
+    def tap_frame_start(self, now, marked):
+        previous = self.corrects_wrap(self.tap_frames, marked)
+        self.frame_starts.append(("tap", now, self.lead(), bool(self.held or self.queue), False))
+        self.tap_frame += 1
+        self.tap_frames[self.tap_frame] = {"start": now, "marked": marked, "begun": 1, "second": None}
+        owner = self.sample_partner(self.frame)
+        frame = self.sample_frames.get(self.frame)
+        self.tap_leading = None
+        if self.searching or frame is None:
+            self.tap_leading = self.tap_frame
+        elif owner is None:
+            self.partner[self.tap_frame] = self.frame
+        elif frame["start"] == now or (previous is not None and owner == self.tap_frame - 1):
+            owner = self.take_over(owner, now)
+        else:
+            self.takeovers.append((now, self.frame))
+            if frame["started"] is None and frame["second"] is None:
+                owner = self.take_over(owner, now)
+            else:
+                self.tap_leading = self.tap_frame
+        if self.tap_leading is not None:
+            self.log.append((now, "tap frame %d leads" % self.tap_frame))
+        elif owner is None:
+            self.log.append((now, "tap frame %d pairs with sample frame %d" % (self.tap_frame, self.frame)))
+
+    def take_over(self, owner, now):
+        del self.partner[owner]
+        self.partner[self.tap_frame] = self.frame
+        self.log.append((now, "tap frame %d takes over sample frame %d from tap frame %d"
+                         % (self.tap_frame, self.frame, owner)))
+        return owner
 
     # sample stream
 
@@ -527,13 +583,13 @@ class Engine:
             self.dropping = False
             self.index = 0
             self.follows_kept = False
-            self.begin_block(now, True)
+            self.begin_block(now, True, True)
         elif self.dropping:
             if user:
                 self.dropping = False
                 self.index = 0
                 self.follows_kept = False
-                self.begin_block(now)
+                self.begin_block(now, True)
             else:
                 if last:
                     self.dropping = False
@@ -544,12 +600,12 @@ class Engine:
             self.discard_fill(now, True)
             self.index = 0
             self.follows_kept = False
-            self.begin_block(now)
+            self.begin_block(now, True)
         elif user:
             self.index = 0
-            self.begin_block(now)
+            self.begin_block(now, True)
         elif not self.fill:
-            self.begin_block(now)
+            self.begin_block(now, False)
 
         self.fill.append(data)
         self.stored.append(now)
@@ -577,14 +633,16 @@ class Engine:
         self.index = (self.index + 1) % FRAME_BLOCKS
         self.wrapped = self.index == 0
 
-    def begin_block(self, now, ends_search=False):
+    def begin_block(self, now, marked, ends_search=False):
         self.serial += 1
         self.fill = []
         if len(self.queue) + (1 if now < self.busy_until else 0) >= 2:
             raise ScheduleError("chip at %d needs a half that is still in use" % now)
         if self.index == 0:
-            self.sample_frame_start(now, ends_search)
+            self.sample_frame_start(now, ends_search, marked)
             self.drop_stale_sets(now)
+        else:
+            count_begun(self.sample_frames[self.frame], now)
 
     def discard_fill(self, now, mark):
         """a short or cut block; if the block in progress still reads its next edge from it, the next block
@@ -614,11 +672,14 @@ class Engine:
         index = self.tap_index
         self.tap_index = (self.tap_index + 1) % FRAME_BLOCKS
         if index == 0:
-            self.tap_frame_start(now)
+            self.tap_frame_start(now, marked)
             self.drop_stale_sets(now)
+        else:
+            count_begun(self.tap_frames[self.tap_frame], now)
         if len(self.held) + (1 if self.current is not None else 0) >= 2:
             raise ScheduleError("tap set at %d finds no free half" % now)
         self.set_index_now = index
+        self.set_frame_now = self.tap_frame
         return True
 
     def tap_set(self, now, words):
@@ -636,11 +697,11 @@ class Engine:
                 self.tap_errors += 1
             self.tap_searching = True
             # both streams search, so neither leads, as after a core reset
-            self.lead = 0
+            self.tap_leading = None
             self.set_purges.append(now)
             self.log.append((now, "unmarked set before the sample frame mark, held marked set discarded"))
             return
-        self.held.append(TapSet(index, [w[0] for w in words], marked))
+        self.held.append(TapSet(index, [w[0] for w in words], marked, self.set_frame_now))
         self.log.append((now, "tap set %d stored" % index))
         self.drop_stale_sets(now)
 
@@ -689,7 +750,7 @@ class Engine:
             taps = self.current
             self.tap_errors += 1
             self.log.append((now, "block %d has no tap set, reuses set %d" % (block.index, taps.index)))
-        elif block.earlier:
+        elif block.frame < self.frame:
             # a block of an earlier frame goes alone, and the newer frame's blocks go on
             self.tap_errors += 1
             self.log.append((now, "block %d of an earlier frame has no tap set and none before it, discarded"
@@ -709,6 +770,10 @@ class Engine:
             self.processed_serial = None
             self.drop_stale_sets(now)
             return
+
+        frame = self.sample_frames[block.frame]
+        if frame["started"] is None:
+            frame["started"] = now
 
         # the first block started in a frame loads the code from its own copy of SCRAMBLE_INIT
         cfg = self.config_at(now)
@@ -739,8 +804,8 @@ class Engine:
 
     def run(self, samples, taps, tap_start, writes=()):
         """samples: chips (data, last, user) and Pause lines; taps: words (data, last, user); tap_start:
-        per set, chip handshakes before it; writes: (line, address, data), made when the sample stream
-        reaches that line"""
+        per set, chip handshakes before it, and in bits 31:16 the cycles after that handshake; writes: (line,
+        address, data), made when the sample stream reaches that line"""
         self.blocks_started = []
         self.blocks_discarded = []
         sets = []
@@ -774,9 +839,9 @@ class Engine:
                 self.writes.append((reached, address, data))
                 self.log.append((reached, "register 0x%03x written with 0x%08x" % (address, data)))
 
-            # tap sets one after the other, each once its chip count is reached
+            # tap sets one after the other, each once its chip count is reached and its delay has passed
             if set_begin is None and set_number < len(sets):
-                need = tap_start[set_number]
+                need = tap_start[set_number] & 0xFFFF
                 due = None
                 if need == 0:
                     due = 0
@@ -785,7 +850,7 @@ class Engine:
                 elif done is not None:
                     due = done
                 if due is not None:
-                    set_begin = max(due, set_ready)
+                    set_begin = max(due + (tap_start[set_number] >> 16), set_ready)
             if set_begin is not None and set_taken is None and set_begin <= now:
                 set_taken = self.tap_begin(set_begin, sets[set_number])
                 continue
@@ -896,6 +961,13 @@ class Engine:
                 first = (lead, stored) if i < j else (other_lead, other_stored)
                 if first != (0, False):
                     self.margins.append((None, "frame starts of both streams", abs(time - other_time)))
+
+        # a tap frame start takes over a paired sample frame only before its first block starts or its second begins
+        for time, frame in self.takeovers:
+            for event in (self.sample_frames[frame]["started"], self.sample_frames[frame]["second"]):
+                if event is not None:
+                    self.margins.append((None, "tap frame start against the sample frame's progress",
+                                         abs(time - event)))
 
     def thin_margins(self):
         return [m for m in self.margins if m[2] < self.margin]

@@ -71,6 +71,8 @@ class BlockPlan:
     points: dict = dataclasses.field(default_factory=dict)
     init: int = None
     pauses: list = dataclasses.field(default_factory=list)
+    pauses_at: dict = dataclasses.field(default_factory=dict)
+    channel: int = None
 
 
 def symbols(rng, plan):
@@ -113,7 +115,7 @@ class Case:
 def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, snr_db=24.0,
           rotation=20.0, trailing=0, junk_taps=False, tap_cfg=None):
     """blocks: BlockPlans in stream order; sets: (block index for the channel, kind or word count, marked,
-    tap_start);
+    tap_start, with the cycles after the chip handshake in bits 31:16);
     tap_cfg: the register values that the taps are scaled for, by default those of the case"""
     cfg = mud.Config()
     for address, data in writes:
@@ -126,7 +128,10 @@ def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, s
     pauses = {}
     for plan in blocks:
         init = plan.init if plan.init is not None else cfg.scramble_init
-        pauses[sum(len(f) for f in stream)] = plan.pauses
+        first = sum(len(f) for f in stream)
+        pauses[first] = list(plan.pauses)
+        for chip, cycles in plan.pauses_at.items():
+            pauses.setdefault(first + chip - plan.skip, []).append(cycles)
         s = symbols(rng, plan)
         y = chips(init, plan, s)
         length = plan.length
@@ -142,7 +147,7 @@ def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, s
             f[-1][0] = 1
         stream.append(y)
         flags.extend(f)
-        channel_of.extend([plan.index] * length)
+        channel_of.extend([plan.index if plan.channel is None else plan.channel] * length)
     if trailing:
         plan = BlockPlan(blocks[-1].index + 1, blocks[-1].codes)
         init = blocks[-1].init if blocks[-1].init is not None else cfg.scramble_init
@@ -682,20 +687,14 @@ def case_edge_discarded(rng):
                  "is never sent, so block 3 starts at its 1,000-cycle limit with the set of block 1 (one tap "
                  "error) and 16 chips of block 4 as the next edge. Block 4 ends with tlast on chip 69 (one input "
                  "error) and is discarded after that start, in the other half. The marked block 0 of a new frame "
-                 "follows, with its marked set sent 170 chips into block 3. The marked chip 0 is taken into the "
-                 "boundary register fewer than 11,240 cycles after the tap frame start, so the two frame starts "
-                 "pair, and it waits there until RG of block 3 ends, after that window has closed. The frame start "
-                 "is counted once, so block 0 is processed with its own set.",
+                 "follows, with its marked set sent 170 chips into block 3, whose tap frame start leads. The marked "
+                 "chip 0 is taken into the boundary register and waits there until RG of block 3 ends. Its frame "
+                 "start pairs with the leading tap frame and is counted once, so block 0 is processed with its own "
+                 "set.",
                  blocks, sets, rng, trailing=32)
     engine = run(case)
     if sum("held until" in text for _, text in engine.log) != 2:
         raise SystemExit("edge_discarded: the block after each short block is not held")
-
-    # the pairing window of the tap mark must end while the marked chip still waits
-    tap_mark = [time for stream, time, _, _, _ in engine.frame_starts if stream == "tap"][-1]
-    in_progress = engine.blocks_started[2][0]
-    if tap_mark + mud.PAIRING_WINDOW + engine.margin > in_progress.start + RG_END_CYCLES:
-        raise SystemExit("edge_discarded: the marked chip 0 stops waiting within the pairing window of the tap mark")
     return case
 
 
@@ -744,11 +743,11 @@ def case_realign_spurious_tlast(rng):
                  "discarded at the spurious tlast (one tap error). The sample index now runs one ahead of the "
                  "source, and block 74 of the source takes index 0 and starts a sample frame one block early. "
                  "Its set 74 belongs to an earlier frame and is discarded when it completes (one tap error). "
-                 "The marked set of the next frame starts 30 chips before the marked block 0, fewer than 11,240 "
-                 "cycles after that sample frame start, so the two pair, and the sample frame mark pairs with the "
-                 "tap mark in turn. Block 74 of the source, now of an earlier frame than the sample stream's, has no "
-                 "set of its own and starts at its 1,000-cycle limit with set 72 (one tap error). Blocks 0 and 1 of "
-                 "the next frame are processed with their own sets. The taps rotate 22 degrees a block, so sets 0, "
+                 "The marked set of the next frame starts 30 chips before the marked block 0 and pairs with that "
+                 "sample frame, which no mark started. The sample frame mark comes on the second block of that "
+                 "frame, so it takes the tap frame over. Block 74 of the source, now of an earlier frame than the "
+                 "sample stream's, has no set of its own and starts at its 1,000-cycle limit with set 72 (one tap "
+                 "error). Blocks 0 and 1 of the next frame are processed with their own sets. The taps rotate 22 degrees a block, so sets 0, "
                  "72 and 74 all differ.",
                  blocks, sets, rng, rotation=22.0, trailing=32)
 
@@ -794,15 +793,16 @@ def case_marked_set_waits(rng):
     case = build("marked_set_waits",
                  "The stream begins with the last 100 chips of a frame, dropped while the sample stream searches. "
                  "Meanwhile the marked set of block 0 completes, and the sample frame mark that ends the search "
-                 "pairs with it. Block 0 is followed at once by block 0 of a new frame, more than 11,240 cycles "
-                 "after the tap mark, so the sample stream leads, and block 0 of the first frame starts 15 chips "
-                 "into the new one with its own set, which then stays in one tap half as the set last used. A "
-                 "marked set computed for another channel starts 50 chips into the new frame, pairs with its sample "
-                 "frame start and is stored in the other half. A second marked set follows 50 chips later and finds "
-                 "both halves held, so its word 0 waits in the boundary register. Its frame start counts at the "
-                 "handshake of word 0 and pairs with the same sample frame start, so the held set belongs to an "
-                 "earlier frame than the next block and is discarded in that cycle (one tap error), which frees its "
-                 "half for the waiting set. Block 0 of the new frame is processed with the second marked set.",
+                 "pairs with it. Block 0 is followed at once by block 0 of a new frame, whose frame start leads, "
+                 "because a mark started the frame that the tap frame is paired with. Block 0 of the first frame "
+                 "starts 15 chips into the new one with its own set, which then stays in one tap half as the set "
+                 "last used. A marked set computed for another channel starts 50 chips into the new frame, pairs "
+                 "with its sample frame start and is stored in the other half. A second marked set follows 50 "
+                 "chips later and finds both halves held, so its word 0 waits in the boundary register. Its frame "
+                 "start counts at the handshake of word 0 and takes the same sample frame over, whose block 0 has "
+                 "not started, so the held set pairs with no frame and is discarded in that cycle (one tap error), "
+                 "which frees its half for the waiting set. Block 0 of the new frame is processed with the second "
+                 "marked set.",
                  blocks, sets, rng, trailing=32)
     engine = run(case)
     if not any("stale" in text for _, text in engine.log):
@@ -846,13 +846,76 @@ def case_scramble_after_mark(rng):
     return case
 
 
+NEW_FRAME = 2 * mud.CHIPS
+
+
+def two_frames(rng, name, scenario, start_zero, used, pauses=(), pauses_at=None):
+    """blocks 0 and 1 of a frame with their sets 100 chips in, then blocks 0 to 2 of a new frame from chip
+    NEW_FRAME, whose marked set 0 starts at start_zero and sets 1 and 2 100 chips into their blocks. The new
+    frame's channel moves on, so that none of its sets equals one of the frame before. The case is refused
+    unless the new frame's blocks take the sets used."""
+    blocks = standard_blocks(rng, 2)
+    sets = [(b, "normal", b == 0, mud.CHIPS * b + 100) for b in range(2)]
+    blocks += [BlockPlan(b, mixed_codes(rng, 10), mark=(b == 0), channel=b + 2) for b in range(3)]
+    sets += [(2, "normal", True, start_zero)]
+    sets += [(b + 2, "normal", False, NEW_FRAME + mud.CHIPS * b + 100) for b in (1, 2)]
+    blocks[2].pauses = list(pauses)
+    blocks[2].pauses_at = pauses_at or {}
+    case = build(name, scenario, blocks, sets, rng, trailing=32)
+
+    engine = run(case)
+    taken = [set_index for _, set_index, _, _ in engine.blocks_started][2:]
+    tap_frames = [time for stream, time, _, _, _ in engine.frame_starts if stream == "tap"]
+    if taken != used or len(tap_frames) != 2 or engine.block_count != 5:
+        raise SystemExit("%s: blocks of the new frame take sets %s" % (name, taken))
+    return case
+
+
+def case_late_set_zero(rng):
+    return two_frames(rng, "late_set_zero",
+                      "Blocks 0 and 1 of a frame with their sets, followed at once by a new frame of three blocks. "
+                      "The new frame's marked set 0 starts 1,000 chips (20,000 cycles) after chip 0 of its block "
+                      "0, after that block has started at its 1,000-cycle limit with the set of block 1 (one tap "
+                      "error) and ended. The tap frame start pairs with the sample frame that the marked block 0 "
+                      "started, however late it comes, so set 0 is a late set and is discarded when it completes "
+                      "(one tap error). Set 1 follows it at once, set 2 comes 100 chips into its block, and blocks "
+                      "1 and 2 are processed with their own sets.",
+                      NEW_FRAME + 1000, [1, 1, 2])
+
+
+def case_paused_block_zero(rng):
+    return two_frames(rng, "paused_block_zero",
+                      "Blocks 0 and 1 of a frame with their sets, followed at once by a new frame of three blocks. "
+                      "The new frame's marked block 0 pauses for 2,000 cycles after its chip 100, and its marked "
+                      "set 0 starts after its chip 480, about 11,580 cycles after its chip 0. The set completes "
+                      "before the block, so block 0 is processed with it, however long after the sample frame "
+                      "start the tap frame start comes. Blocks 1 and 2 follow with their sets 100 chips into each.",
+                      NEW_FRAME + 481, [0, 1, 2], pauses_at={101: 2000})
+
+
+SET_PAUSE = 13500
+SET_PAUSE_DELAY = 1500
+
+
+def case_set_zero_in_pause(rng):
+    return two_frames(rng, "set_zero_in_pause",
+                      "Blocks 0 and 1 of a frame with their sets, after which the sample stream pauses for {:,} "
+                      "cycles, so block 1 starts at its 1,000-cycle limit. The next frame's marked set 0 starts "
+                      "{:,} cycles after the last chip of block 1, once block 1 has started. The tap frame leads, "
+                      "because the sample frame is paired and has started blocks. The marked block 0 follows the "
+                      "pause, {:,} cycles after the tap frame start, and its frame start pairs with the leading tap "
+                      "frame. Blocks 0, 1 and 2 are processed with their own sets, sets 1 and 2 coming 100 chips "
+                      "into their blocks.".format(SET_PAUSE, SET_PAUSE_DELAY, SET_PAUSE - SET_PAUSE_DELAY),
+                      SET_PAUSE_DELAY << 16 | NEW_FRAME, [0, 1, 2], pauses=[SET_PAUSE])
+
+
 CASES = [case_workload, case_r4, case_override, case_last_symbol, case_taps_missing, case_taps_skipped,
          case_taps_short, case_taps_long, case_taps_late, case_framing, case_last_block, case_frame_search,
          case_saturation, case_classifier_peak, case_marked_second, case_frame_end, case_restart_short_set,
          case_restart_long_set, case_restart_short_block, case_restart_mid_block, case_restart_late_set,
          case_frame_end_late, case_restart_first_block, case_marked_twice, case_edge_discarded, case_scramble_frame, case_edge_pause,
          case_realign_spurious_tlast, case_realign_reset, case_same_cycle_lead, case_marked_set_waits,
-         case_scramble_after_mark]
+         case_scramble_after_mark, case_late_set_zero, case_paused_block_zero, case_set_zero_in_pause]
 
 
 # files
@@ -899,9 +962,9 @@ def readme(cases):
              "pace from its end",
              "   * - ``taps.hex``", "     - 9", "     - one tap word {2'b0, tuser[0], tlast, tdata[31:0]}",
              "   * - ``tap_start.hex``", "     - 8",
-             "     - for each tap set (the words up to and including one with ``tlast``), the number of chip "
-             "handshakes after which the testbench starts sending it. Its words then follow back to back, once "
-             "the previous set has ended",
+             "     - for each tap set (the words up to and including one with ``tlast``), {cycles[15:0], "
+             "chips[15:0]}: the testbench starts sending it that many cycles after the handshake of that many "
+             "chips. Its words then follow back to back, once the previous set has ended",
              "   * - ``expect.hex``", "     - 10", "     - one output word {1'b0, tlast, tuser[5:0], tdata[31:0]}",
              "   * - ``meta.hex``", "     - 8",
              "     - eight lines, in order the sample lines, tap words, tap sets, expected words, register writes, and "

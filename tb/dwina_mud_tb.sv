@@ -534,6 +534,7 @@ module dwina_mud_tb;
   longint in_last_cycle [0:MAX_BLOCKS-1];
   int     in_last_chip [0:MAX_BLOCKS-1];
   longint in_chip_cycle [0:MAX_CHIPS-1];
+  longint handshake_cycle [0:MAX_CHIPS-1];
   longint last_chip_cycle = 0;
   int     play_first_chip;
   int     play_chips;
@@ -610,6 +611,7 @@ module dwina_mud_tb;
         step();
         if (accepted) begin
           in_chip_cycle[i] = cycle;
+          handshake_cycle[chips_sent] = cycle;
           last_chip_cycle = cycle;
           if (chip_mem[i][32] && in_blocks < MAX_BLOCKS) begin
             in_last_cycle[in_blocks] = cycle;
@@ -634,7 +636,7 @@ module dwina_mud_tb;
     end
   end
 
-  // each set after its tap_start chips, back to back
+  // each set after its tap_start chips and cycles, back to back
   // ahead: sets from chip 16 on, so two wait before block 0 starts
   localparam int TAPS_AHEAD_CHIPS = 16;
   bit taps_ahead = 1'b0;
@@ -646,15 +648,20 @@ module dwina_mud_tb;
     bit accepted;
     int refused_in_row;
     int start_chip;
+    longint due;
     forever begin
       wait (plays_started != tap_plays_done);
       set = play_first_set;
       while (set < play_first_set + play_sets && !traffic_abort) begin
-        start_chip = int'(tap_start_mem[set]);
+        start_chip = int'(tap_start_mem[set][15:0]);
         if (taps_ahead && start_chip > TAPS_AHEAD_CHIPS) start_chip = TAPS_AHEAD_CHIPS;
         if (chips_sent < start_chip && !samples_done && !traffic_abort) begin
           wait (chips_sent >= start_chip || samples_done || traffic_abort);
           step();
+        end
+        if (tap_start_mem[set][31:16] != 0 && start_chip > 0 && chips_sent >= start_chip) begin
+          due = handshake_cycle[start_chip - 1] + 1 + longint'(tap_start_mem[set][31:16]);
+          if (cycle < due) skip(due - cycle);
         end
         i = set_first[set];
         refused_in_row = 0;
@@ -1553,7 +1560,8 @@ module dwina_mud_tb;
         run_framing();
         plan = '{"frame_search", "marked_second", "scramble_frame", "scramble_after_mark"};
         restarts = '{"restart_short_set", "restart_long_set", "restart_short_block", "restart_mid_block",
-                     "restart_first_block", "marked_twice", "realign_spurious_tlast"};
+                     "restart_first_block", "marked_twice", "realign_spurious_tlast", "late_set_zero",
+                     "paused_block_zero", "set_zero_in_pause"};
         measure = 1'b0;
       end
       "backpressure": run_backpressure();
