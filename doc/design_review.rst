@@ -7,7 +7,9 @@ also from the plan, rows R18 to R22 in a review of the widened floorplan, rows R
 rail stacks of the grid, which was given only the requirements, the specification and the change, rows R27 to R31
 from cases worked through the block rules and the RTL after the RTL freeze, rows R32 to R37 in a review of
 their repair, which was given only the requirements, the specification and the repaired rules, row R38 while
-its test cases were written, and rows R39 to R41 when the documents were read against the RTL after it. A testbench run is named
+its test cases were written, rows R39 to R41 when the documents were read against the RTL after it, and
+rows R42 to R44 from legal input whose two frame marks lie further apart than the pairing rules then
+allowed. A testbench run is named
 by its plusargs, and the flow stage or check that covers a row is named where no simulation does.
 
 .. list-table::
@@ -277,9 +279,9 @@ by its plusargs, and the flow stage or check that covers a row is named where no
        one frame more than the other: a core reset released between the two marks of a frame boundary,
        or one spurious ``tlast`` on either stream, and no block pairs with its own set until ``rst_n``.
      - serious
-     - A frame start pairs with the other stream's latest frame start within 11,240 cycles (one block at
-       real time and the start limit), and the end of the sample stream's search pairs with an unpaired
-       tap frame of any age.
+     - A tap frame start while the sample stream searches leads, and the frame start that ends the search
+       pairs with it. A marked frame start on the second block or set of a frame that its own stream
+       started without a mark takes over that frame's partner.
      - ``+test=framing`` (realign_spurious_tlast), ``+test=resets`` (realign_reset)
    * - R33
      - A marked block followed at once by another marked block after a core reset: the first has no set
@@ -291,7 +293,7 @@ by its plusargs, and the flow stage or check that covers a row is named where no
      - Frame marks on both streams in the same cycle while the tap stream leads give a result that depends
        on their order, against the interface.
      - minor
-     - Frame starts in the same cycle pair (the window of R32).
+     - Frame starts of the two streams in the same cycle pair with each other.
      - ``+test=framing`` (same_cycle_lead)
    * - R35
      - The moment at which a frame start counts was not stated, and a marked set whose word 0 waits for a
@@ -320,8 +322,8 @@ by its plusargs, and the flow stage or check that covers a row is named where no
        marked block 0 that follows reuses set 73.
      - minor
      - None: one frame's block 0 uses the previous set and counts one tap error more, and the frame's
-       later blocks pair with their own sets. The interface's row on marks fewer than 11,240 cycles
-       apart names the case.
+       later blocks pair with their own sets. The interface's row on the marks of one frame boundary names
+       the case.
      - the model (a variant of realign_spurious_tlast, not kept as a case)
    * - R39
      - A spurious frame mark on one tap set makes the tap stream lead. Its sets are neither used nor
@@ -347,3 +349,29 @@ by its plusargs, and the flow stage or check that covers a row is named where no
      - None: the index is counted and not sent, so the block cannot tell the set from its own. The
        specification states it.
      - the model (a variant of taps_skipped, not kept as a case)
+   * - R42
+     - The marked set of block 0 completes after block 0 has started at its limit, more than 11,240
+       cycles after the sample frame mark. A frame start that paired only within that window leaves the
+       tap frame leading, so the set is neither used nor discarded, ``s_axis_tap_tready`` is held low
+       with the set last used in the other half, and the frame's later blocks reuse the old set until the
+       next sample frame start.
+     - serious
+     - Frames pair in the order in which they start, however far apart in time. The tap frame pairs with
+       the unpaired sample frame, the set is discarded as late, and the later sets pair with their
+       blocks.
+     - ``+test=framing`` (late_set_zero)
+   * - R43
+     - Block 0 pauses, or the sample stream runs slower than real time, so that word 0 of the marked set
+       comes more than 11,240 cycles after chip 0 of block 0. The set is stored before the block starts
+       but is not used, and every block of the frame reuses the previous set.
+     - serious
+     - As R42. A set stored when its block starts is used by it.
+     - ``+test=framing`` (paused_block_zero)
+   * - R44
+     - The marked set arrives during a pause of the sample stream, more than 11,240 cycles before the
+       sample frame mark. The sample frame start then leads as well, and every set of the new tap frame
+       is taken as one of an earlier frame and discarded.
+     - serious
+     - As R42. A leading tap frame pairs with the sample stream's next frame start, however late it
+       comes.
+     - ``+test=framing`` (set_zero_in_pause)

@@ -188,11 +188,13 @@ order when room appears. A short set held there is counted when it is written.
 ``s_axis_tap_tready`` is low while the core is in reset, with the same bound, and while both halves of
 the tap buffer are occupied. A half is freed when its set is discarded (Dwina-MUD specification,
 section Start of a block), and a set that a block uses is kept until a later block starts with a set
-of its own, for a block whose set is missing. A set of a tap frame that leads the sample stream is
-neither used nor discarded as stale until the sample stream's next frame start or the next tap mark,
-which counts also on word 0 of a set that waits for a half. With the set last used in the other half, a
-spurious mark on one tap set therefore holds ``tready`` low until one of these, which can be up to a
-frame later.
+of its own, for a block whose set is missing. A set of the sample stream's current frame or an earlier
+one is used or discarded no later than the start of its own block or of any block after it, however
+late the set or its frame mark comes (Dwina-MUD specification, section Indices and pairing). A set of a
+tap frame that leads the sample stream waits for the sample stream's next frame start, or is discarded
+when the next tap mark replaces its frame, which counts also on word 0 of a set that waits for a half.
+With the set last used in the other half, a spurious mark on one tap set therefore holds ``tready`` low
+until one of these, which can be up to a frame later.
 
 ``m_axis_symbol_tready`` may be low in any cycle. The block holds up to 32 words in its output FIFO,
 and a stall that fills it holds the second pass of the block in progress. No word is lost. While the
@@ -425,14 +427,16 @@ starts each stream after a core reset, are those of the Dwina-MUD specification 
      - The block is discarded and the sample stream searches for a frame mark again, unless the block
        belongs to an earlier frame than the sample stream's latest.
      - TAP_ERROR_COUNT
-   * - Set completed after its block started (late set), or of an earlier frame than the next block to
-       start, or of its frame with a lower index
-     - The set is discarded.
+   * - Set completed after its block started (late set, also a marked set that completes after block 0
+       has started, however long after the sample frame mark), of an earlier frame than the next block
+       to start, or of its frame with a lower index
+     - The set is discarded. The later sets of its frame pair with their blocks.
      - TAP_ERROR_COUNT
    * - Frame mark on a set while the tap stream leads by a frame that no sample frame start has paired
-       (such as a second marked set before the sample stream's mark)
-     - The sets of the replaced frame belong to the sample stream's latest frame and are judged as in
-       the row above, so all of them are discarded while the sample stream searches.
+       (such as a second marked set before the sample stream's mark), or while the sample stream's
+       latest frame has started no block and begun none after block 0 (a second marked set for the same
+       block 0)
+     - The sets of the earlier tap frame pair with no block and are discarded.
      - TAP_ERROR_COUNT, for each set discarded
    * - Sets while the tap stream searches for its frame mark (after a core reset, or after the discard
        of a marked set in the row below)
@@ -465,12 +469,14 @@ Where two requests meet on one register or resource, the outcome is as follows.
    * - Read of a count or other status register in the cycle a snapshot lands
      - The read returns the whole old value or the whole new value, and either order is allowed. All
        status registers of one snapshot change on the same ``pclk`` edge.
-   * - Frame marks on both streams in the same cycle or fewer than 11,240 cycles apart
-     - The two frames pair in either order, so the marked set pairs with block 0 (Dwina-MUD
-       specification, section Indices and pairing). When a short block 0 of the sample stream ends
-       between the two marks, as after a spurious ``tlast`` in block 74, the set pairs with that block's
-       frame and is discarded when that block ends, and the marked block 0 uses the set last used. The
-       discarded set and the missing set of block 0 each count one tap error.
+   * - Frame marks of one frame boundary on both streams, in the same cycle or in either order any
+       number of cycles apart
+     - The two frames pair, so the marked set is used by block 0 if it is stored when block 0 starts,
+       and is otherwise a late set (Dwina-MUD specification, section Indices and pairing). When a short
+       block 0 of the sample stream ends between the two marks, as after a spurious ``tlast`` in block
+       74, the set pairs with that block's frame and is discarded when that block ends, and the marked
+       block 0 uses the set last used. The discarded set and the missing set of block 0 each count one
+       tap error.
    * - Tap set completed in the cycle its block starts
      - The set is late (Dwina-MUD specification, section Start of a block).
    * - Output stall while the next block waits for its successor's chips

@@ -433,14 +433,31 @@ next mark. A short or long set takes an index like any other, so later sets stay
 overrun of a long block takes no index.
 
 Each block or set that takes index 0 starts a frame of its stream, at the handshake of the block's chip 0
-or of the set's word 0, whether it is later kept or not. A frame start pairs with the other stream's
-latest frame start if that came fewer than 11,240 cycles before it (one block at real time and the
-1,000-cycle start limit), even if that frame is already paired, and frame starts in the same cycle pair.
-A sample frame start that ends the sample stream's search also pairs with an unpaired tap frame of any
-age. A frame start that pairs with none makes its stream lead by one frame, and a later one on the
-leading stream replaces the unpaired frame, whose stored blocks or sets then belong to the other
-stream's latest frame. Blocks and sets stored before a frame start of their own stream belong to an
-earlier frame than those after it. A set pairs with the block of the same frame and index.
+or of the set's word 0, whether it is later kept or not. The frame start is marked when that chip or
+word carries ``tuser[0]``, and is otherwise due to the index returning to 0 after 74. Every block or set
+belongs to the frame of its stream in which it began.
+
+The frames of the two streams pair in the order in which they start, however far apart in time. A frame
+start pairs with the other stream's latest frame if that frame has not paired yet. Otherwise its own
+stream leads by one frame, and the other stream's next frame start pairs with it. A later frame start on
+the leading stream replaces the unpaired frame, which then pairs with none. Four cases differ from this
+order:
+
+* Frame starts of the two streams in the same cycle pair with each other.
+* A tap frame start while the sample stream searches for its frame mark leads, so it pairs with the
+  sample frame start that ends the search.
+* A marked frame start on the second block or set of a frame that its own stream started without a
+  mark takes over the tap or sample frame paired with that frame. That frame began one block or set
+  early, as after a spurious ``tlast``, and pairs with none from then on.
+* A tap frame start takes over the sample stream's latest frame from the tap frame paired with it as
+  long as no block of that sample frame has started and the sample stream has begun no block of it
+  after the first. The earlier tap frame then pairs with none, so a second marked set sent for the same
+  block 0 replaces the first.
+
+The sets of a leading tap frame belong to the sample stream's next frame, which will pair with it. A set
+pairs with the block of the same frame and index, and a block or set whose frame pairs with none pairs
+with nothing. The marked set of a frame's block 0 is therefore used by that block whenever it is stored
+when the block starts, and is otherwise a late set, however much time lies between the two marks.
 
 Because the index is counted and not sent, a set that is never sent moves every later set of the frame
 onto the index before its own, until the next frame mark. Each of those sets pairs with the block
@@ -483,13 +500,14 @@ At the start the tap set is chosen:
   any block waiting, is dropped without a count. A block of an earlier frame than the sample stream's
   latest starts no search, and the blocks of the newer frame stay.
 
-A stored set of an earlier frame than the next block to start, or of the same frame with a lower index,
-is discarded and counted at once, whether this follows from a block start, a discarded block, a frame
-start on either stream or the completion of the set itself. The set last used is kept for a later
-missing set and is not judged. A late set therefore counts twice, once as missing and once when it is
-discarded. While the sample stream searches for its frame mark, a complete unmarked set that
-arrives while a marked set is held is not kept, the marked set is discarded and counted as one tap
-error, and the tap stream searches for a mark again, so that neither stream leads.
+A stored set of an earlier frame than the next block to start, of the same frame with a lower index, or
+of a tap frame that pairs with none, is discarded and counted at once, whether this follows from a block
+start, a discarded block, a frame start on either stream or the completion of the set itself. The set
+last used is kept for a later missing set and is not judged. A late set therefore counts twice, once as
+missing and once when it is discarded, and the later sets of its frame pair with their blocks. While the
+sample stream searches for its frame mark, a complete unmarked set that arrives while a marked set is
+held is not kept, the marked set is discarded and counted as one tap error, and the tap stream searches
+for a mark again, so that neither stream leads.
 
 Block edges
 ~~~~~~~~~~~
@@ -818,16 +836,17 @@ counts. ``python3 model/gen_cases.py --out tests/cases`` writes the cases, and
 any difference. The cases are listed with their scenarios in *Test cases*.
 
 The model times a case at one chip every 20 cycles, with each tap set sent back to back after the
-number of chips given for it. A block's processing is taken as 5,920 and as 8,840 cycles, and the
-generator refuses a case whose outcome differs between the two, or in which two of the following events
-fall within 200 cycles of each other:
+number of chips and cycles given for it. A block's processing is taken as 5,920 and as 8,840 cycles,
+and the generator refuses a case whose outcome differs between the two, or in which two of the following
+events fall within 200 cycles of each other:
 
 * a block's start or discard and a tap set's completion or the discard of a short or cut block
 * a block's start or discard and a register write, from 200 cycles before the write until 200 cycles
   after it lands
 * a block's start before the 1,000-cycle limit and that limit
 * a start at the limit with fewer than 16 next chips and the next chip stored after it
-* a frame start and the end of the 11,240-cycle pairing window of the other stream's latest frame start
+* a tap frame start that may take over the sample stream's latest frame, and the start of that frame's
+  first block or the first chip of its second block
 * frame starts of the two streams whose order changes the outcome
 * the discard of a next-edge block and the start or the end of RG of the block in progress
 * an unmarked set's completion and the sample stream starting or ending its search

@@ -186,3 +186,84 @@ items, coverage 3 of 3, mutants 2 of 2 with survivors 0, 6, 92, 96, 99 and 111; 
 one added assertion (the three copies of the head half agree). Synthesis gives 51,888 cells, 50,463
 without buffers and ties (51,748 and 50,340 before), and 13,104 flops (13,044). Gate-level simulation,
 equivalence and layout of the repaired RTL were not part of these runs.
+
+Frame marks far apart
+---------------------
+
+The window above paired a frame start only with a frame start of the other stream fewer than 11,240
+cycles before it. Input that the interface allows puts the two marks of one frame boundary further
+apart: a marked set 0 that completes only after block 0 has started, a block 0 that pauses (or a sample
+stream slower than real time), and a marked set sent while the sample stream pauses. One stream then
+leads by a frame, its sets are neither used nor discarded or are all taken as sets of an earlier frame,
+and every block of the new frame can lose its set (design review R42 to R44).
+
+Frames now pair in the order in which they start, however far apart in time (Dwina-MUD specification,
+section Indices and pairing). The R32 cases, which the window had served, pair again by rules of order
+alone. A tap frame start while the sample stream searches leads and pairs with the frame start that ends
+the search (realign_reset), and a marked frame start on the second block or set of a frame that its own
+stream started without a mark takes over that frame's partner (realign_spurious_tlast). A tap frame
+start takes over the sample stream's latest frame while no block of it has started and the stream has
+begun none after block 0, which keeps marked_set_waits and same_cycle_lead. The sets of a tap frame that
+pairs with none, replaced while it led or left by a take-over, are discarded at once, where the window
+rule judged them as sets of the sample stream's latest frame. The model numbers the frames of each
+stream and keeps their pairs, and every earlier case gives the same words and counts under it
+(``python3 model/gen_cases.py --check tests/cases``). Only the scenario text of edge_discarded,
+realign_spurious_tlast and marked_set_waits changed, since it described the window.
+
+Three cases were added to ``+test=framing`` as restart cases, so the bench also fails any refused tap
+word. Each has a frame of blocks 0 and 1 and a new frame of blocks 0 to 2, with the channel moved on in
+the new frame so that no set of it equals one of the frame before. set_zero_in_pause starts its marked set
+1,500 cycles after the last chip before the pause, once the block in progress has freed a tap half, so
+``tap_start.hex`` now also gives a number of cycles after the chip handshake (bits 31:16, zero in every
+earlier case).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 38 32
+
+   * - case
+     - expected
+     - current RTL, LANES = 5 and 7
+     - design review
+   * - late_set_zero
+     - 5 blocks, tap errors 2
+     - word 960 differs (block 1 of the new frame reuses the old set), tap word 146 (set 3) refused for
+       60,000 cycles, 640 of 1,600 words wrong, TAP_ERROR_COUNT 3
+     - R42
+   * - paused_block_zero
+     - 5 blocks, no error
+     - word 640 differs (block 0 of the new frame), tap word 146 (set 3) refused for 60,000 cycles, 960 of
+       1,600 words wrong, TAP_ERROR_COUNT 3
+     - R43
+   * - set_zero_in_pause
+     - 5 blocks, no error
+     - word 640 differs, 960 of 1,600 words wrong, TAP_ERROR_COUNT 6 (each block of the new frame reuses
+       the old set and each of its sets is discarded)
+     - R44
+
+The failures are the bench's own lines, the same at both lane counts apart from the cycle numbers,
+for example at LANES = 5::
+
+    BENCH FAIL [cycle 753309] case late_set_zero: word 960 (block 3, word 0 of it): got 110084fe44 (code 1 16QAM I -444 Q 132), expected 1101a8fee6 (code 1 16QAM I -282 Q 424)
+    BENCH FAIL [cycle 806358] case late_set_zero: tap word 146 (set 3) refused for 60000 cycles
+    BENCH FAIL [cycle 806676] late_set_zero TAP_ERROR_COUNT: register 0x048 reads 0x00000003, expected 0x00000002
+    BENCH FAIL [cycle 901403] case paused_block_zero: tap word 146 (set 3) refused for 60000 cycles
+    BENCH FAIL [cycle 979126] set_zero_in_pause TAP_ERROR_COUNT: register 0x048 reads 0x00000006, expected 0x00000000
+
+LANES = 5 was run in the bench (``signoff run --only design,bench``), where every other run and case
+passes. LANES = 7 was run as ``+test=framing`` only, from the committed bench and cases built against a
+scratch copy of the RTL with the parameter's default set to 7, where every other framing case passes.
+The RTL that the cases are written for is not part of this record, so none of them has been seen to pass
+in the bench. The model gives each case's expected words and counts, with every timing decision at
+least 200 cycles from its limit, at 5,920 and 8,840 processing cycles a block.
+
+The cases add about 208,000 simulated cycles to the bench's 2,395,150 (8.7%), 13,500 of them the pause
+of set_zero_in_pause, which is as short as leaves 1,500 cycles for its set and puts the sample frame
+mark 12,000 cycles after the tap frame start. Beside a flow run (load average about 6), the bench of
+the earlier tree and that of this tree on the current RTL, run at the same time, gave 25.2 s and 28.5 s
+of ``rtl_simulation_s``. The second includes the two 60,000-cycle tap stalls of the failing cases, and
+no run was made on an idle machine.
+
+With order pairing, the outcome of edge_discarded no longer depends on the moment at which its waiting
+marked chip 0 counts as a frame start, so the chip 0 side of design review R35 may have lost its case.
+This was not checked, since it needs a copy of the repaired RTL with that moment changed.

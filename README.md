@@ -53,7 +53,7 @@ design"), all on the frozen RTL.
 | static IR drop | at most 3% per rail | 0.96% (15.3 mV) with one rail stack in four (eco-2); 0.90% (14.4 mV) with every stack (route-2), fed at the met5 supply pins |
 | global-route overflow | none | none at the route stage's global route with the stream registers held under their pins (r14-c2, current RTL and flow, run record "Stream registers under their pins"; no detailed route yet); 69 gcells before that change (r14), 70 gcells, 64 by one track and 6 by two, in the north band over IN0 to IN3 (r13-route, synthesis of run r13); 91 units, one listed gcell (route-2); 128 units in 3 gcells with the thinned rail stacks (route-4, earlier synthesis), 205 units in 78 gcells before (cts-3) |
 | routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command), LVS and antennas pass (trim-h): no antenna net after the trim stage; closure-7b had 1 antenna net after the antenna stage, seven closure rounds and a second session after the last round's route (2 on closure-7; 998 before the antenna stage, 214 after it, 17 on closure-3, 14 on closure-4b, 28 on closure-5, 12 on closure-6, 9 on closure-7a); route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
-| bench, all twelve runs | at most 40 s | 38.9 s at commit cb8da9d beside the router on 14 of 15 cores (run bench-r35, `signoff run --only design,bench,coverage,mutants -j 2`), and 43.1 s over the limit in a CI check of commit f287fac that ran beside the closure stage's router and its own placement (`-j 6`); 22.4 s at commit c166a52 on an idle machine (run bench-idle, `signoff run --only design,bench -j 6`) |
+| bench, all twelve runs | at most 40 s | 38.9 s at commit cb8da9d beside the router on 14 of 15 cores (run bench-r35, `signoff run --only design,bench,coverage,mutants -j 2`), and 43.1 s over the limit in a CI check of commit f287fac that ran beside the closure stage's router and its own placement (`-j 6`); 22.4 s at commit c166a52 on an idle machine (run bench-idle, `signoff run --only design,bench -j 6`); the three cases of the frame pairing rule add about 208,000 simulated cycles (8.7%), and beside a flow run (load about 6) this tree gave 28.5 s against 25.2 s for the tree before them, run at the same time on the RTL before the pairing repair, on which the framing run fails those three cases and stalls twice for 60,000 cycles (run record "Block rules at frame restarts") |
 | scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of trim-h (the scan-shift recipe run by hand, 237 s, scan isolation proof included); first routed design: 140 s |
 | clock-tree slew, every corner and mode | within each cell's limit | none over on trim-h; worst 605 ps at ss, 385 ps at tt, 265 ps at ff, on pclk's clock_leaf_1280 (the clock-slew recipe run by hand, 477 s); first routed design: 601 ps at ss on clk |
 
