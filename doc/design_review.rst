@@ -326,22 +326,30 @@ by its plusargs, and the flow stage or check that covers a row is named where no
        the case.
      - the model (a variant of realign_spurious_tlast, not kept as a case)
    * - R39
-     - A spurious frame mark on one tap set makes the tap stream lead. Its sets are neither used nor
-       stale until the next sample frame start or tap mark, so with the set last used in the other half
-       ``s_axis_tap_tready`` stays low and every block in between reuses the old set.
-     - minor
-     - None: the tap stream pairs again at the next frame start, which can be up to a frame (10 ms)
-       later, and each block in between counts a missing set. The interface names the case.
-     - a directed simulation of the RTL in a scratch bench, not kept (a spurious mark on set 3 held
-       ``tready`` low from block 3 to the sample mark at block 8)
+     - A spurious frame mark on one tap set makes the tap stream lead by a frame. Its sets wait for the
+       sample stream's next frame start, so with the set last used in the other half
+       ``s_axis_tap_tready`` stays low and every block in between reuses the old set. That frame start
+       then pairs with the spurious tap frame, so the sets after the mark pair with the blocks of the
+       next sample frame.
+     - serious
+     - None: by order alone a spurious mark cannot be told from a marked set sent early
+       (set_zero_in_pause, R44). The tap stream is held for up to a frame (10 ms), each block in between
+       counts a missing set, and the following frame's blocks use the sets sent after the spurious mark.
+       When the pairing comes back without a core reset or a search was not simulated. The interface
+       names the case.
+     - a directed simulation of the repaired RTL in a scratch bench, not kept (``tready`` low from the
+       spurious mark until the sample stream's next frame start, which then paired with the tap frame);
+       the window rule before it dropped the spurious frame when its window ended
    * - R40
      - A tap mark that replaces a leading, unpaired tap frame gives that frame's stored sets the sample
        stream's latest frame, so a set of the replaced frame can pair by index with a block of the
        current frame with no error.
      - minor
-     - None: the replaced sets are discarded while the sample stream searches, and otherwise judged by
-       their index like any other set. The specification and the interface state the rule.
-     - a directed simulation of the RTL in a scratch bench, not kept
+     - Fixed with the order pairing of R42 to R44: a tap mark that replaces a leading tap frame
+       discards that frame's stored sets at once, in the RTL and in the model. The interface's row on
+       the replaced frame states the rule.
+     - a directed simulation of the window-rule RTL in a scratch bench, not kept; no kept case replays
+       the fault on the repaired RTL
    * - R41
      - After a set that is never sent, a later set sent one block early completes before the block
        before its own starts and is used by that block, with no tap error.

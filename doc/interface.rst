@@ -194,7 +194,8 @@ late the set or its frame mark comes (Dwina-MUD specification, section Indices a
 tap frame that leads the sample stream waits for the sample stream's next frame start, or is discarded
 when the next tap mark replaces its frame, which counts also on word 0 of a set that waits for a half.
 With the set last used in the other half, a spurious mark on one tap set therefore holds ``tready`` low
-until one of these, which can be up to a frame later.
+until one of these, which can be up to a frame later, and a sample frame start that ends the wait pairs
+with the spurious frame.
 
 ``m_axis_symbol_tready`` may be low in any cycle. The block holds up to 32 words in its output FIFO,
 and a stall that fills it holds the second pass of the block in progress. No word is lost. While the

@@ -210,8 +210,10 @@ stream and keeps their pairs, and every earlier case gives the same words and co
 (``python3 model/gen_cases.py --check tests/cases``). Only the scenario text of edge_discarded,
 realign_spurious_tlast and marked_set_waits changed, since it described the window.
 
-Three cases were added to ``+test=framing`` as restart cases, so the bench also fails any refused tap
-word. Each has a frame of blocks 0 and 1 and a new frame of blocks 0 to 2, with the channel moved on in
+Three cases were added to ``+test=framing``. paused_block_zero and set_zero_in_pause run as restart
+cases, so the bench also fails any refused tap word. late_set_zero runs as marked_set_waits does: its late
+set holds a tap half until it is complete and discarded, so the set after it may wait, and the bench
+fails the case when tap words are refused in 1,000 cycles or more, the start limit. Each has a frame of blocks 0 and 1 and a new frame of blocks 0 to 2, with the channel moved on in
 the new frame so that no set of it equals one of the frame before. set_zero_in_pause starts its marked set
 1,500 cycles after the last chip before the pause, once the block in progress has freed a tap half, so
 ``tap_start.hex`` now also gives a number of cycles after the chip handshake (bits 31:16, zero in every
@@ -250,19 +252,42 @@ for example at LANES = 5::
     BENCH FAIL [cycle 901403] case paused_block_zero: tap word 146 (set 3) refused for 60000 cycles
     BENCH FAIL [cycle 979126] set_zero_in_pause TAP_ERROR_COUNT: register 0x048 reads 0x00000006, expected 0x00000000
 
-LANES = 5 was run in the bench (``signoff run --only design,bench``), where every other run and case
-passes. LANES = 7 was run as ``+test=framing`` only, from the committed bench and cases built against a
-scratch copy of the RTL with the parameter's default set to 7, where every other framing case passes.
-The RTL that the cases are written for is not part of this record, so none of them has been seen to pass
-in the bench. The model gives each case's expected words and counts, with every timing decision at
-least 200 cycles from its limit, at 5,920 and 8,840 processing cycles a block.
+On the window-rule RTL, LANES = 5 was run in the bench (``signoff run --only design,bench``), where
+every other run and case passes, and LANES = 7 as ``+test=framing`` only, from the committed bench and
+cases built against a scratch copy of the RTL with the parameter's default set to 7, where every other
+framing case passes. The model gives each case's expected words and counts, with every timing decision
+at least 200 cycles from its limit, at 5,920 and 8,840 processing cycles a block.
+
+In the repaired RTL, ``mud_sequencer`` drops the two window counters. A frame start on the lagging
+stream pairs with the leading frame however late it comes, a start on the leading stream replaces that
+stream's unpaired frame and discards its stored sets, and with neither stream leading a start leads,
+unless it takes over the latest pair while that pair is fresh: a tap mark while neither stream has begun
+a block or set above index 0 in its latest frame, and a sample mark while the tap frame that answered it
+is fresh and the sample frame is not a fresh marked block 0. For this, ``mud_tap_in`` reports word 0 of
+each later set (``set_begins``), counted once at the head as a frame start is, and the sequencer reads
+each block's beginning and index from the input halves a cycle later. A search of the sample stream drops
+a leading sample frame. The new state is held in flops that feed the lead and the flopped frame
+comparison, so no new term reaches the start decision; the only new term of the set release is a
+product of flops.
+
+``signoff run --only design,bench,coverage,mutants -j 4`` passes on the repaired tree (bench 16 of 16
+items, coverage lines 99.69% and branches 99.61%, mutants 30 of 30 and 16 of 20 in control logic, with
+survivors 92, 96, 99 and 111 as before), with ``rtl_simulation_s`` 31.1 s beside the closure stage's
+router (not measured on an idle machine). late_set_zero has its tap words refused in 3 cycles and
+marked_set_waits in 4. With a scratch copy of the repaired tree whose lane count defaults to 7,
+``+test=framing`` passes with the same refusals, and the bench's other runs fail only on block latency
+(6,711 cycles against the 9,025 that the bench holds for five lanes). ``make formal`` passes with ``set_begins`` connected in the stream-input proofs.
+Synthesis of the repaired RTL gives 51,613 cells, 50,188 without buffers and ties (51,888 and 50,463
+before). Gate-level simulation, equivalence and layout of the repaired RTL were not part of these runs.
+A spurious tap mark still holds ``s_axis_tap_tready`` low until the sample stream's next frame start,
+and that frame start now pairs with the spurious tap frame (design review R39), seen in a directed
+simulation in a scratch bench that was not kept.
 
 The cases add about 208,000 simulated cycles to the bench's 2,395,150 (8.7%), 13,500 of them the pause
 of set_zero_in_pause, which is as short as leaves 1,500 cycles for its set and puts the sample frame
 mark 12,000 cycles after the tap frame start. Beside a flow run (load average about 6), the bench of
 the earlier tree and that of this tree on the current RTL, run at the same time, gave 25.2 s and 28.5 s
-of ``rtl_simulation_s``. The second includes the two 60,000-cycle tap stalls of the failing cases, and
-no run was made on an idle machine.
+of ``rtl_simulation_s``. The second includes the two 60,000-cycle tap stalls of the failing cases.
 
 With order pairing, the outcome of edge_discarded no longer depends on the moment at which its waiting
 marked chip 0 counts as a frame start, so the chip 0 side of design review R35 may have lost its case.

@@ -142,3 +142,4 @@ r14-eco,Straight guides for the post-route stage,post-route stage,-1.114,-3.481,
 r14-ant,Antenna repair after detailed routing,antenna stage,-0.680,-2.293,0.052,,0,,,"antenna stage of make signoff (commit 9a21276, route in sessions) on r14-eco: 905 nets over the rule, 3,194 diodes, 905 nets rerouted; route session 1 27,831 markers after the first pass to 4 after the 25th (about 50 min, 14 threads), session 2 from its database to 0 in 9 passes (9 min); 161 antenna nets after; stage extraction -0.680 ns, TNS -2.293, hold +0.052 ns, 216 slew and 37 capacitance pins; the stage about 60 min"
 r14-close1,Closure stage,closure round 1,-0.360,-0.533,0.052,,17,,,"round 1 of make signoff's closure stage (commit 9a21276) on r14-ant: repair to +0.101 ns estimated, 1,173 nets rerouted; route sessions of 25 passes: 35,696 markers after pass 0 and 120 after pass 24 (session 1, about 1 h 35 min on 14 threads), then 60, 14 and 17 (sessions 2 to 4, about 2 h 35 min together); on the routed database's extraction -0.360 ns at ss, TNS -0.533, hold +0.052, 35 slew and 13 capacitance pins; 15 of the 17 markers were shorts of net5227 (wire5228 buf_16 to wire5227 buf_16, 1.2 mm) to IN2, whose global route with -allow_congestion ran 480 um over the bank on met1"
 r14-close1a,Closure stage,closure round 1 session after the route (stopped),,,,,72,,,"the session after round 1's route (commit 9a21276): 31 SRAM pin nets cleared, 16 output buffers moved, 138 diodes; its route from 5,458 markers to 72 after 20 passes of its second session, 29 of them still net5227's shorts to IN2; stopped to take commit 395dcfe, whose session after the route gives the shorted net straight guides; round 1's kept route was restamped by hand with that commit's stage stamp (its round session now also guides such nets before the route, which round 1 ran without)"
+pairing-bench,Block rules at frame restarts,bench,,,,,,,,"signoff run --only design,bench,coverage,mutants -j 4 on the tree of the frame pairing repair (RTL of commit c0d3fff, cases late_set_zero, paused_block_zero and set_zero_in_pause), beside the closure stage's router: all four pass; rtl_simulation_s 31.15; late_set_zero tap words refused in 3 cycles, marked_set_waits in 4; coverage lines 99.69%, branches 99.61%; mutants 30 of 30, 16 of 20 in control logic, survivors 92, 96, 99, 111. LANES = 7 (scratch copy): +test=framing passes, the other runs fail only on the five-lane latency figures"

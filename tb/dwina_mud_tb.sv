@@ -909,7 +909,8 @@ module dwina_mud_tb;
 
   // The last marked set finds both tap halves held. Its frame start at the
   // handshake of word 0 makes the held set stale and frees that half, so the
-  // set is taken long before any start limit.
+  // set is taken long before any start limit. A late set holds its half until
+  // it is complete and discarded, so the set after it waits as briefly.
   task automatic run_waiting_set_case(input string name);
     run_case(name, CHIP_CYCLES, 1'b0);
     $display("case %s: tap words refused in %0d cycles", name, case_taps_refused);
@@ -1560,8 +1561,8 @@ module dwina_mud_tb;
         run_framing();
         plan = '{"frame_search", "marked_second", "scramble_frame", "scramble_after_mark"};
         restarts = '{"restart_short_set", "restart_long_set", "restart_short_block", "restart_mid_block",
-                     "restart_first_block", "marked_twice", "realign_spurious_tlast", "late_set_zero",
-                     "paused_block_zero", "set_zero_in_pause"};
+                     "restart_first_block", "marked_twice", "realign_spurious_tlast", "paused_block_zero",
+                     "set_zero_in_pause"};
         measure = 1'b0;
       end
       "backpressure": run_backpressure();
@@ -1599,6 +1600,7 @@ module dwina_mud_tb;
     if (test_name == "framing") begin
       run_same_edge_case("same_cycle_lead");
       run_waiting_set_case("marked_set_waits");
+      run_waiting_set_case("late_set_zero");
     end
 
     // a short or long set moves no decision in time, so these two take the

@@ -46,6 +46,7 @@ module stream_inputs (
     logic [1:0] set_marked;
     logic [1:0] set_arriving;
     logic       tap_frame_start;
+    logic       tap_set_begins;
     logic       tap_set_error;
     logic [1:0] set_release;
     logic       tap_search_mark;
@@ -84,7 +85,7 @@ module stream_inputs (
         .s_axis_tap_tready(), .s_axis_tap_tlast(tap_last), .s_axis_tap_tuser(tap_mark), .tap_wr_en(),
         .tap_wr_addr(), .tap_wr_data(), .set_full(set_full), .set_index0(set_index0), .set_index1(set_index1),
         .set_marked(set_marked), .set_arriving(set_arriving), .frame_start(tap_frame_start),
-        .ev_tap_error(tap_set_error), .set_release(stream_set_release),
+        .set_begins(tap_set_begins), .ev_tap_error(tap_set_error), .set_release(stream_set_release),
         .search_mark(stream_tap_search_mark));
 
     // the engine's replies to the sequencer are free, which covers every timing of the engine
@@ -101,7 +102,7 @@ module stream_inputs (
         .release_half(release_half), .hold_tail(hold_tail), .hold_head(hold_head), .hold_count(hold_count),
         .search_mark(search_mark), .set_full(set_full), .set_index0(set_index0), .set_index1(set_index1),
         .set_marked(set_marked), .set_arriving(set_arriving), .tap_frame_start(tap_frame_start),
-        .tap_set_error(tap_set_error),
+        .tap_set_begins(tap_set_begins), .tap_set_error(tap_set_error),
         .set_release(set_release), .tap_search_mark(tap_search_mark), .frame_load(), .block_advance(),
         .pass_start(), .first_pass(), .chip_mode(), .second_pass(), .engine_active(), .classifier_clear(),
         .decide(), .previous_valid(), .first_pass_done(first_pass_done), .residual_done(residual_done),

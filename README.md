@@ -53,7 +53,7 @@ design"), all on the frozen RTL.
 | static IR drop | at most 3% per rail | 0.96% (15.3 mV) with one rail stack in four (eco-2); 0.90% (14.4 mV) with every stack (route-2), fed at the met5 supply pins |
 | global-route overflow | none | none at the route stage's global route with the stream registers held under their pins (r14-c2, current RTL and flow, run record "Stream registers under their pins"; no detailed route yet); 69 gcells before that change (r14), 70 gcells, 64 by one track and 6 by two, in the north band over IN0 to IN3 (r13-route, synthesis of run r13); 91 units, one listed gcell (route-2); 128 units in 3 gcells with the thinned rail stacks (route-4, earlier synthesis), 205 units in 78 gcells before (cts-3) |
 | routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command), LVS and antennas pass (trim-h): no antenna net after the trim stage; closure-7b had 1 antenna net after the antenna stage, seven closure rounds and a second session after the last round's route (2 on closure-7; 998 before the antenna stage, 214 after it, 17 on closure-3, 14 on closure-4b, 28 on closure-5, 12 on closure-6, 9 on closure-7a); route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
-| bench, all twelve runs | at most 40 s | 38.9 s at commit cb8da9d beside the router on 14 of 15 cores (run bench-r35, `signoff run --only design,bench,coverage,mutants -j 2`), and 43.1 s over the limit in a CI check of commit f287fac that ran beside the closure stage's router and its own placement (`-j 6`); 22.4 s at commit c166a52 on an idle machine (run bench-idle, `signoff run --only design,bench -j 6`); the three cases of the frame pairing rule add about 208,000 simulated cycles (8.7%), and beside a flow run (load about 6) this tree gave 28.5 s against 25.2 s for the tree before them, run at the same time on the RTL before the pairing repair, on which the framing run fails those three cases and stalls twice for 60,000 cycles (run record "Block rules at frame restarts") |
+| bench, all twelve runs | at most 40 s | 38.9 s at commit cb8da9d beside the router on 14 of 15 cores (run bench-r35, `signoff run --only design,bench,coverage,mutants -j 2`), and 43.1 s over the limit in a CI check of commit f287fac that ran beside the closure stage's router and its own placement (`-j 6`); 22.4 s at commit c166a52 on an idle machine (run bench-idle, `signoff run --only design,bench -j 6`), before the three cases of the frame pairing rule, which add about 208,000 simulated cycles (8.7%); with them, on the repaired RTL, 31.1 s beside the closure stage's router (run pairing-bench, `-j 4`). Not measured on an idle machine since those cases (run record "Block rules at frame restarts") |
 | scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of trim-h (the scan-shift recipe run by hand, 237 s, scan isolation proof included); first routed design: 140 s |
 | clock-tree slew, every corner and mode | within each cell's limit | none over on trim-h; worst 605 ps at ss, 385 ps at tt, 265 ps at ff, on pclk's clock_leaf_1280 (the clock-slew recipe run by hand, 477 s); first routed design: 601 ps at ss on clk |
 
@@ -66,7 +66,7 @@ are estimates.
 ## Status
 
 The RTL was frozen at commit 4f89ee9. A later RTL change needs a reason from a report, a review or a
-failing test. Three have been made since. Commit 5d25839 computes the transform's prefix carries as
+failing test. Four have been made since. Commit 5d25839 computes the transform's prefix carries as
 whole vectors, because that function took half of the bench's simulation time; yosys sat proves the
 new function equal to the old one. The lanes no longer register the four bits of their sum row above
 bit 21, which are constant ones, because the RTL check could not pair those flops and what they feed
@@ -74,7 +74,10 @@ bit 21, which are constant ones, because the RTL check could not pair those flop
 3ce4671 repairs the block rules at frame restarts, the reads of next-edge words that are being written,
 the refusal after a next block discarded after a start, and the reload of the scrambling code by the
 first block started in a frame, because eleven testbench cases failed on the RTL before it (run record
-"Block rules at frame restarts", design review R27 to R38).
+"Block rules at frame restarts", design review R27 to R38). Commit c0d3fff pairs the two streams'
+frames in the order in which they start instead of within 11,240 cycles, because three cases whose
+marks lie further apart failed (same run record, section "Frame marks far apart", design review R42 to
+R44).
 
 No layout of the current RTL is finished. Every layout figure below and in the table of targets is of
 trim-h, which was built from the RTL before commit 3ce4671 and so does not contain the repaired block
@@ -215,9 +218,9 @@ the rest of the top level is not in those proofs (run record "Mutation survivors
 a tap frame start counted one cycle late passes every bench case, since the cases keep every decision
 at least 200 cycles from its limit, and no case offers a marked tap word 0 while `s_axis_tap_tready` is
 already low (run record "Block rules at frame restarts"); a spurious mark on one tap set can hold
-`s_axis_tap_tready` low for up to a frame, a set of a replaced tap frame can pair by index with a block
-of the current frame, and after a set that is never sent, a set sent one block early is used without a
-tap error (design review R39 to R41); after a spurious `tlast` in block 74
+`s_axis_tap_tready` low for up to a frame, after which the sets sent after it pair with the next frame's
+blocks (design review R39), and after a set that is never sent, a set sent one block early is used
+without a tap error (design review R41); after a spurious `tlast` in block 74
 with the taps ahead, the next frame's block 0 reuses the previous set (design review R38); and the
 bench's 2b check ends 67 cycles inside its bound (run record "Mutation survivors"); 16QAM and 64QAM are told apart poorly by the fourth moment of 32 symbols (34.7% and 41.1%
 misclassification at 24 dB, Dwina-MUD specification, section Modulation misclassification); the
