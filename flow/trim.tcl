@@ -185,6 +185,26 @@ puts "trim: $locked cells locked, wires of $rerouted nets removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 guide_off_macros trim
 
+# The closure stage's route sessions can leave a marker that no later pass moves (r14: a met4 short of
+# net2566 and net4864 at the corner of IN1 through two sessions), so the nets of the markers in its last
+# router report are routed again from their guides.
+set closure_reports {}
+foreach file [glob -nocomplain build/closure/reports/drc_round*.rpt] {
+    if {[regexp {/drc_round\d+(_antenna\d+)?\.rpt$} $file]} { lappend closure_reports $file }
+}
+set closure_reports [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $closure_reports]
+set marker_nets {}
+if {[llength $closure_reports]} {
+    set channel [open [lindex $closure_reports end] r]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] { lappend marker_nets $name }
+    }
+    close $channel
+}
+set marker_nets [lsort -unique $marker_nets]
+puts "trim: [remove_wires $marker_nets] nets of the closure stage's last markers lose their wires: [join $marker_nets {, }]"
+
 # The SRAM pin stands on met3. The run's stretch nearest the pin goes on met2, which joins the gate only at
 # met3 and carries no side area there, and the rest of the run on met4, which joins the gate together with
 # the driver's diffusion. With no diodes left, the met4 side area alone then stays under the rule (SYM0
