@@ -771,3 +771,46 @@ this design (r14-route2, 14 threads) is the mechanism's first run on a real data
 Each stop on a pin without access named one pin only, and the session limit counts those stops, so
 three of the four sessions went on the two stops. The stage kept 2 markers that a fifth session might
 have cleared.
+
+Global routes over the macros
+-----------------------------
+
+Round 1 of the closure stage on the current RTL's layout (run r14-close1) repaired to +0.101 ns
+estimated and rerouted 1,173 nets. Its route sessions ended at 120, 60, 14 and 17 markers, about four
+hours in all, and 15 of the last 17 markers were shorts of one net to IN2::
+
+    violation type: Short
+        srcs: inst:u_in_buf.g_bank\[2\].u_bank.u_macro net:net5227
+        bbox = (1283.9300, 274.0800) - (1284.2500, 274.3400) on Layer met1
+
+net5227 joins two buf_16 repeaters 1.2 mm apart, south and north of the macro row. Its guides from the
+round's incremental global route ran along y = 269 to 290 um on met1 from x = 1,297 to 1,766 um, inside
+IN2 (231 to 629 um), whose obstructions fill met1 to met4. ``global_route -end_incremental
+-allow_congestion`` lets a net take gcells with no capacity left, the macros' among them, and the
+detailed router cannot leave its guides, so the short stayed from pass to pass. The session after the
+route (r14-close1a) kept the net's wire, and its route stood at 72 markers, 29 of them net5227's, when
+it was stopped.
+
+flow/macro_guides.tcl gives a net with no pin on a macro whose guides reach more than one gcell into a
+macro straight guides that reach at most one gcell into any, by the L paths and channel paths of the
+straight guides of the post-route stage, and removes its wire. The closure stage applies it in the
+round's session to the nets that the round reroutes, and after the round's route to the nets that the
+router's report shows shorted to a macro; the post-route, antenna and trim stages apply it after their
+incremental global routes. A first form that also took routed nets found nine nets with guides over a
+macro on round 1's routed database, of which six got straight guides and three kept theirs for lack of a
+clear path, but only net5227 was in the router's report, so the committed form takes a routed net only
+when the report shows it shorted to a macro, and on that database it took net5227 alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - route after round 1 (antenna pass 1)
+     - markers after each session
+   * - r14-close1a, net5227 kept
+     - 5,458 after the first pass of session 2, 72 after its 20th (stopped)
+   * - with the macro guides
+     - 7, 1, 1, 1 (about 1 h 30 min); the one left is a met4 short of net2566 and net4864 at the
+       north-west corner of IN1, also among round 1's 17
+
+The trim stage now removes the wires of the nets in the closure stage's last router report before its
+own route, so that the short that four sessions did not move is routed again from its guides.
