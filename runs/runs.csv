@@ -143,3 +143,7 @@ r14-ant,Antenna repair after detailed routing,antenna stage,-0.680,-2.293,0.052,
 r14-close1,Closure stage,closure round 1,-0.360,-0.533,0.052,,17,,,"round 1 of make signoff's closure stage (commit 9a21276) on r14-ant: repair to +0.101 ns estimated, 1,173 nets rerouted; route sessions of 25 passes: 35,696 markers after pass 0 and 120 after pass 24 (session 1, about 1 h 35 min on 14 threads), then 60, 14 and 17 (sessions 2 to 4, about 2 h 35 min together); on the routed database's extraction -0.360 ns at ss, TNS -0.533, hold +0.052, 35 slew and 13 capacitance pins; 15 of the 17 markers were shorts of net5227 (wire5228 buf_16 to wire5227 buf_16, 1.2 mm) to IN2, whose global route with -allow_congestion ran 480 um over the bank on met1"
 r14-close1a,Closure stage,closure round 1 session after the route (stopped),,,,,72,,,"the session after round 1's route (commit 9a21276): 31 SRAM pin nets cleared, 16 output buffers moved, 138 diodes; its route from 5,458 markers to 72 after 20 passes of its second session, 29 of them still net5227's shorts to IN2; stopped to take commit 395dcfe, whose session after the route gives the shorted net straight guides; round 1's kept route was restamped by hand with that commit's stage stamp (its round session now also guides such nets before the route, which round 1 ran without)"
 pairing-bench,Block rules at frame restarts,bench,,,,,,,,"signoff run --only design,bench,coverage,mutants -j 4 on the tree of the frame pairing repair (RTL of commit c0d3fff, cases late_set_zero, paused_block_zero and set_zero_in_pause), beside the closure stage's router: all four pass; rtl_simulation_s 31.15; late_set_zero tap words refused in 3 cycles, marked_set_waits in 4; coverage lines 99.69%, branches 99.61%; mutants 30 of 30, 16 of 20 in control logic, survivors 92, 96, 99, 111. LANES = 7 (scratch copy): +test=framing passes, the other runs fail only on the five-lane latency figures"
+r15,Block rules at frame restarts,synthesis,,,,,,,,"synthesis of make signoff on commit dd75f01 (frame pairing repair): 51,613 cells, 50,188 without buffers and ties (51,888 and 50,463 on the RTL before it)"
+r15-place,Block rules at frame restarts,placement,0.013,,,,,,53.0,"placement stage of make signoff (commit dd75f01), niced beside r14's closure stage"
+r15-cts,Block rules at frame restarts,clock tree,0.002,0.000,0.150,,,,,"clock tree stage of make signoff (commit dd75f01)"
+r15-route,Block rules at frame restarts,route stage,-0.051,-0.068,0.096,0,0,,,"route stage of make signoff (commit dd75f01), 14 threads, niced beside r14's closure router: global route 0 gcells over capacity, setup -0.051 ns after its repair (r14-route2: -0.245); detailed route 0 markers in 12 passes of session 1, 57 min (r14-route2: 2 markers after four sessions, about 2 h 20 min)"
