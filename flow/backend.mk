@@ -20,7 +20,7 @@ $(STAMPS)/cts: build/stitch/$(TOP).odb FORCE
 $(STAMPS)/route: build/cts/$(TOP).odb FORCE
 	@scripts/stamp $@ flow/route.tcl flow/route_session.tcl flow/corners.tcl $(SETUP) build/cts/$(TOP).odb
 $(STAMPS)/eco: build/route/$(TOP).odb FORCE
-	@scripts/stamp $@ flow/eco.tcl flow/corners.tcl flow/post_route.tcl flow/macro_guides.tcl $(SETUP) build/route/$(TOP).odb
+	@scripts/stamp $@ flow/eco.tcl flow/route_session.tcl flow/corners.tcl flow/post_route.tcl flow/macro_guides.tcl $(SETUP) build/route/$(TOP).odb
 $(STAMPS)/antenna: build/eco/$(TOP).odb FORCE
 	@scripts/stamp $@ flow/antenna.tcl flow/route_session.tcl flow/macro_guides.tcl flow/corners.tcl flow/post_route.tcl $(SETUP) build/eco/$(TOP).odb build/eco/$(TOP).slow.spef build/eco/$(TOP).fast.spef
 $(STAMPS)/closure: build/antenna/$(TOP).odb FORCE

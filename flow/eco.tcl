@@ -2,33 +2,16 @@ source flow/setup.tcl
 source flow/corners.tcl
 source flow/post_route.tcl
 source flow/macro_guides.tcl
+source flow/route_session.tcl
 set reports build/eco/reports
 file mkdir $reports
 
-# The detailed route runs in a session of its own on the guided database. It can stop on a pin of an
-# untouched cell for which it finds no access point (DRT-1231, on u_sequencer.reserved[4]_reg/RESET_B in
-# the first eco stage of the RTL-proof synthesis), and a second route in the same session then made no
-# progress (3,636 markers through 64 passes). A new session clears the wires of the nets on such pins,
-# so that the router plans their access afresh.
-if {[info exists ::env(ECO_ROUTE)]} {
-    load_corner_stage build/eco/guided.odb 1
-    if {[file exists build/eco/access.nets]} {
-        set channel [open build/eco/access.nets r]
-        set nets [split [string trim [read $channel]] \n]
-        close $channel
-        puts "eco: wires of [remove_wires $nets] nets on pins without access removed"
-    }
-
-    # DRT_END_ITER caps the router's passes, for a trial on a database that is far from converged
-    set route_options [list -output_drc $reports/drc.rpt -verbose 1]
-    if {[info exists ::env(DRT_END_ITER)]} { lappend route_options -droute_end_iter $::env(DRT_END_ITER) }
-    set_thread_count 14
-    detailed_route {*}$route_options
+# after the route (flow/route_session.tcl), in a session of its own on the routed database
+if {[info exists ::env(ECO_ROUTED)]} {
+    load_corner_stage build/eco/routed.odb 1
 
     # antennas are only reported here; the antenna stage repairs them on this stage's wires
-    set_thread_count 8
     check_antennas -report_file $reports/antennas.rpt
-
     count_markers eco $reports/drc.rpt
     if {![design_is_routed -verbose]} { puts "eco: nets are left unrouted" }
 
@@ -78,26 +61,14 @@ guide_off_macros eco
 straighten_detours eco 1 0
 write_db build/eco/guided.odb
 
-file delete build/eco/access.nets
-set ::env(ECO_ROUTE) 1
-for {set attempt 1} {1} {incr attempt} {
-    set log build/eco/route$attempt.log
-    if {![catch {exec openroad -no_init -no_splash -exit [info script] >& $log}]} break
-    set channel [open $log r]
-    set text [read $channel]
-    close $channel
-    set nets {}
-    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
-    }
-    if {$attempt == 3 || ![llength $nets]} { error "eco: the detailed route stopped, see $log" }
-    set channel [open build/eco/access.nets a]
-    puts $channel [join $nets \n]
-    close $channel
-    puts "eco: route attempt $attempt stopped on [llength $nets] pins without access"
-}
-puts "eco: routed in attempt $attempt, log $log"
+# The route runs in the bounded sessions of flow/route_session.tcl, which clear the nets on pins without
+# access and go on from the router's latest pass. The stage's own loop of whole attempts from the guided
+# database stopped on a different RESET_B pin in each of its three attempts on the current RTL's layout
+# (r15-eco: u_regen.convert_index[0]_reg, u_sequencer.set_full_before[0]_reg, spacing[236]_reg).
+route_in_sessions eco build/eco/guided.odb build/eco/routed.odb $reports/drc.rpt $reports/antennas_route.rpt 14
+set ::env(ECO_ROUTED) 1
+set failed [catch {exec openroad -no_init -no_splash -exit [info script] >& build/eco/routed.log} message]
+unset ::env(ECO_ROUTED)
+if {$failed} { error "eco: the session on the routed database stopped: $message" }
+file delete build/eco/routed.odb
+puts "eco: routed database saved and extracted, log build/eco/routed.log"
