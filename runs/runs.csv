@@ -147,3 +147,4 @@ r15,Block rules at frame restarts,synthesis,,,,,,,,"synthesis of make signoff on
 r15-place,Block rules at frame restarts,placement,0.013,,,,,,53.0,"placement stage of make signoff (commit dd75f01), niced beside r14's closure stage"
 r15-cts,Block rules at frame restarts,clock tree,0.002,0.000,0.150,,,,,"clock tree stage of make signoff (commit dd75f01)"
 r15-route,Block rules at frame restarts,route stage,-0.051,-0.068,0.096,0,0,,,"route stage of make signoff (commit dd75f01), 14 threads, niced beside r14's closure router: global route 0 gcells over capacity, setup -0.051 ns after its repair (r14-route2: -0.245); detailed route 0 markers in 12 passes of session 1, 57 min (r14-route2: 2 markers after four sessions, about 2 h 20 min)"
+r14-close1b,Closure stage,closure round 1 session after the route (stopped),,,,,100,,,"make signoff CLOSURE_ROUNDS=1 on r14 with the macro guides (flow of commit 395dcfe): antenna pass 1's route 7, 1, 1 and 1 markers in four sessions (about 1 h 30 min), the one left a met4 short of net2566 and net4864 at IN1's north-west corner; antenna pass 2 added 49 diodes and its route stood at 100 markers after 6 passes, with no log line for 37 min in the seventh; stopped, with the trim, finish, GDS and sign-off stages not run, to give the cores to r15 on the current RTL"
