@@ -46,12 +46,12 @@ design"), all on the frozen RTL.
 | withdrawn 512x32 macro | none in netlist, database, GDS, LEF | none in the synthesized and final netlists, final database and GDS |
 | buffer read latency | 4 cycles | 4 in every configuration (`make -f tb/tb.mk buffer_tb`) |
 | block latency, block cycles | at most 10,240 | 9,025 and 8,705 (bench `+test=workload`) |
-| cell count | about 37,000 | 50,463 without buffers and ties (L = 5, synthesis of run r14, current RTL); 50,340 before the block-rule repair (r13); trim-h's netlist: 50,315 |
+| cell count | about 37,000 | 50,188 without buffers and ties (L = 5, synthesis of run r15, current RTL); 50,463 before the frame pairing repair (r14), 50,340 before the block-rule repair (r13); trim-h's netlist: 50,315 |
 | starting utilization | 46% | 46.3% in the floorplan check of CI on the current netlist (commit 711d7d9); 46.2% on place-13 (commit 3188b5f); 46.0% in the first whole run |
 | outline | rectangle at least 4:1, die at most 3.47 mm2 | die 4,994.68 x 690.88 um (3.451 mm2), 7.2:1, frozen in the floorplan |
 | signal layers | met1 to met4 | met1 to met4, met5 supplies only (`scripts/check_targets.tcl`) |
 | static IR drop | at most 3% per rail | 0.96% (15.3 mV) with one rail stack in four (eco-2); 0.90% (14.4 mV) with every stack (route-2), fed at the met5 supply pins |
-| global-route overflow | none | none at the route stage's global route with the stream registers held under their pins (r14-c2, current RTL and flow, run record "Stream registers under their pins"; no detailed route yet); 69 gcells before that change (r14), 70 gcells, 64 by one track and 6 by two, in the north band over IN0 to IN3 (r13-route, synthesis of run r13); 91 units, one listed gcell (route-2); 128 units in 3 gcells with the thinned rail stacks (route-4, earlier synthesis), 205 units in 78 gcells before (cts-3) |
+| global-route overflow | none | none at the route stage's global route of the current RTL (r15, 0 detailed-route markers after it), and none on the RTL before the frame pairing repair with the stream registers held under their pins (r14-c2, run record "Stream registers under their pins"); 69 gcells before that change (r14), 70 gcells, 64 by one track and 6 by two, in the north band over IN0 to IN3 (r13-route, synthesis of run r13); 91 units, one listed gcell (route-2); 128 units in 3 gcells with the thinned rail stacks (route-4, earlier synthesis), 205 units in 78 gcells before (cts-3) |
 | routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command), LVS and antennas pass (trim-h): no antenna net after the trim stage; closure-7b had 1 antenna net after the antenna stage, seven closure rounds and a second session after the last round's route (2 on closure-7; 998 before the antenna stage, 214 after it, 17 on closure-3, 14 on closure-4b, 28 on closure-5, 12 on closure-6, 9 on closure-7a); route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
 | bench, all twelve runs | at most 40 s | 38.9 s at commit cb8da9d beside the router on 14 of 15 cores (run bench-r35, `signoff run --only design,bench,coverage,mutants -j 2`), and 43.1 s over the limit in a CI check of commit f287fac that ran beside the closure stage's router and its own placement (`-j 6`); 22.4 s at commit c166a52 on an idle machine (run bench-idle, `signoff run --only design,bench -j 6`), before the three cases of the frame pairing rule, which add about 208,000 simulated cycles (8.7%); with them, on the repaired RTL, 31.1 s beside the closure stage's router (run pairing-bench, `-j 4`). Not measured on an idle machine since those cases (run record "Block rules at frame restarts") |
 | scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of trim-h (the scan-shift recipe run by hand, 237 s, scan isolation proof included); first routed design: 140 s |
@@ -80,21 +80,23 @@ marks lie further apart failed (same run record, section "Frame marks far apart"
 R44).
 
 No layout of the current RTL is finished. Every layout figure below and in the table of targets is of
-trim-h, which was built from the RTL before commit 3ce4671 and so does not contain the repaired block
-rules. `make signoff` on the current tree rebuilds every stage from the current RTL. Its first run
-(r14) placed the design (setup +0.057 ns) and built the tree (+0.008 ns, hold +0.148 ns), and its route
-stage stopped on its own rule at 69 gcells over capacity, at the mouth of the channel between IN2 and IN3.
-With the stream registers held under their pins (commit 711d7d9, run record "Stream registers under their
-pins") the global route has no gcell over capacity and the stage's repair leaves -0.245 ns on one
-classifier endpoint (r14-c2). The route, post-route and antenna stages have since run on that placement
-with their detailed routes in bounded, resumable sessions (runs r14-route2, r14-eco and r14-ant, run
-records "Closure stage" and "Antenna repair after detailed routing"): 2 markers left by the route stage,
-0 by the post-route stage (-1.114 ns at ss on its extraction) and 0 by the antenna stage, which leaves
-161 nets over the antenna rule, -0.680 ns (TNS -2.293 ns), hold +0.052 ns, 216 slew and 37 capacitance
-pins for the closure stage. The worst endpoints are the classifier's `power[6]` and `power[5]`, whose
-register sits on the west half of the tree, far from its logic. The closure stage's first round
-estimated +0.101 ns after its repair and was in its detailed route when this was written; the closure,
-trim, finish and GDS stages and the sign-off run on this layout have not run to the end.
+trim-h, which was built from the RTL before commit 3ce4671 and so contains neither the repaired block
+rules nor the frame pairing repair. `make signoff` on the current tree rebuilds every stage from the
+current RTL. Its run on commit dd75f01 and later (r15) placed the design (setup +0.013 ns), built the tree
+(+0.002 ns, hold +0.150 ns), and routed it with no gcell over capacity, -0.051 ns after the global
+route's repair and 0 detailed-route markers in one session of 12 passes (57 min), with the stream
+registers held under their pins (commit 711d7d9, run record "Stream registers under their pins"). Its
+post-route stage stopped on pins without access in each of its three attempts and now routes in the
+same bounded, resumable sessions as the other stages (commit 82ae25d); the post-route, antenna,
+closure, trim, finish and GDS stages and the sign-off run on r15 have not run to the end.
+
+The run before it (r14, on the RTL of commit 3ce4671 without the frame pairing repair) went through the
+route, post-route and antenna stages and the first closure round (runs r14-route2 to r14-close1b). Round
+1 reached +0.101 ns estimated and -0.360 ns on its routed extraction (TNS -0.533 ns, hold +0.052 ns, 35
+slew and 13 capacitance pins), and its route took four hours, most of it on one net whose incremental
+global route ran over IN2; the post-route, antenna, closure and trim stages now give such nets straight
+guides clear of the macros (commit 395dcfe, run record "Closure stage", section "Global routes over the
+macros"). r14 was stopped in the closure stage's second antenna pass, so it has no finished layout either.
 
 The design is not signed off. The whole `signoff run --record` on the current final design (trim-h,
 build/signoff/full16, 4 cores, commit 814326b) gives SIGNOFF OPEN in 2,538 s: 28 checks pass, none
