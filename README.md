@@ -239,8 +239,8 @@ PDK in `$PDK_ROOT`.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the buffer unit bench, the mutation-survivor proofs, the flow through placement, the own checks and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan replacement, taps, grid, pins and placement, each with a checkpoint under build/ |
 | `make route` | scan stitching, clock tree and routing after placement |
-| `make eco` | the post-route repair on the parasitics of the sign-off corners, with an incremental detailed route; rerouted nets that the global route sent on detours get straight guides (run record "Straight guides for the post-route stage") |
-| `make antenna` | antenna repair on the routed design: diodes by `repair_antennas -allow_congestion`, legalized with every other cell locked, and the nets that gained one routed again (run record "Antenna repair after detailed routing") |
+| `make eco` | the post-route repair on the parasitics of the sign-off corners, with an incremental detailed route in the sessions of flow/route_session.tcl; rerouted nets that the global route sent on detours get straight guides (run record "Straight guides for the post-route stage") |
+| `make antenna` | antenna repair on the routed design: diodes by `repair_antennas -allow_congestion`, legalized with every other cell locked, and the nets that gained one routed again (nets whose global route crosses a macro get straight guides, as in the post-route, closure and trim stages) (run record "Antenna repair after detailed routing") |
 | `make closure` | repair rounds on the parasitics of the sign-off corners (maximum and minimum RC rules with the kit's cut resistances), each in OpenROAD sessions of its own: removal of cells that drive nothing, antenna diodes and buffers, registers at the end of long repeater chains on failing paths moved along the chain, bank selects of failing reads moved onto their registers, repeater chains on long nets of failing paths and on long nets whose gathered loads are over the slew limit, late pclk port registers moved to earlier leaves, stray diodes moved to their gates, SRAM pin nets near their limits cleared of diodes and routed again on straight guides with a wider spacing (the buffer of a data output moved beside its pin), slew, load, setup and hold repair, an incremental detailed route after each round, and a session after it that judges the SRAM pin nets again on a fresh extraction and runs up to two antenna repairs with their routes; every detailed route runs in sessions of its own (flow/route_session.tcl) of at most 25 passes, up to four, each going on from the last one's database and clearing the nets of pins that a stopped route found no access point for, with the router's database after each pass kept so that a stopped route goes on from it, and a round's finished first route is kept for a rerun (run record "Closure stage"); `CLOSURE_ROUNDS=N` (7 unless set) ends the stage after round N, and a later run with a larger number goes on after the last round done |
 | `make trim` | the last slew, load and antenna misses mended cell by cell on the closure stage's extraction: SRAM address inputs within 0.005 ns of their limit or over the antenna rule lose their diodes, get a stronger stage ahead of their buf_16 and a route with met2 on the half nearest the pin, and outputs over their load limit get a buf_8 on their old wire, with an incremental detailed route in sessions of its own as in the closure stage (run record "Trim stage") |
 | `make gds` | fill, the final database, DEF and netlist, and the GDS streamed by KLayout |
