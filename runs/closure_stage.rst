@@ -814,3 +814,17 @@ when the report shows it shorted to a macro, and on that database it took net522
 
 The trim stage now removes the wires of the nets in the closure stage's last router report before its
 own route, so that the short that four sessions did not move is routed again from its guides.
+
+Post-route stage in sessions
+----------------------------
+
+The post-route stage of the current RTL's layout (r15-eco) repaired to -0.267 ns estimated and rerouted
+650 nets. Its own loop of three whole route attempts from the guided database stopped in each attempt
+on a RESET_B pin without access (DRT-1231), each time another one: ``u_regen.convert_index[0]_reg``,
+``u_sequencer.set_full_before[0]_reg`` and ``spacing[236]_reg``. All three are sdfrbp_1 cells in MX
+orientation whose places and neighbours the repair did not change; why the router found no access point
+for them was not traced. With the stage's route in the sessions of flow/route_session.tcl (commit
+82ae25d), sessions 1 to 3 stopped on the same three pins, and session 4 went on from session 3's latest
+pass with the three nets cleared and routed to 0 markers in 10 passes. The stage read -0.457 ns at ss on
+its extraction (TNS -2.211 ns, hold +0.076 ns, 92 slew and 15 capacitance pins). A fourth such pin would
+have ended the stage, since the stops count towards the four sessions.
