@@ -86,9 +86,10 @@ current RTL. Its run on commit dd75f01 and later (r15) placed the design (setup 
 (+0.002 ns, hold +0.150 ns), and routed it with no gcell over capacity, -0.051 ns after the global
 route's repair and 0 detailed-route markers in one session of 12 passes (57 min), with the stream
 registers held under their pins (commit 711d7d9, run record "Stream registers under their pins"). Its
-post-route stage stopped on pins without access in each of its three attempts and now routes in the
-same bounded, resumable sessions as the other stages (commit 82ae25d); the post-route, antenna,
-closure, trim, finish and GDS stages and the sign-off run on r15 have not run to the end.
+post-route stage stopped on pins without access in each of its three attempts, and in the same bounded,
+resumable sessions as the other stages (commit 82ae25d) it routed to 0 markers and read -0.457 ns at ss
+on its extraction (TNS -2.211 ns, hold +0.076 ns, 92 slew and 15 capacitance pins, run r15-eco). The
+antenna, closure, trim, finish and GDS stages and the sign-off run on r15 have not run to the end.
 
 The run before it (r14, on the RTL of commit 3ce4671 without the frame pairing repair) went through the
 route, post-route and antenna stages and the first closure round (runs r14-route2 to r14-close1b). Round
