@@ -279,6 +279,14 @@ marked_set_waits in 4. With a scratch copy of the repaired tree whose lane count
 (6,711 cycles against the 9,025 that the bench holds for five lanes). ``make formal`` passes with ``set_begins`` connected in the stream-input proofs.
 Synthesis of the repaired RTL gives 51,613 cells, 50,188 without buffers and ties (51,888 and 50,463
 before). Gate-level simulation, equivalence and layout of the repaired RTL were not part of these runs.
+The rules by which a second frame mark takes over the latest pair were written twice, for the RTL and
+for the model and specification, from the same cases. The specification lets a marked start on the
+second block or set of a frame begun by an index wrap take over that frame's partner, and a tap mark take
+over the sample stream's latest frame while no block of it has started and none after block 0 has begun.
+The RTL lets a tap mark take over while neither stream has begun a block or set above index 0 of its
+latest frame, and a sample mark while the tap frame paired with it answered it and is still fresh and the
+sample frame is not a fresh marked block 0. Every committed case passes on both, and no case tells them
+apart, so inputs on which they differ have not been found or simulated.
 A spurious tap mark still holds ``s_axis_tap_tready`` low until the sample stream's next frame start,
 and that frame start now pairs with the spurious tap frame (design review R39), seen in a directed
 simulation in a scratch bench that was not kept.
