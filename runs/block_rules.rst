@@ -285,8 +285,45 @@ second block or set of a frame begun by an index wrap take over that frame's par
 over the sample stream's latest frame while no block of it has started and none after block 0 has begun.
 The RTL lets a tap mark take over while neither stream has begun a block or set above index 0 of its
 latest frame, and a sample mark while the tap frame paired with it answered it and is still fresh and the
-sample frame is not a fresh marked block 0. Every committed case passes on both, and no case tells them
-apart, so inputs on which they differ have not been found or simulated.
+sample frame is not a fresh marked block 0. Every committed case passes on both, and no committed case
+tells them apart.
+
+Directed cases built with the generator in a scratch tree (not kept), with every timing decision at least
+200 cycles from its limit, then told them apart at LANES = 5. Six fail on the repaired RTL and three
+controls pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 38
+
+   * - input
+     - model: blocks, tap errors
+     - repaired RTL
+   * - block 0 starts at its limit in a pause, a second marked set comes before block 1's chip 0, a new
+       frame follows
+     - 4, 1
+     - new frame's block 0 reuses the old set, 330 of 1,280 words wrong, tap errors 3
+   * - sets 0 and 1 sent early, then a marked set before block 0 starts
+     - 2, 2
+     - every word wrong, tap words refused for 60,000 cycles, tap errors 0
+   * - spurious sample mark on block 2 of a marked frame, sets behind
+     - 4, 0
+     - 960 of 1,280 words wrong, tap words refused for 60,000 cycles, tap errors 2
+   * - realign_spurious_tlast with a 3,000-cycle pause before the marked block 0
+     - 4, 75
+     - 320 of 1,472 words wrong, tap errors 77
+   * - realign_spurious_tlast with the marked set 30 chips before the wrap-started frame
+     - 4, 74
+     - 842 of 1,472 words wrong, tap errors 76
+   * - spurious tap ``tlast`` in set 73, its marked set 0 during block 1 of the sample frame
+     - 5, 77
+     - 320 of 1,600 words wrong, tap words refused for 60,000 cycles, tap errors 77
+
+In each, the model follows the specification's section Indices and pairing and the interface's rows on
+replaced tap frames, so the RTL's take-over rules are the ones at fault. A spurious sample mark on block 1
+of a marked frame, with the sets ahead or behind, and realign_spurious_tlast's own timing pass on both. A
+copy of the model with the RTL's take-over rules gave the bench's words and counts for three of the
+failing cases. LANES = 7, coverage and mutants were not run on these cases.
 A spurious tap mark still holds ``s_axis_tap_tready`` low until the sample stream's next frame start,
 and that frame start now pairs with the spurious tap frame (design review R39), seen in a directed
 simulation in a scratch bench that was not kept.

@@ -224,10 +224,11 @@ already low (run record "Block rules at frame restarts"); a spurious mark on one
 `s_axis_tap_tready` low for up to a frame, after which the sets sent after it pair with the next frame's
 blocks (design review R39); the specification's and the model's rules for a second frame mark that
 takes over the latest pair (a mark after an unmarked index wrap, a second marked set for one block 0)
-are not those of the RTL in form, which asks of a tap mark that neither stream has begun a block or set
-above index 0 of its latest frame, and of a sample mark that the tap frame paired with it answered it
-and is still fresh, and no bench case tells the two apart (run record "Block rules at frame restarts",
-section "Frame marks far apart"); and after a set that is never sent, a set sent one block early is used
+are not those of the RTL, which asks of a tap mark that neither stream has begun a block or set above
+index 0 of its latest frame, and of a sample mark that the tap frame paired with it answered it and is
+still fresh; no committed case tells them apart, and six directed cases in a scratch bench fail on the
+RTL, with wrong words, extra tap errors and in three of them tap words refused for 60,000 cycles (run
+record "Block rules at frame restarts", section "Frame marks far apart"); and after a set that is never sent, a set sent one block early is used
 without a tap error (design review R41); after a spurious `tlast` in block 74
 with the taps ahead, the next frame's block 0 reuses the previous set (design review R38); and the
 bench's 2b check ends 67 cycles inside its bound (run record "Mutation survivors"); 16QAM and 64QAM are told apart poorly by the fourth moment of 32 symbols (34.7% and 41.1%
