@@ -9,7 +9,8 @@ from cases worked through the block rules and the RTL after the RTL freeze, rows
 their repair, which was given only the requirements, the specification and the repaired rules, row R38 while
 its test cases were written, rows R39 to R41 when the documents were read against the RTL after it, and
 rows R42 to R44 from legal input whose two frame marks lie further apart than the pairing rules then
-allowed. A testbench run is named
+allowed, and row R45 from directed cases that compared the RTL of that repair with the model. A
+testbench run is named
 by its plusargs, and the flow stage or check that covers a row is named where no simulation does.
 
 .. list-table::
@@ -383,3 +384,16 @@ by its plusargs, and the flow stage or check that covers a row is named where no
      - As R42. A leading tap frame pairs with the sample stream's next frame start, however late it
        comes.
      - ``+test=framing`` (set_zero_in_pause)
+   * - R45
+     - The RTL lets a second frame mark take over the latest pair by its own conditions (a tap mark
+       while neither stream has begun a block or set above index 0 of its latest frame, a sample mark
+       while the tap frame paired with it answered it and is still fresh), which are not those of the
+       specification's section Indices and pairing. A second marked set after block 0 has started, a
+       marked set after sets 0 and 1 sent early, a spurious sample mark on block 2, a spurious ``tlast``
+       with a pause or an early marked set, and a spurious tap ``tlast`` whose marked set comes during
+       block 1 then pair wrongly.
+     - serious
+     - None yet: the RTL's take-over rules must follow the specification's. Wrong words, extra tap
+       errors, and in three of the six inputs tap words refused for 60,000 cycles or more.
+     - six directed cases built with the generator in a scratch bench, not kept (run record "Block
+       rules at frame restarts", section "Frame marks far apart")
