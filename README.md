@@ -88,8 +88,12 @@ route's repair and 0 detailed-route markers in one session of 12 passes (57 min)
 registers held under their pins (commit 711d7d9, run record "Stream registers under their pins"). Its
 post-route stage stopped on pins without access in each of its three attempts, and in the same bounded,
 resumable sessions as the other stages (commit 82ae25d) it routed to 0 markers and read -0.457 ns at ss
-on its extraction (TNS -2.211 ns, hold +0.076 ns, 92 slew and 15 capacitance pins, run r15-eco). The
-antenna, closure, trim, finish and GDS stages and the sign-off run on r15 have not run to the end.
+on its extraction (TNS -2.211 ns, hold +0.076 ns, 92 slew and 15 capacitance pins, run r15-eco). Its
+antenna stage routed 2,979 diodes to 0 markers in one session and left 172 nets over the antenna rule,
+-0.316 ns (TNS -1.765 ns), hold +0.068 ns, 163 slew and 19 capacitance pins for the closure stage (run
+r15-ant). The closure, trim, finish and GDS stages and the sign-off run on r15 have not run. r15 is also
+not the final layout, since its RTL breaks the specification's frame pairing on six directed inputs
+(design review R45).
 
 The run before it (r14, on the RTL of commit 3ce4671 without the frame pairing repair) went through the
 route, post-route and antenna stages and the first closure round (runs r14-route2 to r14-close1b). Round
