@@ -96,7 +96,7 @@ module dwina_mud #(
     logic        stream_new_frame;
     logic        searching;
     logic        sample_frame_start;
-    logic        sample_frame_search;
+    logic        sample_frame_marked;
     logic [1:0]  release_half;
     logic [1:0]  hold_tail;
     logic [1:0]  hold_head;
@@ -113,6 +113,7 @@ module dwina_mud #(
     logic [1:0]  set_marked;
     logic [1:0]  set_arriving;
     logic        tap_frame_start;
+    logic        tap_frame_marked;
     logic        tap_set_begins;
     logic        tap_set_error;
     logic [1:0]  set_release;
@@ -297,7 +298,7 @@ module dwina_mud #(
         .stream_new_frame     (stream_new_frame),
         .searching            (searching),
         .frame_start          (sample_frame_start),
-        .frame_search_end     (sample_frame_search),
+        .frame_marked         (sample_frame_marked),
         .ev_input_error       (ev_input_error),
         .release_half         (release_half),
         .hold_tail            (hold_tail),
@@ -323,6 +324,7 @@ module dwina_mud #(
         .set_marked        (set_marked),
         .set_arriving      (set_arriving),
         .frame_start       (tap_frame_start),
+        .frame_marked      (tap_frame_marked),
         .set_begins        (tap_set_begins),
         .ev_tap_error      (tap_set_error),
         .set_release       (set_release),
@@ -429,7 +431,7 @@ module dwina_mud #(
         .stream_new_frame     (stream_new_frame),
         .searching            (searching),
         .sample_frame_start   (sample_frame_start),
-        .sample_frame_search  (sample_frame_search),
+        .sample_frame_marked  (sample_frame_marked),
         .release_half         (release_half),
         .hold_tail            (hold_tail),
         .hold_head            (hold_head),
@@ -441,6 +443,7 @@ module dwina_mud #(
         .set_marked           (set_marked),
         .set_arriving         (set_arriving),
         .tap_frame_start      (tap_frame_start),
+        .tap_frame_marked     (tap_frame_marked),
         .tap_set_begins       (tap_set_begins),
         .tap_set_error        (tap_set_error),
         .set_release          (set_release),

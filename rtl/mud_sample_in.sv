@@ -22,7 +22,7 @@ module mud_sample_in (
     output logic        stream_new_frame,
     output logic        searching,
     output logic        frame_start,
-    output logic        frame_search_end,
+    output logic        frame_marked,
     output logic        ev_input_error,
     input  logic [1:0]  release_half,
     input  logic [1:0]  hold_tail,
@@ -85,7 +85,7 @@ module mud_sample_in (
     logic [6:0]  event_index_after [2];
     logic        event_cut [2];
     logic        event_frame [2];
-    logic        event_search [2];
+    logic        event_mark [2];
 
     logic [9:0]  half_count [2];
     logic [6:0]  half_index [2];
@@ -271,12 +271,12 @@ module mud_sample_in (
     end
 
     always_ff @(posedge clk) begin
-        event_search[0] <= search_now;
-        event_search[1] <= event_search[0];
+        event_mark[0] <= head_mark;
+        event_mark[1] <= event_mark[0];
     end
 
     assign frame_start = event_frame[1];
-    assign frame_search_end = event_search[1];
+    assign frame_marked = event_mark[1];
 
     // a frame start since the last complete block, so each block knows at its chip 0 whether it reloads the code
     always_ff @(posedge clk or negedge rst_n) begin

@@ -41,7 +41,7 @@ module mud_sequencer #(
     input  logic        stream_new_frame,
     input  logic        searching,
     input  logic        sample_frame_start,
-    input  logic        sample_frame_search,
+    input  logic        sample_frame_marked,
     output logic [1:0]  release_half,
     output logic [1:0]  hold_tail,
     output logic [1:0]  hold_head,
@@ -55,6 +55,7 @@ module mud_sequencer #(
     input  logic [1:0]  set_marked,
     input  logic [1:0]  set_arriving,
     input  logic        tap_frame_start,
+    input  logic        tap_frame_marked,
     input  logic        tap_set_begins,
     input  logic        tap_set_error,
     output logic [1:0]  set_release,
@@ -189,23 +190,27 @@ module mud_sequencer #(
     logic signed [1:0] lead_kept;
     logic signed [1:0] lead_next;
     logic        sample_frame;
-    logic        sample_counted_next;
     logic        block_began;
     logic        began_half;
     logic        block_begins;
     logic        sample_fresh;
     logic        sample_fresh_now;
-    logic        sample_counted;
+    logic        sample_marked;
+    logic        sample_started;
     logic        tap_fresh;
     logic        tap_fresh_now;
-    logic        tap_answered;
-    logic        tap_rejoin;
-    logic        sample_rejoin;
+    logic        tap_marked;
+    logic        sample_search;
+    logic        sample_takeover;
+    logic        tap_takeover;
     logic        tap_replace;
     logic [1:0]  set_old_frame;
     logic [1:0]  set_old_next;
     logic [1:0]  half_old_frame;
     logic [1:0]  half_old_next;
+    logic        sample_replace;
+    logic [1:0]  half_unpaired;
+    logic [1:0]  half_unpaired_next;
     logic signed [1:0] set_frame0;
     logic signed [1:0] set_frame1;
     logic signed [1:0] block_frame0;
@@ -452,10 +457,9 @@ module mud_sequencer #(
         end
     end
 
-    // frame freshness, no later block or set of a stream's latest frame begun yet
+    // progress of each stream's latest frame: its mark, a later block or set begun, a block started
     // a block begins with its chip 0 status, and its index is read from its half a cycle later
     assign sample_frame = sample_frame_start & ~search_mark;
-    assign sample_counted_next = stream_new_frame & ~sample_frame_search;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -471,59 +475,68 @@ module mud_sequencer #(
     assign sample_fresh_now = sample_fresh & ~block_begins;
     assign tap_fresh_now = tap_fresh & ~tap_set_begins;
 
-    // frame lead, the tap stream's frame against the sample stream's
-    // a start on the lagging stream pairs with the leading frame however late, a start on the leading stream
-    // replaces its frame, and with neither leading a start leads unless it rejoins the latest pair
-    // the tap search clears the lead because both streams then search, and a sample search drops a leading
-    // sample frame, whose blocks are gone
-    assign lead_kept = (unmarked_rule | (search_mark & (lead == -2'sd1))) ? 2'sd0 : lead;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_fresh <= 1'b0;
+            sample_marked <= 1'b0;
+            sample_started <= 1'b0;
+            tap_fresh <= 1'b0;
+            tap_marked <= 1'b0;
+        end else begin
+            if (sample_frame) begin
+                sample_fresh <= 1'b1;
+                sample_marked <= sample_frame_marked;
+                sample_started <= 1'b0;
+            end else begin
+                sample_fresh <= sample_fresh_now;
+                sample_started <= sample_started | (start_block & ~head_earlier);
+            end
+            if (tap_frame_start) begin
+                tap_fresh <= 1'b1;
+                tap_marked <= tap_frame_marked;
+            end else begin
+                tap_fresh <= tap_fresh_now;
+            end
+        end
+    end
 
-    // a tap mark rejoins while neither latest frame has gone past index 0, and a sample mark rejoins a tap
-    // frame that answered it and is still fresh, unless the sample frame is a fresh marked block 0
-    assign tap_rejoin = (lead_kept == 2'sd0) & tap_fresh_now & sample_fresh_now;
-    assign sample_rejoin = (lead_kept == 2'sd0) & tap_fresh_now & tap_answered & ~(sample_fresh_now & ~sample_counted);
+    // frame lead, the tap stream's frame against the sample stream's, 0 while the latest frames pair
+    // a frame start pairs with the other stream's latest frame if that one is unpaired and otherwise leads,
+    // and a tap start leads while the sample stream searches
+    // the unmarked-set rule leaves the tap frame unpaired
+    assign lead_kept = unmarked_rule ? -2'sd1 : lead;
+    assign sample_search = searching | search_mark;
+
+    // take-over of the latest pair
+    // a mark on the second block or set of a frame started without one, or a tap start while the sample
+    // frame has started no block and begun none after block 0
+    assign sample_takeover = (lead_kept == 2'sd0) & sample_fresh_now & ~sample_marked;
+    assign tap_takeover = (lead_kept == 2'sd0) & ((tap_fresh_now & ~tap_marked) | (sample_fresh_now & ~sample_started));
 
     always_comb begin
         if (tap_frame_start & sample_frame) begin
             lead_next = 2'sd0;
         end else if (tap_frame_start) begin
-            lead_next = ((lead_kept == -2'sd1) | tap_rejoin) ? 2'sd0 : 2'sd1;
+            lead_next = (~sample_search & ((lead_kept == -2'sd1) | tap_takeover)) ? 2'sd0 : 2'sd1;
         end else if (sample_frame) begin
-            lead_next = ((lead_kept == 2'sd1) | sample_rejoin) ? 2'sd0 : -2'sd1;
+            lead_next = ((lead_kept == 2'sd1) | sample_takeover) ? 2'sd0 : -2'sd1;
         end else begin
             lead_next = lead_kept;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sample_fresh <= 1'b0;
-            sample_counted <= 1'b0;
-            tap_fresh <= 1'b0;
-            tap_answered <= 1'b0;
-        end else begin
-            if (sample_frame) begin
-                sample_fresh <= 1'b1;
-                sample_counted <= sample_counted_next;
-            end else begin
-                sample_fresh <= sample_fresh_now & ~search_mark;
-            end
-            if (tap_frame_start) begin
-                tap_fresh <= 1'b1;
-                tap_answered <= ~sample_frame & ((lead_kept == -2'sd1) | (tap_rejoin & tap_answered));
-            end else begin
-                tap_fresh <= tap_fresh_now & ~unmarked_rule;
-                tap_answered <= tap_answered & ~search_mark;
-            end
-        end
-    end
-
-    // a tap mark on the leading stream discards the sets of the frame it replaces, which no block can use
-    assign tap_replace = tap_frame_start & (lead == 2'sd1);
+    // a tap start that replaces a leading tap frame or takes over the sample frame discards the sets of the
+    // earlier tap frame, which no block can use
+    // under a sample search those sets are stale a cycle later anyway, which keeps the search off this path
+    assign tap_replace = tap_frame_start & ((lead == 2'sd1) | (~sample_frame_start & tap_takeover));
 
     // sets and stored blocks of an earlier frame
     assign set_old_next = ~set_arriving & ({2{tap_frame_start}} | set_old_frame);
     assign half_old_next = ~half_beginning & ({2{sample_frame_start}} | half_old_frame);
+
+    // blocks of a sample frame that a later one replaced or took over pair with no set
+    assign sample_replace = sample_frame & ((lead_kept == -2'sd1) | (~tap_frame_start & sample_takeover));
+    assign half_unpaired_next = ~half_beginning & (({2{sample_replace}} & ~half_old_frame) | half_unpaired);
 
     // the set matching takes its frame comparison from flops, which keeps it off the start decision
     always_ff @(posedge clk or negedge rst_n) begin
@@ -531,24 +544,27 @@ module mud_sequencer #(
             lead <= 2'sd0;
             set_old_frame <= '0;
             half_old_frame <= '0;
+            half_unpaired <= '0;
             frame_match0 <= 2'b11;
             frame_match1 <= 2'b11;
         end else begin
             lead <= lead_next;
             set_old_frame <= set_old_next;
             half_old_frame <= half_old_next;
+            half_unpaired <= half_unpaired_next;
             frame_match0 <= {same_frame(lead_next, set_old_next[0], half_old_next[1]),
-                             same_frame(lead_next, set_old_next[0], half_old_next[0])};
+                             same_frame(lead_next, set_old_next[0], half_old_next[0])} & ~half_unpaired_next;
             frame_match1 <= {same_frame(lead_next, set_old_next[1], half_old_next[1]),
-                             same_frame(lead_next, set_old_next[1], half_old_next[0])};
+                             same_frame(lead_next, set_old_next[1], half_old_next[0])} & ~half_unpaired_next;
         end
     end
 
     // frames relative to the sample stream's
     assign set_frame0 = lead - $signed({1'b0, set_old_frame[0]});
     assign set_frame1 = lead - $signed({1'b0, set_old_frame[1]});
-    assign block_frame0 = -$signed({1'b0, half_old_frame[0]});
-    assign block_frame1 = -$signed({1'b0, half_old_frame[1]});
+    // an unpaired block sits above the frame before it, so every set of that frame or older is stale
+    assign block_frame0 = $signed({1'b0, half_unpaired[0]}) - $signed({1'b0, half_old_frame[0]});
+    assign block_frame1 = $signed({1'b0, half_unpaired[1]}) - $signed({1'b0, half_old_frame[1]});
 
     // stale and superseded sets, the set in use kept as the fallback
     // the stream's next block is block 0 of a new frame while the stream searches or after block 74

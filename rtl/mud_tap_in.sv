@@ -15,6 +15,7 @@ module mud_tap_in (
     output logic [1:0]  set_marked,
     output logic [1:0]  set_arriving,
     output logic        frame_start,
+    output logic        frame_marked,
     output logic        set_begins,
     output logic        ev_tap_error,
     input  logic [1:0]  set_release,
@@ -225,6 +226,7 @@ module mud_tap_in (
     end
 
     assign frame_start = event_frame[1];
+    assign frame_marked = event_marked[1];
     assign set_begins = event_later[1];
 
     always_ff @(posedge clk) begin

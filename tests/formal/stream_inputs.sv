@@ -34,7 +34,7 @@ module stream_inputs (
     logic       stream_new_frame;
     logic       searching;
     logic       sample_frame_start;
-    logic       sample_frame_search;
+    logic       sample_frame_marked;
     logic [1:0] release_half;
     logic [1:0] hold_tail;
     logic [1:0] hold_head;
@@ -46,6 +46,7 @@ module stream_inputs (
     logic [1:0] set_marked;
     logic [1:0] set_arriving;
     logic       tap_frame_start;
+    logic       tap_frame_marked;
     logic       tap_set_begins;
     logic       tap_set_error;
     logic [1:0] set_release;
@@ -77,7 +78,7 @@ module stream_inputs (
         .half_count0(half_count0), .half_count1(half_count1), .half_index0(half_index0), .half_index1(half_index1),
         .half_contiguous(half_contiguous), .half_beginning(half_beginning), .half_reload(half_reload),
         .half_cut(half_cut), .stream_index(stream_index), .stream_new_frame(stream_new_frame),
-        .searching(searching), .frame_start(sample_frame_start), .frame_search_end(sample_frame_search),
+        .searching(searching), .frame_start(sample_frame_start), .frame_marked(sample_frame_marked),
         .ev_input_error(), .release_half(stream_release_half), .hold_tail(hold_tail), .hold_head(hold_head),
         .hold_count(hold_count), .search_mark(stream_search_mark));
 
@@ -85,8 +86,8 @@ module stream_inputs (
         .s_axis_tap_tready(), .s_axis_tap_tlast(tap_last), .s_axis_tap_tuser(tap_mark), .tap_wr_en(),
         .tap_wr_addr(), .tap_wr_data(), .set_full(set_full), .set_index0(set_index0), .set_index1(set_index1),
         .set_marked(set_marked), .set_arriving(set_arriving), .frame_start(tap_frame_start),
-        .set_begins(tap_set_begins), .ev_tap_error(tap_set_error), .set_release(stream_set_release),
-        .search_mark(stream_tap_search_mark));
+        .frame_marked(tap_frame_marked), .set_begins(tap_set_begins), .ev_tap_error(tap_set_error),
+        .set_release(stream_set_release), .search_mark(stream_tap_search_mark));
 
     // the engine's replies to the sequencer are free, which covers every timing of the engine
     mud_sequencer u_sequencer (.clk(clk), .rst_n(rst_n), .cfg_valid(cfg_valid), .cfg_scramble_init(18'd0),
@@ -98,11 +99,11 @@ module stream_inputs (
         .half_contiguous(half_contiguous), .half_beginning(half_beginning), .half_reload(half_reload),
         .half_cut(half_cut), .stream_index(stream_index), .stream_new_frame(stream_new_frame),
         .searching(searching), .sample_frame_start(sample_frame_start),
-        .sample_frame_search(sample_frame_search),
+        .sample_frame_marked(sample_frame_marked),
         .release_half(release_half), .hold_tail(hold_tail), .hold_head(hold_head), .hold_count(hold_count),
         .search_mark(search_mark), .set_full(set_full), .set_index0(set_index0), .set_index1(set_index1),
         .set_marked(set_marked), .set_arriving(set_arriving), .tap_frame_start(tap_frame_start),
-        .tap_set_begins(tap_set_begins), .tap_set_error(tap_set_error),
+        .tap_frame_marked(tap_frame_marked), .tap_set_begins(tap_set_begins), .tap_set_error(tap_set_error),
         .set_release(set_release), .tap_search_mark(tap_search_mark), .frame_load(), .block_advance(),
         .pass_start(), .first_pass(), .chip_mode(), .second_pass(), .engine_active(), .classifier_clear(),
         .decide(), .previous_valid(), .first_pass_done(first_pass_done), .residual_done(residual_done),
