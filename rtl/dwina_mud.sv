@@ -91,7 +91,6 @@ module dwina_mud #(
     logic [1:0]  half_contiguous;
     logic [1:0]  half_beginning;
     logic [1:0]  half_reload;
-    logic [1:0]  half_cut;
     logic [6:0]  stream_index;
     logic        stream_new_frame;
     logic        searching;
@@ -101,6 +100,8 @@ module dwina_mud #(
     logic [1:0]  hold_tail;
     logic [1:0]  hold_head;
     logic [4:0]  hold_count;
+    logic [1:0]  edge_open;
+    logic        limit_near;
     logic        search_mark;
 
     // tap set status
@@ -293,7 +294,6 @@ module dwina_mud #(
         .half_contiguous      (half_contiguous),
         .half_beginning       (half_beginning),
         .half_reload          (half_reload),
-        .half_cut             (half_cut),
         .stream_index         (stream_index),
         .stream_new_frame     (stream_new_frame),
         .searching            (searching),
@@ -304,6 +304,8 @@ module dwina_mud #(
         .hold_tail            (hold_tail),
         .hold_head            (hold_head),
         .hold_count           (hold_count),
+        .edge_open            (edge_open),
+        .limit_near           (limit_near),
         .search_mark          (search_mark)
     );
 
@@ -426,7 +428,6 @@ module dwina_mud #(
         .half_contiguous      (half_contiguous),
         .half_beginning       (half_beginning),
         .half_reload          (half_reload),
-        .half_cut             (half_cut),
         .stream_index         (stream_index),
         .stream_new_frame     (stream_new_frame),
         .searching            (searching),
@@ -436,6 +437,8 @@ module dwina_mud #(
         .hold_tail            (hold_tail),
         .hold_head            (hold_head),
         .hold_count           (hold_count),
+        .edge_open            (edge_open),
+        .limit_near           (limit_near),
         .search_mark          (search_mark),
         .set_full             (set_full),
         .set_index0           (set_index0),

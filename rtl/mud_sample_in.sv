@@ -17,7 +17,6 @@ module mud_sample_in (
     output logic [1:0]  half_contiguous,
     output logic [1:0]  half_beginning,
     output logic [1:0]  half_reload,
-    output logic [1:0]  half_cut,
     output logic [6:0]  stream_index,
     output logic        stream_new_frame,
     output logic        searching,
@@ -28,6 +27,8 @@ module mud_sample_in (
     input  logic [1:0]  hold_tail,
     input  logic [1:0]  hold_head,
     input  logic [4:0]  hold_count,
+    input  logic [1:0]  edge_open,
+    input  logic        limit_near,
     input  logic        search_mark
 );
 
@@ -73,6 +74,17 @@ module mud_sample_in (
     logic        error_long;
     logic [1:0]  errors_now;
     logic [3:0]  errors_pending;
+    logic        restart;
+    logic        edge_chips;
+    logic        mark_voided;
+    logic        void_now;
+    logic        edge_wait;
+    logic [1:0]  cut_now;
+    logic [1:0]  cut_edge_now;
+    logic [1:0]  cut_first;
+    logic [1:0]  cut_second;
+    logic [1:0]  cut_edge_first;
+    logic [1:0]  cut_edge_second;
 
     // writes reach the status two cycles after the buffer write, so a read of a counted chip is safe
     logic        event_valid [2];
@@ -83,9 +95,9 @@ module mud_sample_in (
     logic [6:0]  event_block_index [2];
     logic        event_contiguous [2];
     logic [6:0]  event_index_after [2];
-    logic        event_cut [2];
     logic        event_frame [2];
     logic        event_mark [2];
+    logic        event_void [2];
 
     logic [9:0]  half_count [2];
     logic [6:0]  half_index [2];
@@ -125,13 +137,24 @@ module mud_sample_in (
     assign mid_block_mark = head_mark & ~search_now & ~dropping & (chip_count != 10'd0);
     assign chip = head_mark ? 10'd0 : chip_count;
     assign can_write = ~half_busy[target_half] & ~(hold_tail[target_half] & (chip >= TAIL_CHIP))
-                       & ~(hold_head[target_half] & (head_mark | (chip_count == 10'd0) | below_hold));
+                       & ~(hold_head[target_half] & (head_mark | (chip_count == 10'd0) | below_hold))
+                       & ~(edge_wait & restart) & ~void_now;
     assign pop = head_valid & ~search_mark & (drop_word | can_write);
     assign write_word = pop & ~drop_word;
     assign short_end = head_last & (chip != 10'd511);
     assign complete = (chip == 10'd511);
     assign block_index = head_mark ? 7'd0 : index_now;
     assign index_after = (block_index == 7'(FRAME_BLOCKS - 1)) ? 7'd0 : block_index + 7'd1;
+
+    // a start sees a cut three cycles late and may still take the chips before it as its next edge, so while
+    // it can, chip 0 of that half waits for the cut to reach the count, and a mark in mid-block clears the
+    // count first and then waits the same way
+    assign restart = head_mark | (chip_count == 10'd0);
+    assign edge_chips = (chip_count >= 10'd16);
+    assign edge_wait = edge_open[target_half] & ((cut_edge_first[target_half] | cut_edge_second[target_half])
+                                                 | ((cut_first[target_half] | cut_second[target_half]) & limit_near));
+    assign void_now = head_valid & mid_block_mark & ~mark_voided & ~search_mark & edge_open[target_half]
+                      & (edge_chips | limit_near);
 
     // the compare is a cycle old, which is safe because the count only climbs by one and chip 0 is held apart
     always_ff @(posedge clk or negedge rst_n) begin
@@ -202,6 +225,36 @@ module mud_sample_in (
         end
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mark_voided <= 1'b0;
+        end else if (search_mark | write_word) begin
+            mark_voided <= 1'b0;
+        end else if (void_now) begin
+            mark_voided <= 1'b1;
+        end
+    end
+
+    // cuts on their way to the count
+    for (genvar h = 0; h < 2; h++) begin : g_cut
+        assign cut_now[h] = ((write_word & short_end) | void_now) & (target_half == 1'(h));
+        assign cut_edge_now[h] = cut_now[h] & edge_chips & ~(write_word & head_mark);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cut_first <= '0;
+            cut_second <= '0;
+            cut_edge_first <= '0;
+            cut_edge_second <= '0;
+        end else begin
+            cut_first <= cut_now;
+            cut_second <= cut_first;
+            cut_edge_first <= cut_edge_now;
+            cut_edge_second <= cut_edge_first;
+        end
+    end
+
     // one pulse per framing error
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -234,9 +287,13 @@ module mud_sample_in (
         if (!rst_n) begin
             event_valid[0] <= 1'b0;
             event_valid[1] <= 1'b0;
+            event_void[0] <= 1'b0;
+            event_void[1] <= 1'b0;
         end else begin
             event_valid[0] <= write_word & ~search_mark;
             event_valid[1] <= event_valid[0] & ~search_mark;
+            event_void[0] <= void_now;
+            event_void[1] <= event_void[0] & ~search_mark;
         end
     end
 
@@ -248,7 +305,6 @@ module mud_sample_in (
         event_block_index[0] <= block_index;
         event_contiguous[0] <= contiguous;
         event_index_after[0] <= (short_end | complete) ? index_after : block_index;
-        event_cut[0] <= short_end | mid_block_mark;
         event_half[1] <= event_half[0];
         event_chip[1] <= event_chip[0];
         event_short[1] <= event_short[0];
@@ -256,7 +312,6 @@ module mud_sample_in (
         event_block_index[1] <= event_block_index[0];
         event_contiguous[1] <= event_contiguous[0];
         event_index_after[1] <= event_index_after[0];
-        event_cut[1] <= event_cut[0];
     end
 
     // frame starts take the same two cycles as the chips, so a block stored before the start is seen before it
@@ -314,6 +369,8 @@ module mud_sample_in (
                     half_contiguous[h] <= event_contiguous[1];
                     half_reload[h] <= frame_pending | frame_start;
                 end
+            end else if (event_void[1] && (event_half[1] == 1'(h))) begin
+                half_count[h] <= '0;
             end
         end
     end
@@ -321,19 +378,6 @@ module mud_sample_in (
     // new blocks, in step with the status
     for (genvar h = 0; h < 2; h++) begin : g_begin
         assign half_beginning[h] = event_valid[1] & (event_half[1] == 1'(h)) & (event_chip[1] == 10'd0);
-    end
-
-    // a short end or a mark in mid-block hides the count of its half until its status lands, so that no
-    // block starts with the chips of a block already cut off
-    for (genvar h = 0; h < 2; h++) begin : g_cut
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                half_cut[h] <= 1'b0;
-            end else begin
-                half_cut[h] <= (write_word & (short_end | mid_block_mark) & (target_half == 1'(h)))
-                               | (event_valid[0] & event_cut[0] & (event_half[0] == 1'(h)));
-            end
-        end
     end
 
     assign half_count0 = half_count[0];

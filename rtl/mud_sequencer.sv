@@ -36,7 +36,6 @@ module mud_sequencer #(
     input  logic [1:0]  half_contiguous,
     input  logic [1:0]  half_beginning,
     input  logic [1:0]  half_reload,
-    input  logic [1:0]  half_cut,
     input  logic [6:0]  stream_index,
     input  logic        stream_new_frame,
     input  logic        searching,
@@ -46,6 +45,8 @@ module mud_sequencer #(
     output logic [1:0]  hold_tail,
     output logic [1:0]  hold_head,
     output logic [4:0]  hold_count,
+    output logic [1:0]  edge_open,
+    output logic        limit_near,
     output logic        search_mark,
 
     // tap sets
@@ -150,7 +151,6 @@ module mud_sequencer #(
     logic        start_half;
     logic        tail_half;
     logic [9:0]  next_count;
-    logic        next_cut;
     logic [1:0]  half_edge_ready;
     logic        edge_ready;
     logic [6:0]  head_index;
@@ -309,12 +309,11 @@ module mud_sequencer #(
     assign head_index = head_half ? half_index1 : half_index0;
     assign head_contiguous = half_contiguous[head_half];
     assign next_count = start_half ? half_count0 : half_count1;
-    assign next_cut = start_half ? half_cut[0] : half_cut[1];
-    assign edge_count = next_cut ? 5'd0 : ((next_count >= 10'd16) ? 5'd16 : next_count[4:0]);
+    assign edge_count = (next_count >= 10'd16) ? 5'd16 : next_count[4:0];
 
     // each half's edge test is made before the head half picks one, which keeps the select off the compare
-    assign half_edge_ready[0] = (half_count0 >= 10'd16) & ~half_cut[0];
-    assign half_edge_ready[1] = (half_count1 >= 10'd16) & ~half_cut[1];
+    assign half_edge_ready[0] = half_count0 >= 10'd16;
+    assign half_edge_ready[1] = half_count1 >= 10'd16;
     assign edge_ready = start_half ? half_edge_ready[0] : half_edge_ready[1];
 
     // both halves' indices are compared with both sets, and the head half picks the result afterwards,
@@ -686,6 +685,18 @@ module mud_sequencer #(
     end
 
     assign hold_count = next_available;
+
+    // the half that a start may take as its next edge, and the limit at most three cycles away
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edge_open <= '0;
+            limit_near <= 1'b0;
+        end else begin
+            edge_open[0] <= between_blocks & head_half & half_full[1];
+            edge_open[1] <= between_blocks & ~head_half & half_full[0];
+            limit_near <= (wait_count >= 11'(TIMEOUT - 3));
+        end
+    end
 
     // block phases
     always_ff @(posedge clk or negedge rst_n) begin

@@ -29,7 +29,6 @@ module stream_inputs (
     logic [1:0] half_contiguous;
     logic [1:0] half_beginning;
     logic [1:0] half_reload;
-    logic [1:0] half_cut;
     logic [6:0] stream_index;
     logic       stream_new_frame;
     logic       searching;
@@ -39,6 +38,8 @@ module stream_inputs (
     logic [1:0] hold_tail;
     logic [1:0] hold_head;
     logic [4:0] hold_count;
+    logic [1:0] edge_open;
+    logic       limit_near;
     logic       search_mark;
     logic [1:0] set_full;
     logic [6:0] set_index0;
@@ -77,10 +78,10 @@ module stream_inputs (
         .s_axis_sample_tuser(sample_mark), .in_wr_en(), .in_wr_addr(), .in_wr_data(), .half_full(half_full),
         .half_count0(half_count0), .half_count1(half_count1), .half_index0(half_index0), .half_index1(half_index1),
         .half_contiguous(half_contiguous), .half_beginning(half_beginning), .half_reload(half_reload),
-        .half_cut(half_cut), .stream_index(stream_index), .stream_new_frame(stream_new_frame),
+        .stream_index(stream_index), .stream_new_frame(stream_new_frame),
         .searching(searching), .frame_start(sample_frame_start), .frame_marked(sample_frame_marked),
         .ev_input_error(), .release_half(stream_release_half), .hold_tail(hold_tail), .hold_head(hold_head),
-        .hold_count(hold_count), .search_mark(stream_search_mark));
+        .hold_count(hold_count), .edge_open(edge_open), .limit_near(limit_near), .search_mark(stream_search_mark));
 
     mud_tap_in u_tap_in (.clk(clk), .rst_n(rst_n), .s_axis_tap_tdata(tap_data), .s_axis_tap_tvalid(tap_valid),
         .s_axis_tap_tready(), .s_axis_tap_tlast(tap_last), .s_axis_tap_tuser(tap_mark), .tap_wr_en(),
@@ -97,11 +98,11 @@ module stream_inputs (
         .mod_low(), .mod_high(), .force_enable(), .force_active(), .force_mod(), .half_full(half_full),
         .half_count0(half_count0), .half_count1(half_count1), .half_index0(half_index0), .half_index1(half_index1),
         .half_contiguous(half_contiguous), .half_beginning(half_beginning), .half_reload(half_reload),
-        .half_cut(half_cut), .stream_index(stream_index), .stream_new_frame(stream_new_frame),
+        .stream_index(stream_index), .stream_new_frame(stream_new_frame),
         .searching(searching), .sample_frame_start(sample_frame_start),
         .sample_frame_marked(sample_frame_marked),
         .release_half(release_half), .hold_tail(hold_tail), .hold_head(hold_head), .hold_count(hold_count),
-        .search_mark(search_mark), .set_full(set_full), .set_index0(set_index0), .set_index1(set_index1),
+        .edge_open(edge_open), .limit_near(limit_near), .search_mark(search_mark), .set_full(set_full), .set_index0(set_index0), .set_index1(set_index1),
         .set_marked(set_marked), .set_arriving(set_arriving), .tap_frame_start(tap_frame_start),
         .tap_frame_marked(tap_frame_marked), .tap_set_begins(tap_set_begins), .tap_set_error(tap_set_error),
         .set_release(set_release), .tap_search_mark(tap_search_mark), .frame_load(), .block_advance(),
