@@ -405,6 +405,11 @@ class Pause:
     cycles: int
 
 
+@dataclasses.dataclass
+class Pace:
+    cycles: int
+
+
 class ScheduleError(Exception):
     pass
 
@@ -416,7 +421,8 @@ def count_begun(frame, now):
 
 
 class Engine:
-    """block-level behaviour; time in core cycles, chip k offered at PACE * k unless paused or refused"""
+    """block-level behaviour; time in core cycles, chip k offered PACE cycles after chip k - 1 unless a pace
+    line sets another spacing, or the stream pauses or the chip is refused"""
 
     def __init__(self, cfg, processing_cycles=8840, margin=200):
         self.cfg = cfg
@@ -803,7 +809,7 @@ class Engine:
         self.drop_stale_sets(now)
 
     def run(self, samples, taps, tap_start, writes=()):
-        """samples: chips (data, last, user) and Pause lines; taps: words (data, last, user); tap_start:
+        """samples: chips (data, last, user), Pause and Pace lines; taps: words (data, last, user); tap_start:
         per set, chip handshakes before it, and in bits 31:16 the cycles after that handshake; writes: (line,
         address, data), made when the sample stream reaches that line"""
         self.blocks_started = []
@@ -825,6 +831,7 @@ class Engine:
         line = 0
         reached = 0
         slot = 0
+        pace = PACE
         last_accept = None
         pause_end = None
         done = None
@@ -872,6 +879,11 @@ class Engine:
             chip_time = None
             if line < len(samples):
                 item = samples[line]
+                if isinstance(item, Pace):
+                    slot += item.cycles - pace
+                    pace = item.cycles
+                    line += 1
+                    continue
                 if isinstance(item, Pause):
                     if pause_end is None:
                         pause_end = reached + item.cycles
@@ -891,7 +903,7 @@ class Engine:
                             self.hold_count += 1
                         handshakes.append(now)
                         last_accept = reached = now
-                        slot += PACE
+                        slot += pace
                         line += 1
                         continue
             elif done is None:
@@ -992,8 +1004,8 @@ def load_case(folder):
             writes.append((value >> 44, value >> 32 & 0xFFF, value & 0xFFFFFFFF))
         else:
             cfg.write(value >> 32 & 0xFFF, value & 0xFFFFFFFF)
-    samples = [Pause(v & 0xFFFFFFFF) if v >> 34 & 1 else (v & 0xFFFFFFFF, v >> 32 & 1, v >> 33 & 1)
-               for v in read_hex(folder / "samples.hex")]
+    samples = [Pace(v & 0xFFFFFFFF) if v >> 35 & 1 else Pause(v & 0xFFFFFFFF) if v >> 34 & 1
+               else (v & 0xFFFFFFFF, v >> 32 & 1, v >> 33 & 1) for v in read_hex(folder / "samples.hex")]
     taps = [(v & 0xFFFFFFFF, v >> 32 & 1, v >> 33 & 1) for v in read_hex(folder / "taps.hex")]
     tap_start = read_hex(folder / "tap_start.hex")
     return cfg, samples, taps, tap_start, writes

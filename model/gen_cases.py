@@ -72,6 +72,7 @@ class BlockPlan:
     init: int = None
     pauses: list = dataclasses.field(default_factory=list)
     pauses_at: dict = dataclasses.field(default_factory=dict)
+    paces_at: dict = dataclasses.field(default_factory=dict)
     channel: int = None
 
 
@@ -110,6 +111,7 @@ class Case:
     clipped: int = 0
     engine: object = None
     timed: list = dataclasses.field(default_factory=list)
+    exact: tuple = ()
 
 
 def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, snr_db=24.0,
@@ -126,12 +128,15 @@ def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, s
     flags = []
     channel_of = []
     pauses = {}
+    paces = {}
     for plan in blocks:
         init = plan.init if plan.init is not None else cfg.scramble_init
         first = sum(len(f) for f in stream)
         pauses[first] = list(plan.pauses)
         for chip, cycles in plan.pauses_at.items():
             pauses.setdefault(first + chip - plan.skip, []).append(cycles)
+        for chip, cycles in plan.paces_at.items():
+            paces[first + chip - plan.skip] = cycles
         s = symbols(rng, plan)
         y = chips(init, plan, s)
         length = plan.length
@@ -174,6 +179,8 @@ def build(name, scenario, blocks, sets, rng, writes=(), paths=None, scale=1.0, s
     samples = []
     for n, (w, f) in enumerate(zip(words, flags)):
         samples += [mud.Pause(c) for c in pauses.get(n, [])]
+        if n in paces:
+            samples.append(mud.Pace(paces[n]))
         samples.append((int(w), f[0], f[1]))
 
     # tap stream
@@ -909,13 +916,304 @@ def case_set_zero_in_pause(rng):
                       SET_PAUSE_DELAY << 16 | NEW_FRAME, [0, 1, 2], pauses=[SET_PAUSE])
 
 
+def case_second_mark_after_start(rng):
+    blocks = [BlockPlan(0, mixed_codes(rng, 10), mark=True), BlockPlan(1, mixed_codes(rng, 10), pauses=[4000]),
+              BlockPlan(0, mixed_codes(rng, 10), mark=True, channel=2), BlockPlan(1, mixed_codes(rng, 10), channel=3)]
+    sets = [(0, "normal", True, 100), (2, "normal", True, 2000 << 16 | mud.CHIPS),
+            (3, "normal", False, 3 * mud.CHIPS + 100)]
+    return build("second_mark_after_start",
+                 "Marked block 0 with its marked set 100 chips in, after which the stream pauses for 4,000 cycles, "
+                 "so block 0 starts at its 1,000-cycle limit with no next chips. A second marked set, computed for "
+                 "the channel of the next frame, starts 2,000 cycles after the last chip of block 0, once that "
+                 "block has started. A block of the sample frame has started, so this tap frame start does not "
+                 "take the sample frame over and leads. Block 1 follows the pause with no set and reuses the set "
+                 "of block 0 (one tap error). The marked block 0 of a new frame follows block 1 at once, and its "
+                 "frame start pairs with the leading tap frame, so it is processed with the second marked set and "
+                 "its block 1 with the set sent 100 chips into it.",
+                 blocks, sets, rng, trailing=32)
+
+
+def case_mark_after_early_sets(rng):
+    blocks = standard_blocks(rng, 2)
+    sets = [(30, "normal", True, 20), (31, "normal", False, 100), (0, "normal", True, 300),
+            (1, "normal", False, mud.CHIPS + 100)]
+    return build("mark_after_early_sets",
+                 "Marked block 0 and block 1. A marked set and the set after it, both computed for other channels, "
+                 "start 20 and 100 chips into block 0 and hold both tap halves. A second marked set starts 300 "
+                 "chips into block 0. No block of the sample frame has started and none after block 0 has begun, "
+                 "so its frame start takes the sample frame over. The first tap frame then pairs with none, and "
+                 "its two sets are discarded in the cycle of that frame start (two tap errors), which frees the "
+                 "halves for the waiting set. Blocks 0 and 1 are processed with the second marked set and the set "
+                 "sent 100 chips into block 1.",
+                 blocks, sets, rng, trailing=32)
+
+
+def case_mark_on_block_two(rng):
+    blocks = standard_blocks(rng, 2)
+    blocks += [BlockPlan(0, mixed_codes(rng, 10), mark=True, channel=2, pauses_at={1: 400}),
+               BlockPlan(1, mixed_codes(rng, 10), channel=3)]
+    sets = [(0, "normal", True, 100), (1, "normal", False, 200 << 16 | (2 * mud.CHIPS + 1)),
+            (2, "normal", True, 2 * mud.CHIPS + 300), (3, "normal", False, 3 * mud.CHIPS + 100)]
+    return build("mark_on_block_two",
+                 "Marked block 0 with its set 100 chips in and block 1, followed at once by the marked block 0 of a "
+                 "new frame, whose stream pauses for 400 cycles after its chip 0, and its block 1. The set of block "
+                 "1 of the first frame starts 200 cycles after the new frame's mark, in the pause. The first frames "
+                 "of the two streams are paired and the sample frame began with a mark, so the new sample frame "
+                 "start leads, and set 1, the second set of the first tap frame, still pairs with block 1 of the "
+                 "first frame. It completes before that block starts at chip 15 of the new frame and is used by "
+                 "it. The new frame's marked set, 300 chips into its block 0, pairs with the leading sample frame, "
+                 "and blocks 0 and 1 of the new frame are processed with their own sets.",
+                 blocks, sets, rng, trailing=32)
+
+
+def spurious_tlast_source(rng):
+    """72 one-chip blocks after the frame mark, block 72, block 73 cut by a spurious tlast on chip 399 and block
+    74, with the 72 one-word sets and sets 72 and 73 on time; returns the blocks, the sets and the first chip
+    after block 74"""
+    blocks = [BlockPlan(b, [None] * mud.CODES, kind="short", length=1, mark=(b == 0)) for b in range(72)]
+    cut = mixed_codes(rng, 10)
+    blocks += [BlockPlan(72, mixed_codes(rng, 10)), BlockPlan(73, cut, kind="short", length=400),
+               BlockPlan(73, cut, skip=400), BlockPlan(74, mixed_codes(rng, 10))]
+    sets = [(b, 1, b == 0, 10) for b in range(72)]
+    sets += [(b, "normal", False, 72 + mud.CHIPS * (b - 72) + 100) for b in (72, 73)]
+    return blocks, sets, 72 + 3 * mud.CHIPS
+
+
+def case_spurious_tlast_pause(rng):
+    blocks, sets, first = spurious_tlast_source(rng)
+    blocks += standard_blocks(rng, 2)
+    blocks[-2].pauses = [3000]
+    sets += [(74, "normal", False, first - 412), (0, "normal", True, first - 40),
+             (1, "normal", False, 2000 << 16 | first)]
+    return build("spurious_tlast_pause",
+                 "As realign_spurious_tlast, with the sample stream paused for 3,000 cycles before the marked "
+                 "block 0 of the next frame. Set 74, 100 chips into block 74 of the source, belongs to an earlier "
+                 "frame than that block and is discarded (one tap error). The next frame's marked set starts 40 "
+                 "chips before the end of block 74 of the source and pairs with the sample frame that the index "
+                 "wrap started, so that block starts at its 1,000-cycle limit in the pause with the marked set as "
+                 "its own. Set 1 starts 2,000 cycles into the pause. The sample frame mark then comes on the second "
+                 "block of the wrap-started frame and takes the tap frame over, so the marked block 0 finds no set "
+                 "of its index, reuses the marked set (one tap error), and block 1 is processed with set 1. The "
+                 "taps rotate 22 degrees a block.",
+                 blocks, sets, rng, rotation=22.0, trailing=32)
+
+
+def case_spurious_tlast_early_mark(rng):
+    blocks, sets, first = spurious_tlast_source(rng)
+    blocks += standard_blocks(rng, 2)
+    sets += [(0, "normal", True, first - 542), (1, "normal", False, first + mud.CHIPS + 100)]
+    return build("spurious_tlast_early_mark",
+                 "As realign_spurious_tlast, with set 74 never sent and the next frame's marked set starting 30 "
+                 "chips before block 74 of the source, while the short block 74 arrives. The sample frame is "
+                 "paired and has started blocks, so this tap frame start leads, and the sample frame that the index "
+                 "wrap starts with block 74 of the source pairs with it. The sample frame mark on the next block "
+                 "takes that tap frame over, so block 74 of the source, now of a frame that pairs with none, starts "
+                 "at its 1,000-cycle limit with set 72 (one tap error). Blocks 0 and 1 of the next frame are "
+                 "processed with their own sets. The taps rotate 22 degrees a block.",
+                 blocks, sets, rng, rotation=22.0, trailing=32)
+
+
+def case_tap_tlast_late_mark(rng):
+    blocks = [BlockPlan(b, [None] * mud.CODES, kind="short", length=1, mark=(b == 0)) for b in range(72)]
+    blocks += [BlockPlan(b, mixed_codes(rng, 10)) for b in (72, 73, 74)]
+    first = 72 + 3 * mud.CHIPS
+    blocks += standard_blocks(rng, 2)
+    sets = [(b, 1, b == 0, 10) for b in range(72)]
+    sets += [(72, "normal", False, 72 + 100), (73, 20, False, 72 + mud.CHIPS + 100),
+             (73, 28, False, 72 + mud.CHIPS + 102), (74, "normal", False, 72 + 2 * mud.CHIPS + 100),
+             (0, "normal", True, first + mud.CHIPS + 40), (1, "normal", False, first + mud.CHIPS + 100)]
+    return build("tap_tlast_late_mark",
+                 "The end of a frame. After the frame mark the sample stream sends 72 blocks of one chip each (72 "
+                 "input errors) and the tap stream 72 sets of one word (72 tap errors), then blocks 72 to 74 in "
+                 "full with their sets 100 chips in. The set of block 73 is sent as one set of 20 words and one of 28, "
+                 "as after a spurious tlast on word 19, so they are the short sets 73 and 74 (two tap errors), and "
+                 "blocks 73 and 74 reuse set 72 (two tap errors). The set of block 74 takes index 0 and starts a tap frame one set early, which leads, "
+                 "because the sample frame has started blocks. The marked block 0 of the next frame pairs with it "
+                 "and is processed with that set. The next frame's marked set starts 40 chips into block 1. It is "
+                 "the second set of the wrap-started tap frame, so it takes the sample frame over, and since block "
+                 "0 has started it is late and discarded (one tap error). Block 1 is processed with its own set, "
+                 "sent 60 chips later.",
+                 blocks, sets, rng, trailing=32)
+
+
+# a late set and a wrapped tap index before a new frame
+LATE_SET_DELAY = 9700
+WRAP_SETS = 75
+WRAP_PAUSE = 3000
+WRAP_DELAY = 1500
+
+
+def case_restart_after_late_set(rng):
+    blocks = standard_blocks(rng, 2)
+    blocks += [BlockPlan(b, mixed_codes(rng, 10), mark=(b == 0), channel=b + 2) for b in range(3)]
+    new_frame = 2 * mud.CHIPS
+    sets = [(0, "normal", True, 100), (1, "normal", False, LATE_SET_DELAY << 16 | (new_frame + 1)),
+            (2, "normal", True, LATE_SET_DELAY << 16 | (new_frame + 1))]
+    sets += [(b + 2, "normal", False, new_frame + mud.CHIPS * b + 100) for b in (1, 2)]
+    return build("restart_after_late_set",
+                 "Marked block 0 with its set 100 chips in and block 1, followed at once by a new frame of three "
+                 "blocks. The set of block 1 starts {:,} cycles after chip 0 of the new frame's block 0, just after "
+                 "the last word of block 1 at five lanes. Block 1 started at its 1,000-cycle limit with the set of "
+                 "block 0 (one tap error). The first frames of the two streams are paired and the sample frame began with a mark, "
+                 "so the new sample frame start leads, and set 1 is a late set of the first frame, discarded when "
+                 "it completes (one tap error). The new frame's marked set follows at once, waiting a few cycles "
+                 "for the half that the late set holds, and pairs with the leading sample frame. Blocks 0, 1 and 2 "
+                 "of the new frame are processed with their own sets, sets 1 and 2 coming 100 chips into their "
+                 "blocks.".format(LATE_SET_DELAY),
+                 blocks, sets, rng, trailing=32)
+
+
+def case_tap_wrap_ahead(rng):
+    blocks = standard_blocks(rng, 2)
+    blocks += [BlockPlan(b, mixed_codes(rng, 10), mark=(b == 0), channel=b + 2) for b in range(3)]
+    blocks[2].pauses = [WRAP_PAUSE]
+    new_frame = 2 * mud.CHIPS
+    sets = [(0, "normal", True, 100), (1, "normal", False, mud.CHIPS + 100)]
+    sets += [(0, 1, False, WRAP_DELAY << 16 | new_frame)] * WRAP_SETS
+    sets += [(b + 2, "normal", b == 0, new_frame + mud.CHIPS * b + 100) for b in range(3)]
+    return build("tap_wrap_ahead",
+                 "Marked block 0 and block 1 with their sets 100 chips in, after which the sample stream pauses for "
+                 "{:,} cycles, so block 1 starts at its 1,000-cycle limit. {:,} cycles after the last chip of block "
+                 "1 the tap stream sends {} sets of one word ({} tap errors), which take indices 2 to 74, 0 and 1, "
+                 "so the index wrap starts a tap frame without a mark. The sample frame has started blocks, so "
+                 "that tap frame leads, and the marked block 0 of a new frame after the pause pairs with it. The "
+                 "new frame's marked set starts 100 chips into its block 0, on the third set of the wrap-started "
+                 "tap frame. No block of the new sample frame has started and none after block 0 has begun, so it "
+                 "takes the sample frame over, and blocks 0, 1 and 2 of the new frame are processed with their own "
+                 "sets, sets 1 and 2 coming 100 chips into their blocks."
+                 .format(WRAP_PAUSE, WRAP_DELAY, WRAP_SETS, WRAP_SETS),
+                 blocks, sets, rng, trailing=32)
+
+
+# a block cut in the cycles after the next edge is complete
+CUT_EXACT = ("edge block discarded after the start", "discarded block against the start")
+
+
+def edge_cut(rng, name, last_chip):
+    blocks = [BlockPlan(0, mixed_codes(rng, 10), mark=True),
+              BlockPlan(1, mixed_codes(rng, 10), kind="short", length=last_chip + 1, paces_at={1: 1}),
+              BlockPlan(2, mixed_codes(rng, 10), paces_at={0: mud.PACE})]
+    sets = [(0, "normal", True, 50), (1, 1, False, 100), (2, "normal", False, mud.CHIPS + last_chip + 1 + 100)]
+    case = build(name,
+                 "Marked block 0 with its marked set 50 chips in, in real time with the engine idle. Block 1 "
+                 "follows 20 cycles after the last chip of block 0 at one chip a cycle, with tlast on chip {} "
+                 "(short: one input error), and a set of one word takes its index (one tap error). Block 0 starts "
+                 "in the cycle after the handshake of chip 15 of block 1, with 16 chips of it as its next edge, "
+                 "and its last word leaves block_cycles after that handshake, which the testbench checks. Block 1 "
+                 "is discarded {} after that start. Block 2 follows in real time from 20 cycles after the short "
+                 "end. Its first two chips are taken into the boundary register and the rest are refused until "
+                 "RG of block 0 ends, after which they are sent back to back until the stream is on time again. "
+                 "Block 2 has no previous edge and is processed with its set. The case depends by design on the "
+                 "exact cycle of the start, and the generator accepts the discard of block 1 within 200 cycles of "
+                 "it."
+                 .format(last_chip, "one cycle" if last_chip == 16 else "two cycles"),
+                 blocks, sets, rng, trailing=32)
+    case.exact = CUT_EXACT
+    return case
+
+
+def case_edge_cut_chip16(rng):
+    return edge_cut(rng, "edge_cut_chip16", 16)
+
+
+def case_edge_cut_chip17(rng):
+    return edge_cut(rng, "edge_cut_chip17", 17)
+
+
+# chips of the block after a cut sent at one a cycle before the stream returns to real time
+FAST_CHIPS = 20
+
+
+def case_edge_cut_fast(rng):
+    blocks = [BlockPlan(0, mixed_codes(rng, 10), mark=True, paces_at={1: 1}),
+              BlockPlan(1, mixed_codes(rng, 10), kind="short", length=17, paces_at={0: mud.PACE, 1: 1}),
+              BlockPlan(2, mixed_codes(rng, 10), paces_at={FAST_CHIPS: mud.PACE})]
+    sets = [(0, "normal", True, 50), (1, 1, False, 100), (2, "normal", False, mud.CHIPS + 17 + 100)]
+    case = build("edge_cut_fast",
+                 "As edge_cut_chip16, but block 0 arrives at one chip a cycle and chips 0 to {} of block 2 follow "
+                 "the short end of block 1 at one chip a cycle, so its chip 0 arrives in the cycle after the tlast "
+                 "on chip 16. Block 0 waits with the engine idle and starts in the cycle "
+                 "after the handshake of chip 15 of block 1 and takes 16 chips of block 1 as its next edge. Chips 0 "
+                 "and 1 of block 2 are taken into the boundary register and the rest are refused until RG of block 0 "
+                 "ends. The case depends by design on the exact cycle of the start, and the generator accepts the "
+                 "discard of block 1 within 200 cycles of it."
+                 .format(FAST_CHIPS - 1),
+                 blocks, sets, rng, trailing=32)
+    case.exact = CUT_EXACT
+    return case
+
+
+def edge_mark(rng, name, fast):
+    paces = {FAST_CHIPS: mud.PACE} if fast else {1: mud.PACE}
+    blocks = [BlockPlan(0, mixed_codes(rng, 10), mark=True, paces_at={1: 1}),
+              BlockPlan(1, mixed_codes(rng, 10), kind="partial", length=16, paces_at={0: mud.PACE, 1: 1}),
+              BlockPlan(0, mixed_codes(rng, 10), mark=True, channel=2, paces_at=paces)]
+    sets = [(0, "normal", True, 50), (2, "normal", True, mud.CHIPS + 16 + 100)]
+    arrival = ("its chips 0 to {} at one chip a cycle".format(FAST_CHIPS - 1) if fast
+               else "its chip 1 on in real time")
+    case = build(name,
+                 "Marked block 0 with its marked set 50 chips in, at one chip a cycle with the engine idle. Block "
+                 "1 follows 20 cycles after the last chip of block 0 at one chip a cycle, and its chip 16 carries a "
+                 "frame mark, which discards the partial block (one input error) and begins the marked block 0 of "
+                 "a new frame, with {}. Block 0 starts in the cycle after the handshake of chip 15 of block 1, "
+                 "with 16 chips of it as its next edge, and its last word leaves block_cycles after that handshake. "
+                 "The marked chip and chip 1 of the new block are taken into the boundary register, and the rest "
+                 "are refused until RG of block 0 ends, so the mark is written and its input error counted only "
+                 "then. The new sample frame leads and pairs with the marked set sent 100 chips into its block 0, "
+                 "which is processed with that set and no previous edge. The case depends by design on the exact "
+                 "cycle of the start, and the generator accepts the discard of block 1 within 200 cycles of it."
+                 .format(arrival),
+                 blocks, sets, rng, trailing=32)
+    case.exact = CUT_EXACT
+    return case
+
+
+def case_edge_mark_chip16(rng):
+    return edge_mark(rng, "edge_mark_chip16", False)
+
+
+def case_edge_mark_fast(rng):
+    return edge_mark(rng, "edge_mark_fast", True)
+
+
+MARK_AFTER_LATE = 20
+
+
+def case_edge_mark_late_set(rng):
+    blocks = standard_blocks(rng, 2)
+    blocks[0].paces_at = {1: 1}
+    blocks[1].paces_at = {0: mud.PACE}
+    blocks += [BlockPlan(2, mixed_codes(rng, 10), kind="partial", length=MARK_AFTER_LATE),
+               BlockPlan(0, mixed_codes(rng, 10), mark=True, channel=3)]
+    new_frame = 2 * mud.CHIPS + MARK_AFTER_LATE
+    sets = [(0, "normal", True, 100), (1, "normal", False, new_frame + 60),
+            (3, "normal", True, new_frame + 100)]
+    return build("edge_mark_late_set",
+                 "Marked block 0 at one chip a cycle, then block 1 in real time, with the set of block 1 sent only "
+                 "60 chips into the next frame. Block 1 waits for that set with no block in progress while block 2 "
+                 "arrives in real time, and a frame mark on chip {} of block 2 discards the partial block (one input "
+                 "error). The mark restarts that half at once with the marked block 0 of a new frame, whose first 16 "
+                 "chips are stored 280 cycles before the limit of block 1. Block 1 starts at its 1,000-cycle limit "
+                 "with the set of block 0 (one tap error) and 16 chips of the new block 0 as its next edge. No sample "
+                 "chip is refused. "
+                 "The late set belongs to an earlier frame than the next block and is discarded when it completes "
+                 "(one tap error). The new sample frame leads and pairs with the marked set sent 100 chips into its "
+                 "block 0, which is processed with that set and no previous edge."
+                 .format(MARK_AFTER_LATE),
+                 blocks, sets, rng, trailing=32)
+
+
 CASES = [case_workload, case_r4, case_override, case_last_symbol, case_taps_missing, case_taps_skipped,
          case_taps_short, case_taps_long, case_taps_late, case_framing, case_last_block, case_frame_search,
          case_saturation, case_classifier_peak, case_marked_second, case_frame_end, case_restart_short_set,
          case_restart_long_set, case_restart_short_block, case_restart_mid_block, case_restart_late_set,
          case_frame_end_late, case_restart_first_block, case_marked_twice, case_edge_discarded, case_scramble_frame, case_edge_pause,
          case_realign_spurious_tlast, case_realign_reset, case_same_cycle_lead, case_marked_set_waits,
-         case_scramble_after_mark, case_late_set_zero, case_paused_block_zero, case_set_zero_in_pause]
+         case_scramble_after_mark, case_late_set_zero, case_paused_block_zero, case_set_zero_in_pause,
+         case_second_mark_after_start, case_mark_after_early_sets, case_mark_on_block_two, case_spurious_tlast_pause,
+         case_spurious_tlast_early_mark, case_tap_tlast_late_mark, case_restart_after_late_set, case_tap_wrap_ahead,
+         case_edge_cut_chip16, case_edge_cut_chip17, case_edge_cut_fast, case_edge_mark_chip16,
+         case_edge_mark_fast, case_edge_mark_late_set]
 
 
 # files
@@ -925,7 +1223,8 @@ def write_case(case, folder):
     engine = run(case)
     (folder / "regs.hex").write_text("".join("%03x%08x\n" % (a, d) for a, d in case.writes)
                                      + "".join("%04x%03x%08x\n" % w for w in case.timed))
-    (folder / "samples.hex").write_text("".join("%09x\n" % (1 << 34 | item.cycles) if isinstance(item, mud.Pause)
+    (folder / "samples.hex").write_text("".join("%09x\n" % (1 << 35 | item.cycles) if isinstance(item, mud.Pace)
+                                                else "%09x\n" % (1 << 34 | item.cycles) if isinstance(item, mud.Pause)
                                                 else "%09x\n" % (item[2] << 33 | item[1] << 32 | item[0])
                                                 for item in case.samples))
     (folder / "taps.hex").write_text("".join("%09x\n" % (u << 33 | l << 32 | d) for d, l, u in case.taps))
@@ -943,11 +1242,13 @@ def readme(cases):
              "``model/dwina_mud_model.py`` and must not be edited by hand. They are written again with "
              "``python3 %s --out tests/cases`` and compared with the committed copy by "
              "``python3 %s --check tests/cases``, which fails on any difference." % (SCRIPT, SCRIPT, SCRIPT), "",
-             "The testbench sends one chip every 20 core cycles and holds ``m_axis_symbol_tready`` high unless its "
-             "run says otherwise. A chip that the block refuses is offered until it is taken, and the chips after "
-             "it follow back to back until the stream is on time again. The expected output does not depend on "
-             "the exact cycles, because the generator keeps every timing decision at least 200 cycles away from "
-             "its limit.", "",
+             "The testbench sends one chip every 20 core cycles, unless a pace line sets another spacing, and holds "
+             "``m_axis_symbol_tready`` high unless its run says otherwise. A chip that the block refuses is offered "
+             "until it is taken, and the chips after it follow back to back until the stream is on time again. The "
+             "expected output does not depend on the exact cycles, because the generator keeps every timing "
+             "decision at least 200 cycles away from its limit. A case whose scenario says that it depends on the "
+             "exact cycle is the exception: the generator accepts the decisions that the scenario names closer "
+             "than that, and refuses the case if they do not occur.", "",
              "Files", "-----", "",
              "Each folder holds six files of hexadecimal numbers, one number a line, for ``$readmemh``.", "",
              ".. list-table::", "   :header-rows: 1", "   :widths: 16 10 74", "",
@@ -957,9 +1258,10 @@ def readme(cases):
              "{line[15:0], paddr[11:0], pwdata[31:0]}, done when the sample stream reaches that line of "
              "``samples.hex``. The file is empty when the case writes no register",
              "   * - ``samples.hex``", "     - 9",
-             "     - one chip {2'b0, tuser[0], tlast, tdata[31:0]}, or a pause {2'b01, 2'b0, cycles[31:0]}, for "
-             "which the stream waits that many cycles before its next line. The chips after a pause keep their "
-             "pace from its end",
+             "     - one chip {2'b0, tuser[0], tlast, tdata[31:0]}, a pause {2'b01, 2'b0, cycles[31:0]}, for "
+             "which the stream waits that many cycles before its next line, or a pace {2'b10, 2'b0, cycles[31:0]}, "
+             "after which the chips are offered that many cycles apart, the first of them that many cycles after "
+             "the chip before the line. The chips after a pause keep their pace from its end",
              "   * - ``taps.hex``", "     - 9", "     - one tap word {2'b0, tuser[0], tlast, tdata[31:0]}",
              "   * - ``tap_start.hex``", "     - 8",
              "     - for each tap set (the words up to and including one with ``tlast``), {cycles[15:0], "
@@ -1000,9 +1302,12 @@ def check_case(case, verbose):
     if other.output != engine.output or [other.block_count, other.input_errors, other.tap_errors] != \
             [engine.block_count, engine.input_errors, engine.tap_errors]:
         raise SystemExit("%s: outcome depends on the processing time" % case.name)
-    thin = engine.thin_margins()
+    thin = [m for m in engine.thin_margins() if m[1] not in case.exact]
     if thin:
         raise SystemExit("%s: thin timing margins %s" % (case.name, thin))
+    missing = [name for name in case.exact if not any(m[1] == name for m in engine.thin_margins())]
+    if missing:
+        raise SystemExit("%s: no decision on the exact cycle for %s" % (case.name, ", ".join(missing)))
     if verbose:
         print("%s: %d chips, %d tap words, %d words out, blocks %d, errors %d/%d, clipped samples %d"
               % (case.name, len(case.samples), len(case.taps), len(engine.output), engine.block_count,

@@ -564,15 +564,25 @@ module dwina_mud_tb;
     int i;
     int refused_in_row;
     int pause;
+    int pace;
     forever begin
       wait (plays_started != sample_plays_done);
       samples_done = 1'b0;
       slot = cycle;
+      pace = sample_pace;
       presenting = 1'b0;
       refused_in_row = 0;
       i = play_first_chip;
       while (i < play_first_chip + play_chips && !traffic_abort) begin
         sample_line = i;
+
+        // a pace line sets the spacing from the chip before it
+        if (chip_mem[i][35]) begin
+          slot = slot - longint'(pace) + longint'(chip_mem[i][31:0]);
+          pace = int'(chip_mem[i][31:0]);
+          i++;
+          continue;
+        end
 
         // a pause line holds the stream, and the chips after it keep their pace from its end
         if (chip_mem[i][34]) begin
@@ -622,7 +632,7 @@ module dwina_mud_tb;
           i++;
           presenting = 1'b0;
           s_axis_sample_tvalid = 1'b0;
-          slot = slot + longint'(sample_pace);
+          slot = slot + longint'(pace);
         end
       end
       if (!traffic_abort) begin
@@ -894,7 +904,7 @@ module dwina_mud_tb;
     chip_line = -1;
     set = -1;
     for (int i = 0; i < chip_total; i++) begin
-      if (!chip_mem[i][34] && chip_mem[i][33]) chip_line = i;
+      if (chip_mem[i][35:34] == 2'b00 && chip_mem[i][33]) chip_line = i;
     end
     for (int k = 0; k < set_total; k++) begin
       if (tap_mem[set_first[k]][33]) set = k;
@@ -1051,6 +1061,17 @@ module dwina_mud_tb;
     finish_case(1'b0);
   endtask
 
+  // line of the chip that lies count chips after a line
+  function automatic int chip_line_after(input int line, input int count);
+    int i;
+    i = line;
+    while (count > 0 && i < chip_total - 1) begin
+      i++;
+      if (chip_mem[i][35:34] == 2'b00) count--;
+    end
+    return i;
+  endfunction
+
   // Each short block ends after the block in progress has taken 16 of its
   // chips as the next edge. The next block may fill the boundary register,
   // and its third chip is refused until RG of the block in progress ends, so
@@ -1058,25 +1079,27 @@ module dwina_mud_tb;
   // of that block.
   task automatic check_edge_hold(input int short_end, input int block);
     int refused;
+    int third;
     longint ahead;
     refused = -1;
+    third = chip_line_after(short_end, 3);
     foreach (refused_lines[k]) begin
       if (refused < 0 && refused_lines[k] > short_end) refused = refused_lines[k];
     end
-    if (refused != short_end + 3) begin
-      fail($sformatf("case edge_discarded: first chip refused after line %0d is on line %0d, expected %0d", short_end,
-                     refused, short_end + 3));
+    if (refused != third) begin
+      fail($sformatf("case %s: first chip refused after line %0d is on line %0d, expected %0d", case_name, short_end,
+                     refused, third));
       return;
     end
     if (block >= out_blocks) begin
-      fail($sformatf("case edge_discarded: block %0d in progress at line %0d never ended", block, short_end));
+      fail($sformatf("case %s: block %0d in progress at line %0d never ended", case_name, block, short_end));
       return;
     end
     ahead = out_last_cycle[block] - in_chip_cycle[refused];
-    $display("case edge_discarded: line %0d taken %0d cycles before the last word of block %0d", refused, ahead, block);
+    $display("case %s: line %0d taken %0d cycles before the last word of block %0d", case_name, refused, ahead, block);
     if (ahead < SECOND_PASS_CYCLES) begin
-      fail($sformatf("case edge_discarded: line %0d taken %0d cycles before the last word of block %0d, at least %0d expected",
-                     refused, ahead, block, SECOND_PASS_CYCLES));
+      fail($sformatf("case %s: line %0d taken %0d cycles before the last word of block %0d, at least %0d expected",
+                     case_name, refused, ahead, block, SECOND_PASS_CYCLES));
     end
   endtask
 
@@ -1090,7 +1113,7 @@ module dwina_mud_tb;
     full = 0;
     holds = 0;
     for (int i = 0; i < chip_total; i++) begin
-      if (chip_mem[i][34]) continue;
+      if (chip_mem[i][35:34] != 2'b00) continue;
       length++;
       if (chip_mem[i][32]) begin
         if (length == 512) begin
@@ -1103,6 +1126,54 @@ module dwina_mud_tb;
       end
     end
     if (holds == 0) fail("case edge_discarded: no short block after a kept one");
+  endtask
+
+  // Block 1 arrives at one chip a cycle and is cut, by tlast or by a frame
+  // mark, one or two cycles after its chip 15, whose handshake completes the
+  // start condition of block 0. Block 0 then keeps block_cycles from that
+  // handshake and the 16 chips of block 1. The cut counts from the last chip
+  // written of block 1, which for a mark is the chip before it.
+  task automatic run_edge_cut(input string name);
+    int first;
+    int fifteenth;
+    int short_end;
+    int after;
+    longint start_to_end;
+    run_restart_case(name);
+    first = chip_line_after(0, 512);
+    fifteenth = chip_line_after(first, 15);
+    short_end = fifteenth;
+    while (short_end < chip_total - 1 && !chip_mem[short_end][32]) begin
+      after = chip_line_after(short_end, 1);
+      if (chip_mem[after][33]) break;
+      short_end = after;
+    end
+    check_edge_hold(short_end, 0);
+    if (out_blocks == 0) return;
+    start_to_end = out_last_cycle[0] - in_chip_cycle[fifteenth];
+    $display("case %s: block 0 ends %0d cycles after the handshake of chip 15 of block 1", name, start_to_end);
+    if (start_to_end != BLOCK_CYCLES) begin
+      fail($sformatf("case %s: block 0 ends %0d cycles after the handshake of chip 15 of block 1, block_cycles is %0d",
+                     name, start_to_end, BLOCK_CYCLES));
+    end
+  endtask
+
+  // A frame mark in mid-block 2 while block 1 waits for its late set, with no
+  // block in progress, restarts that half at once, so no chip is refused.
+  // Block 1 starts at its limit with 16 chips of the new block as next edge.
+  task automatic run_edge_mark_late_set(input string name);
+    int latency;
+    run_restart_case(name);
+    if (samples_refused != 0) begin
+      fail($sformatf("case %s: sample chips refused in %0d cycles, none expected", name, samples_refused));
+    end
+    if (out_blocks < 2 || in_blocks < 2) return;
+    latency = int'(out_last_cycle[1] - in_last_cycle[1]);
+    $display("case %s: block 1 ends %0d cycles after its last chip", name, latency);
+    if (latency != LAST_BLOCK_LATENCY_CYCLES) begin
+      fail($sformatf("case %s: block 1 ends %0d cycles after its last chip, %0d expected from its limit", name,
+                     latency, LAST_BLOCK_LATENCY_CYCLES));
+    end
   endtask
 
   // The stream pauses after each block from block 1 on, so each starts at its
@@ -1550,11 +1621,18 @@ module dwina_mud_tb;
         run_case("last_block", CHIP_CYCLES, 1'b1);
         run_edge_discarded();
         run_edge_pauses();
+        run_edge_cut("edge_cut_chip16");
+        run_edge_cut("edge_cut_chip17");
+        run_edge_cut("edge_cut_fast");
+        run_edge_cut("edge_mark_chip16");
+        run_edge_cut("edge_mark_fast");
+        run_edge_mark_late_set("edge_mark_late_set");
+        restarts = '{"spurious_tlast_pause", "spurious_tlast_early_mark", "tap_tlast_late_mark"};
       end
       "taps": begin
         missing_first_set("last_block");
         plan = '{"taps_missing", "taps_skipped", "taps_late"};
-        restarts = '{"restart_late_set", "frame_end_late"};
+        restarts = '{"restart_late_set", "frame_end_late", "second_mark_after_start", "tap_wrap_ahead"};
         measure = 1'b0;
       end
       "framing": begin
@@ -1562,7 +1640,7 @@ module dwina_mud_tb;
         plan = '{"frame_search", "marked_second", "scramble_frame", "scramble_after_mark"};
         restarts = '{"restart_short_set", "restart_long_set", "restart_short_block", "restart_mid_block",
                      "restart_first_block", "marked_twice", "realign_spurious_tlast", "paused_block_zero",
-                     "set_zero_in_pause"};
+                     "set_zero_in_pause", "mark_on_block_two"};
         measure = 1'b0;
       end
       "backpressure": run_backpressure();
@@ -1601,6 +1679,11 @@ module dwina_mud_tb;
       run_same_edge_case("same_cycle_lead");
       run_waiting_set_case("marked_set_waits");
       run_waiting_set_case("late_set_zero");
+    end
+
+    if (test_name == "taps") begin
+      run_waiting_set_case("mark_after_early_sets");
+      run_waiting_set_case("restart_after_late_set");
     end
 
     // a short or long set moves no decision in time, so these two take the
