@@ -9,9 +9,9 @@ from cases worked through the block rules and the RTL after the RTL freeze, rows
 their repair, which was given only the requirements, the specification and the repaired rules, row R38 while
 its test cases were written, rows R39 to R41 when the documents were read against the RTL after it, and
 rows R42 to R44 from legal input whose two frame marks lie further apart than the pairing rules then
-allowed, and row R45 from directed cases that compared the RTL of that repair with the model. A
-testbench run is named
-by its plusargs, and the flow stage or check that covers a row is named where no simulation does.
+allowed, row R45 from directed cases that compared the RTL of that repair with the model, row R46 from
+a next block cut just after its chip 15, and rows R47 and R48 from reading the repairs of R45 and R46. A
+testbench run is named by its plusargs, and the flow stage or check that covers a row is named where no simulation does.
 
 .. list-table::
    :header-rows: 1
@@ -385,15 +385,53 @@ by its plusargs, and the flow stage or check that covers a row is named where no
        comes.
      - ``+test=framing`` (set_zero_in_pause)
    * - R45
-     - The RTL lets a second frame mark take over the latest pair by its own conditions (a tap mark
-       while neither stream has begun a block or set above index 0 of its latest frame, a sample mark
-       while the tap frame paired with it answered it and is still fresh), which are not those of the
+     - A second frame mark took over the latest pair by conditions of the RTL's own (a tap mark while
+       neither stream had begun a block or set above index 0 of its latest frame, a sample mark while
+       the tap frame paired with it had answered it and was still fresh), not those of the
        specification's section Indices and pairing. A second marked set after block 0 has started, a
-       marked set after sets 0 and 1 sent early, a spurious sample mark on block 2, a spurious ``tlast``
-       with a pause or an early marked set, and a spurious tap ``tlast`` whose marked set comes during
-       block 1 then pair wrongly.
+       marked set after sets 0 and 1 sent early, a sample mark on block 2, a spurious ``tlast`` with a
+       pause or an early marked set, a spurious tap ``tlast`` whose marked set comes during block 1, a
+       restart after a late set 1, and a tap index wrapped ahead of both marks then paired wrongly, with
+       wrong words, extra tap errors, and in five of them tap words refused for 60,000 cycles or more.
      - serious
-     - None yet: the RTL's take-over rules must follow the specification's. Wrong words, extra tap
-       errors, and in three of the six inputs tap words refused for 60,000 cycles or more.
-     - six directed cases built with the generator in a scratch bench, not kept (run record "Block
-       rules at frame restarts", section "Frame marks far apart")
+     - The sequencer takes over by the specification's rules. A marked frame start on the second block
+       or set of a frame that its own stream started without a mark takes over the frame paired with
+       it, and a tap frame start takes over the sample stream's latest frame while no block of it has
+       started and none after block 0 has begun. A take-over discards the earlier tap frame's stored
+       sets at once, and a block of a sample frame that a later start replaced or took over pairs with
+       no set.
+     - ``+test=taps`` (second_mark_after_start, mark_after_early_sets, restart_after_late_set,
+       tap_wrap_ahead), ``+test=framing`` (mark_on_block_two), ``+test=edges`` (spurious_tlast_pause,
+       spurious_tlast_early_mark, tap_tlast_late_mark)
+   * - R46
+     - A block waits with the engine idle, and the next block arrives at one chip a cycle and is cut by
+       ``tlast`` on its chip 16 or 17. The cut's flag hid the count of 16 in the only cycle in which it
+       showed, so the waiting block started only at chip 15 of the block after, with that block's chips
+       as its next edge, or at its limit with none.
+     - serious
+     - The start decision reads the count alone. While a waiting block can take a half as its next
+       edge, a chip that would restart that half at chip 0 waits until a cut of the half has reached
+       the count, and a frame mark in mid-block clears the count first and then waits the same way. The
+       interface lists the wait among the cases in which ``s_axis_sample_tready`` is low.
+     - ``+test=edges`` (edge_cut_chip16, edge_cut_chip17, edge_cut_fast, edge_mark_chip16,
+       edge_mark_fast, edge_mark_late_set)
+   * - R47
+     - The 1,000-cycle limit falls within three cycles after a frame mark in mid-block has cleared the
+       count of the next half, or while a chip 0 waits for a cut as in R46. The block then takes no next
+       chips, where the specification takes the one or two already received.
+     - minor
+     - None. The window is three cycles wide and needs the input at one chip a cycle at the limit.
+     - none; found by reading the repair of R46, not simulated
+   * - R48
+     - The sequencer holds the frames of the two streams as a lead of -1 to +1 and one bit of frame age
+       for each stored set and each input half, which cannot hold every state of the specification's
+       pairing rules. Two states fall outside it: a sample frame start in the same cycle as a tap frame
+       start while the sample stream leads, after which the old tap frame's sets, two frames back, look
+       one frame back, and a sample frame replaced while the two halves hold waiting blocks of two
+       different older frames.
+     - minor
+     - None. Both need a frame of the sample stream that pairs with none while blocks and sets of two
+       older frames are still stored.
+     - none; found by reading the repair of R45, not simulated (314 random inputs with marks, short
+       blocks, mid-block marks, pauses and early, late or repeated sets in a scratch bench agree with
+       the model at both lane counts)

@@ -170,7 +170,7 @@ Each slave port holds up to two words in its boundary register, and outside a co
 low only while that register is full, so up to two words are taken in the cases below and written in
 order when room appears. A short set held there is counted when it is written.
 
-``s_axis_sample_tready`` is low in four cases only:
+``s_axis_sample_tready`` is low in five cases only:
 
 * The core is in reset. ``tready`` rises at most four rising edges of ``clk`` after ``rst_n`` rises.
 * No half of the input buffer is free for the arriving block, because one half holds the block in
@@ -184,6 +184,13 @@ order when room appears. A short set held there is counted when it is written.
   block in progress, and that block has not yet ended RG. The chip is chip 0 after a discard of the
   block in that half, or a frame mark in mid-block, whose partial block is discarded and counted only
   when the mark is written (Dwina-MUD specification, section Block edges).
+* A block waits for its start with the engine idle, the block arriving in the other half has just been
+  cut by a short end or a frame mark in mid-block, and the arriving chip would restart that half at chip
+  0. The chip waits until the cut has reached the half's count, at most two cycles, so that a start in
+  those cycles still takes the cut block's chips as its next edge. A frame mark in mid-block that meets
+  such a waiting block, with 16 or more chips in the half or the waiting block's limit at most three
+  cycles away, clears the count first and waits one cycle more (Dwina-MUD specification, section Block
+  edges).
 
 ``s_axis_tap_tready`` is low while the core is in reset, with the same bound, and while both halves of
 the tap buffer are occupied. A half is freed when its set is discarded (Dwina-MUD specification,

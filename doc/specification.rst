@@ -527,6 +527,11 @@ word read as the next edge is written again while it is read. The chip 0 that fo
 block after the start waits, and so does a frame mark in mid-block, which discards the partial block
 and counts its input error only when it is written.
 
+The count of a half shows a chip three cycles after it is written. While a block waits for its start
+with the engine idle, a chip that would restart the other half at chip 0 just after a cut of that half
+therefore waits until the cut is counted, so that a start decided in those cycles takes the cut block's
+chips as stored before it.
+
 Memories
 --------
 
@@ -835,8 +840,8 @@ counts. ``python3 model/gen_cases.py --out tests/cases`` writes the cases, and
 ``python3 model/gen_cases.py --check tests/cases`` regenerates them into a scratch folder and fails on
 any difference. The cases are listed with their scenarios in *Test cases*.
 
-The model times a case at one chip every 20 cycles, with each tap set sent back to back after the
-number of chips and cycles given for it. A block's processing is taken as 5,920 and as 8,840 cycles,
+The model times a case at one chip every 20 cycles, unless a pace line of the case sets another
+spacing, with each tap set sent back to back after the number of chips and cycles given for it. A block's processing is taken as 5,920 and as 8,840 cycles,
 and the generator refuses a case whose outcome differs between the two, or in which two of the following
 events fall within 200 cycles of each other:
 
@@ -852,4 +857,6 @@ events fall within 200 cycles of each other:
 * an unmarked set's completion and the sample stream starting or ending its search
 * the discard of a held marked set and the first word of the next set
 
-The case ``edge_pause`` is also refused when its outcome moves with the length of its pauses.
+The case ``edge_pause`` is also refused when its outcome moves with the length of its pauses. A case
+whose scenario says that it depends on the exact cycle, such as ``edge_cut_chip16``, names the decisions
+that it allows closer than 200 cycles, and is refused if they do not occur.

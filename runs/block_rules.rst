@@ -337,3 +337,137 @@ of ``rtl_simulation_s``. The second includes the two 60,000-cycle tap stalls of 
 With order pairing, the outcome of edge_discarded no longer depends on the moment at which its waiting
 marked chip 0 counts as a frame start, so the chip 0 side of design review R35 may have lost its case.
 This was not checked, since it needs a copy of the repaired RTL with that moment changed.
+
+Take-over by the specification's rules
+--------------------------------------
+
+The sequencer now takes over the latest pair by the rules of the specification's section Indices and
+pairing (design review R45). A marked frame start on the second block or set of a frame that its own
+stream started without a mark takes over the frame paired with it, and a tap frame start takes over the
+sample stream's latest frame while no block of that frame has started and none after its block 0 has
+begun. Both input blocks report whether a frame start carried a mark (``frame_marked``), and the
+sequencer keeps, for its latest frame on each stream, whether it was marked and is still at its first
+block or set, and whether a block of the sample frame has started. The window of fresh, answered frames
+is gone (``tap_rejoin``, ``sample_rejoin``, ``tap_answered``). Two further rules came from 314 random
+inputs in a scratch bench (marks, short blocks, mid-block marks, pauses and early, late or repeated
+sets), of which 40 disagreed with the model before them: a tap take-over discards the earlier tap
+frame's stored sets at once, and a block of a sample frame that a later start replaced or took over is
+flagged in its half and pairs with no set (``half_unpaired``). After the change none of the 314 disagree
+at LANES = 5 or 7.
+
+The six inputs of design review R45 became bench cases, with two more from the same rules: a new frame
+right after a late set 1 of a two-block frame, and a tap index wrapped ahead of both marks by 75 one-word
+sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - case
+     - run
+     - model: blocks, input errors, tap errors
+     - RTL before, LANES = 5 and 7
+   * - second_mark_after_start
+     - taps
+     - 4, 0, 1
+     - block 2 wrong from word 0, 330 of 1,280 words wrong, tap errors 3
+   * - mark_after_early_sets
+     - taps
+     - 2, 0, 2
+     - every word wrong, set 3 refused for 60,000 cycles, tap errors 0
+   * - mark_on_block_two
+     - framing
+     - 4, 0, 0
+     - 960 of 1,280 words wrong, set 3 refused for 60,000 cycles, tap errors 2
+   * - spurious_tlast_pause
+     - edges
+     - 4, 74, 75
+     - 320 of 1,472 words wrong, tap errors 77
+   * - spurious_tlast_early_mark
+     - edges
+     - 4, 74, 74
+     - 842 of 1,472 words wrong, tap errors 76
+   * - tap_tlast_late_mark
+     - edges
+     - 5, 72, 77
+     - 320 of 1,600 words wrong, set 77 refused for 60,000 cycles
+   * - restart_after_late_set
+     - taps
+     - 5, 0, 2
+     - 960 of 1,600 words wrong, set 3 refused for 60,000 cycles, tap errors 3
+   * - tap_wrap_ahead
+     - taps
+     - 5, 0, 75
+     - 960 of 1,600 words wrong, set 78 refused for 60,000 cycles, tap errors 78
+
+Every case passes after the change, at both lane counts. restart_after_late_set and
+mark_after_early_sets run as waiting-set cases, since the marked set waits 3 cycles for the half that
+the late or discarded set holds. tap_wrap_ahead sends its 75 sets after a 3,000-cycle pause of the
+sample stream, because the one-word sets cannot be taken while both tap halves hold sets. Two states
+that the sequencer's frame record cannot hold were found by reading it and not simulated (design review
+R48).
+
+Next edge of a block cut after its chip 15
+------------------------------------------
+
+A block waiting with the engine idle must start in the cycle after the handshake of chip 15 of the
+block arriving in the other half, with those 16 chips as its next edge, whatever happens to that block
+afterwards (Dwina-MUD specification, section Block edges). The count of a half shows a chip three cycles
+after it is written, and the sample input raised a cut flag one and two cycles after it wrote a short
+end or a mark in mid-block, which the sequencer read as "no next edge". With the next block at one chip
+a cycle and ``tlast`` on its chip 16 or 17, the flag hid the count of 16 in the only cycle in which it
+showed, and the waiting block started at chip 15 of the block after (design review R46).
+
+The start decision now reads the count alone, and the flag is gone. While a waiting block can still
+take a half as its next edge (``edge_open`` from the sequencer), a chip that would restart that half at
+chip 0 waits until a cut of it has reached the count, and a mark in mid-block clears the count first
+(``void_now``) and then waits the same way. The waits are the fifth case of the interface's list of
+refusals on the sample stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - case
+     - after the change
+     - RTL before, LANES = 5 (LANES = 7)
+   * - edge_cut_chip16
+     - last word 8,705 cycles after chip 15 (6,391 at LANES = 7), words equal
+     - 9,026 (6,712) cycles, started at chip 15 of the block after, 319 of 640 words wrong
+   * - edge_cut_chip17
+     - as edge_cut_chip16
+     - 9,027 (6,713) cycles, 318 of 640 words wrong
+   * - edge_cut_fast
+     - as edge_cut_chip16, with the next block's chip 2 the first refused
+     - wrong words, no chip refused, last word 17 cycles late
+   * - edge_mark_chip16
+     - as edge_cut_chip16, the mark held in the boundary register until RG ends
+     - wrong words, no chip refused, last word 301 cycles late
+   * - edge_mark_fast
+     - as edge_mark_chip16
+     - wrong words, no chip refused, last word 16 cycles late
+   * - edge_mark_late_set
+     - no chip refused, start at the limit with the new block's first 16 chips
+     - passes (it fails on the RTL before both repairs, through the take-over fault)
+
+The third to fifth rows were run on the take-over repair alone, without the next-edge repair. The
+cut and mark cases send the waiting block 0 at one chip a cycle as well, to keep the edges run short.
+edge_mark_late_set, a mark on chip 20 of the block after one that waits for its late set, catches a
+mutant of the new logic that the other cases pass (run record "Mutation survivors"). At LANES = 7
+edge_cut_chip16 and edge_cut_chip17 pass on their words and fail only on the bench's five-lane figure
+for block_cycles, as last_block and edge_discarded do. The four later cases were not run at LANES = 7. When the 1,000-cycle limit falls within those three cycles, the block takes no next
+chips where the specification takes the one or two already received (design review R47), which no case
+reaches.
+
+Results of both repairs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only design,bench,coverage,mutants -j 4`` passes on the tree with both repairs and the
+fourteen new cases (bench 16 of 16 items, coverage lines 99.70% and branches 99.61%, mutants 30 of 30 and
+17 of 20 in control logic, survivors 93, 96 and 99; run record "Mutation survivors"). ``make formal``
+passes with the new ports connected in the stream-input proofs. ``python3 model/gen_cases.py --check
+tests/cases`` passes, and every earlier case folder is unchanged. The bench's ``rtl_simulation_s`` is
+30.7 s with the two flow runs of the machine stopped for the measurement (run bench-idle2, ``-j 4``),
+42.8 s with the bench held to seven cores beside a router on the other eight, and 45.2 s under a load
+average of about 15. Synthesis gives 51,472 cells, 50,066 without buffers and ties (51,613 and 50,188
+before), in run r16.

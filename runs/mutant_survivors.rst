@@ -1,17 +1,28 @@
 Mutation survivors
 ==================
 
-The mutants check of sign-off leaves four survivors on the current RTL (numbers of the mutants list of
-the run below): 99 removes the reset of ``u_despread.u_fht.out_valid``, 92 sticks ``~word_mark`` at 1 in
-``u_tap_in.keep_set``, 96 sticks ``event_chip[1] == 10'd0`` at 1 in ``u_sample_in.half_contiguous``, and
-111 sticks ``~head_mark`` at 0 in ``u_tap_in.drop_first``. Before the block-rule repair of commit 3ce4671
-the same mutations were numbered 98, 92, 95 and 111, and the draw also held 30, which removes the reset of
-``u_despread.select_valid``; the repair's new expressions moved the numbering, and 30 now names a
-classifier mutant that the bench catches. tests/formal still compares ``select_valid`` without its reset
-with the original. Each survivor was read against the RTL and found equivalent at the ports under the
-specification's assumptions (power-up reset, test_mode low in func, the stream handshakes of the
-*Dwina-MUD interface* and the schedule of the *Dwina-MUD specification*, sections Indices and pairing
-to Block edges), and tests/formal proves each one (`make formal`).
+The mutants check of sign-off leaves three survivors on the current RTL (numbers of the mutants list of
+the run below): 99 removes the reset of ``u_despread.u_fht.out_valid``, 93 sticks ``~word_mark`` at 1 in
+``u_tap_in.keep_set``, and 96 sticks ``event_chip[1] == 10'd0`` at 1 in ``u_sample_in.half_contiguous``.
+The take-over and next-edge repairs (run record "Block rules at frame restarts", sections "Take-over by
+the specification's rules" and "Next edge of a block cut after its chip 15") moved the numbering, so the
+``keep_set`` mutant, 92 before them, is now 93, and the draw no longer holds the earlier survivor 111,
+which sticks ``~head_mark`` at 0 in ``u_tap_in.drop_first``; tests/formal still proves it. Before the
+block-rule repair of commit 3ce4671 the same mutations were numbered 98, 92, 95 and 111, and the draw also
+held 30, which removes the reset of ``u_despread.select_valid``; tests/formal still compares
+``select_valid`` without its reset with the original. Each survivor was read against the RTL and found
+equivalent at the ports under the specification's assumptions (power-up reset, test_mode low in func,
+the stream handshakes of the *Dwina-MUD interface* and the schedule of the *Dwina-MUD specification*,
+sections Indices and pairing to Block edges), and tests/formal proves each one (`make formal`).
+
+The next-edge repair first left a survivor in its own logic: 92 sticks ``write_word`` at 1 in
+``u_sample_in.mark_voided``, so a mark in mid-block that cleared the count is never marked as voided
+again once a chip was written, which the bench's cases at one chip every 20 cycles never meet. The case
+edge_mark_late_set (run ``+test=edges``), a mark on chip 20 of the block after one that waits for its
+late set, fails it with wrong words and chips refused for 547 cycles, and edge_cut_fast, edge_mark_chip16
+and edge_mark_fast catch 101, which inverts ``void_now``. ``signoff run --only
+design,bench,coverage,mutants -j 4`` on that tree: mutants 30 of 30 and 17 of 20 in control logic,
+survivors 93, 96 and 99.
 
 The repair first left two more survivors, in its own logic (run rules-b): 0 sticks ``edge_hold_next``
 at 1 in ``u_sequencer.hold_head``, so the refusal after a next block discarded after a start outlasts
@@ -33,10 +44,10 @@ Reasons
   synchronizer gives a clock edge inside every core reset, at which the flop without reset loads 0.
   Only a core reset shorter than a clock period in test mode shows the difference, and that is outside
   the specification.
-- 92: the mutation matters only at the end of an unmarked set that was not dropped while
+- 93: the mutation matters only at the end of an unmarked set that was not dropped while
   ``search_now`` is set. A tap search starts only through the sequencer's unmarked-set rule, which
   needs both tap halves busy, so no kept set can be part-way through when it starts.
-- 111: a search always runs with both tap halves free, so the mutant pops words as the original does
+- 111 (no longer drawn): a search always runs with both tap halves free, so the mutant pops words as the original does
   and rejects the dropped set at its end. It writes up to 48 words of that set into a free half, but
   only before the first block since the last core reset, and every set that is later read is written
   whole after them.

@@ -163,7 +163,7 @@ module stream_inputs (
 `endif
 
 `ifdef KEEP_SET
-    // survivor 92: keep_set with word_mark stuck at 1 in ~word_mark, read only at set_end
+    // survivor 93: keep_set with word_mark stuck at 1 in ~word_mark, read only at set_end
     logic mutant_keep_set;
 
     assign mutant_keep_set = ~u_tap_in.dropped;
@@ -178,7 +178,7 @@ module stream_inputs (
 `endif
 
 `ifdef DROP_FIRST
-    // survivor 111: drop_first stuck at 0, so the mutant writes a dropped set into the free half and judges it
+    // survivor 111 of an earlier draw: drop_first stuck at 0, so the mutant writes a dropped set into the free half and judges it
     // as not dropped, with its own set_dropped always 0
     logic       mutant_write;
     logic [1:0] spoiled = 2'b00;
@@ -230,7 +230,7 @@ module stream_inputs (
 `endif
 
 `ifdef CONTIGUOUS
-    // survivor 95: half_contiguous loaded at every chip of a half instead of at its chip 0
+    // survivor 96: half_contiguous loaded at every chip of a half instead of at its chip 0
     logic [1:0] mutant_contiguous;
 
     for (genvar h = 0; h < 2; h++) begin : g_half
