@@ -150,3 +150,7 @@ r15-route,Block rules at frame restarts,route stage,-0.051,-0.068,0.096,0,0,,,"r
 r14-close1b,Closure stage,closure round 1 session after the route (stopped),,,,,100,,,"make signoff CLOSURE_ROUNDS=1 on r14 with the macro guides (flow of commit 395dcfe): antenna pass 1's route 7, 1, 1 and 1 markers in four sessions (about 1 h 30 min), the one left a met4 short of net2566 and net4864 at IN1's north-west corner; antenna pass 2 added 49 diodes and its route stood at 100 markers after 6 passes, with no log line for 37 min in the seventh; stopped, with the trim, finish, GDS and sign-off stages not run, to give the cores to r15 on the current RTL"
 r15-eco,Straight guides for the post-route stage,post-route stage,-0.457,-2.211,0.076,,0,,,"eco stage of make signoff on r15-route: the route stage's database read -1.177 ns (TNS -17.433) with 676 slew and 111 capacitance pins; repaired to -0.267 ns estimated, 650 nets rerouted, 1 net routed over a macro and 107 detours given straight guides. The stage of commit dd75f01 stopped in each of its three route attempts on a RESET_B pin without access (u_regen.convert_index[0]_reg, u_sequencer.set_full_before[0]_reg, spacing[236]_reg, all sdfrbp_1 in MX orientation with unchanged places and neighbours); in the route sessions of commit 82ae25d, sessions 1 to 3 stopped on the same pins and session 4 went on from session 3's pass 3 with the three nets cleared, to 0 markers in 10 passes; -0.457 ns at ss on its extraction, TNS -2.211, hold +0.076, 92 slew and 15 capacitance pins (r14-eco: -1.114 ns)"
 r15-ant,Antenna repair after detailed routing,antenna stage,-0.316,-1.765,0.068,,0,,,"antenna stage of make signoff (commit 82ae25d) on r15-eco: 852 nets over the rule, 2,979 diodes, 0 nets routed over a macro; detailed route 0 markers in 11 passes of session 1 (about 25 min, 14 threads); 172 antenna nets after; -0.316 ns at ss, TNS -1.765, hold +0.068, 163 slew and 19 capacitance pins on its extraction (r14-ant: -0.680 ns, 161 antenna nets); the closure stage was starting at landing"
+bench-idle2,Block rules at frame restarts,bench,,,,,,,,"signoff run --only design,bench -j 4 on the tree of commit 8a2a7ea (take-over and next-edge repairs, fourteen new cases) with the machine's two flow runs stopped for the measurement: bench 16 of 16 items pass, rtl_simulation_s 30.71 (limit 40); held to seven cores beside a router on the other eight, 42.77"
+r16,Block rules at frame restarts,synthesis,,,,,,,,"synthesis of make signoff on the RTL of commit 6dff05e (take-over and next-edge repairs): 51,472 cells, 50,066 without buffers and ties (51,613 and 50,188 in r15)"
+r16-place,Block rules at frame restarts,placement,-0.241,-0.241,,,,754391,53.1,"placement stage of make signoff (RTL of commit 6dff05e), 8 threads on eight cores beside r15's closure stage; the one failing endpoint is u_classifier.power[9]_reg, the classifier path of earlier runs (r15-place: +0.013)"
+r16-cts,Block rules at frame restarts,clock tree,-0.015,-0.020,0.150,,,,,"clock tree stage of make signoff (RTL of commit 6dff05e) (r15-cts: +0.002)"

@@ -46,14 +46,14 @@ design"), all on the frozen RTL.
 | withdrawn 512x32 macro | none in netlist, database, GDS, LEF | none in the synthesized and final netlists, final database and GDS |
 | buffer read latency | 4 cycles | 4 in every configuration (`make -f tb/tb.mk buffer_tb`) |
 | block latency, block cycles | at most 10,240 | 9,025 and 8,705 (bench `+test=workload`) |
-| cell count | about 37,000 | 50,188 without buffers and ties (L = 5, synthesis of run r15, current RTL); 50,463 before the frame pairing repair (r14), 50,340 before the block-rule repair (r13); trim-h's netlist: 50,315 |
+| cell count | about 37,000 | 50,066 without buffers and ties (L = 5, synthesis of run r16, current RTL); 50,188 before the take-over and next-edge repairs (r15), 50,463 before the frame pairing repair (r14), 50,340 before the block-rule repair (r13); trim-h's netlist: 50,315 |
 | starting utilization | 46% | 46.3% in the floorplan check of CI on the current netlist (commit 711d7d9); 46.2% on place-13 (commit 3188b5f); 46.0% in the first whole run |
 | outline | rectangle at least 4:1, die at most 3.47 mm2 | die 4,994.68 x 690.88 um (3.451 mm2), 7.2:1, frozen in the floorplan |
 | signal layers | met1 to met4 | met1 to met4, met5 supplies only (`scripts/check_targets.tcl`) |
 | static IR drop | at most 3% per rail | 0.96% (15.3 mV) with one rail stack in four (eco-2); 0.90% (14.4 mV) with every stack (route-2), fed at the met5 supply pins |
 | global-route overflow | none | none at the route stage's global route of the current RTL (r15, 0 detailed-route markers after it), and none on the RTL before the frame pairing repair with the stream registers held under their pins (r14-c2, run record "Stream registers under their pins"); 69 gcells before that change (r14), 70 gcells, 64 by one track and 6 by two, in the north band over IN0 to IN3 (r13-route, synthesis of run r13); 91 units, one listed gcell (route-2); 128 units in 3 gcells with the thinned rail stacks (route-4, earlier synthesis), 205 units in 78 gcells before (cts-3) |
 | routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command), LVS and antennas pass (trim-h): no antenna net after the trim stage; closure-7b had 1 antenna net after the antenna stage, seven closure rounds and a second session after the last round's route (2 on closure-7; 998 before the antenna stage, 214 after it, 17 on closure-3, 14 on closure-4b, 28 on closure-5, 12 on closure-6, 9 on closure-7a); route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
-| bench, all twelve runs | at most 40 s | 38.9 s at commit cb8da9d beside the router on 14 of 15 cores (run bench-r35, `signoff run --only design,bench,coverage,mutants -j 2`), and 43.1 s over the limit in a CI check of commit f287fac that ran beside the closure stage's router and its own placement (`-j 6`); 22.4 s at commit c166a52 on an idle machine (run bench-idle, `signoff run --only design,bench -j 6`), before the three cases of the frame pairing rule, which add about 208,000 simulated cycles (8.7%); with them, on the repaired RTL, 31.1 s beside the closure stage's router (run pairing-bench, `-j 4`). Not measured on an idle machine since those cases (run record "Block rules at frame restarts") |
+| bench, all twelve runs | at most 40 s | 30.7 s at commit 8a2a7ea (the current bench and RTL) with the machine's flow runs stopped for the measurement (run bench-idle2, `signoff run --only design,bench -j 4`); 42.8 s held to seven cores beside a router on the other eight, and 45.2 s under a load average of about 15, so a check beside a flow run can exceed the limit; 22.4 s at commit c166a52 on an idle machine (run bench-idle), before the seventeen cases of the frame pairing, take-over and next-edge repairs |
 | scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of trim-h (the scan-shift recipe run by hand, 237 s, scan isolation proof included); first routed design: 140 s |
 | clock-tree slew, every corner and mode | within each cell's limit | none over on trim-h; worst 605 ps at ss, 385 ps at tt, 265 ps at ff, on pclk's clock_leaf_1280 (the clock-slew recipe run by hand, 477 s); first routed design: 601 ps at ss on clk |
 
@@ -66,7 +66,7 @@ are estimates.
 ## Status
 
 The RTL was frozen at commit 4f89ee9. A later RTL change needs a reason from a report, a review or a
-failing test. Four have been made since. Commit 5d25839 computes the transform's prefix carries as
+failing test. Six have been made since. Commit 5d25839 computes the transform's prefix carries as
 whole vectors, because that function took half of the bench's simulation time; yosys sat proves the
 new function equal to the old one. The lanes no longer register the four bits of their sum row above
 bit 21, which are constant ones, because the RTL check could not pair those flops and what they feed
@@ -77,7 +77,10 @@ first block started in a frame, because eleven testbench cases failed on the RTL
 "Block rules at frame restarts", design review R27 to R38). Commit c0d3fff pairs the two streams'
 frames in the order in which they start instead of within 11,240 cycles, because three cases whose
 marks lie further apart failed (same run record, section "Frame marks far apart", design review R42 to
-R44).
+R44). Commit 1ccefd2 lets a second frame mark take over the latest pair by the specification's rules,
+and commit 6dff05e lets a block waiting idle take a next block cut just after its chip 15 as its next
+edge, because fourteen cases failed on the RTL before them (same run record, sections "Take-over by the
+specification's rules" and "Next edge of a block cut after its chip 15", design review R45 and R46).
 
 No layout of the current RTL is finished. Every layout figure below and in the table of targets is of
 trim-h, which was built from the RTL before commit 3ce4671 and so contains neither the repaired block
@@ -216,23 +219,21 @@ trim-h by the recipes of the views and views-check rules (845 s), views-check pa
 and doc/integration.rst describes them. The floorplan check of `make check` reads the placed
 database and was not rerun.
 
-Known weaknesses: the four mutation survivors change nothing at the ports, which tests/formal proves
+Known weaknesses: the three mutation survivors change nothing at the ports, which tests/formal proves
 (`make formal`, 16 s), so the bench has no test for them. Survivor 99 (`u_despread.u_fht.out_valid`
 without its reset) and `u_despread.select_valid` without its reset are compared with the original flops
-at every edge out of reset. Survivors 92, 96 and 111 (the tap input's set rules and the sample input's
-edge flag) are proved by induction on the stream inputs and the sequencer, with the engine's replies free, so
+at every edge out of reset. Survivors 93 and 96 (the tap input's set rules and the sample input's
+edge flag), and 111 of an earlier draw, are proved by induction on the stream inputs and the sequencer, with the engine's replies free, so
 the rest of the top level is not in those proofs (run record "Mutation survivors");
 a tap frame start counted one cycle late passes every bench case, since the cases keep every decision
 at least 200 cycles from its limit, and no case offers a marked tap word 0 while `s_axis_tap_tready` is
 already low (run record "Block rules at frame restarts"); a spurious mark on one tap set can hold
 `s_axis_tap_tready` low for up to a frame, after which the sets sent after it pair with the next frame's
-blocks (design review R39); the specification's and the model's rules for a second frame mark that
-takes over the latest pair (a mark after an unmarked index wrap, a second marked set for one block 0)
-are not those of the RTL, which asks of a tap mark that neither stream has begun a block or set above
-index 0 of its latest frame, and of a sample mark that the tap frame paired with it answered it and is
-still fresh; no committed case tells them apart, and six directed cases in a scratch bench fail on the
-RTL, with wrong words, extra tap errors and in three of them tap words refused for 60,000 cycles (run
-record "Block rules at frame restarts", section "Frame marks far apart"); and after a set that is never sent, a set sent one block early is used
+blocks (design review R39); the 1,000-cycle limit falling within three cycles after a cut of the next
+half gives a block no next chips where the specification gives it one or two (design review R47, not
+simulated); the sequencer's frame record cannot hold two states of the specification's pairing rules,
+each needing a sample frame that pairs with none while blocks and sets of two older frames are stored
+(design review R48, not simulated); after a set that is never sent, a set sent one block early is used
 without a tap error (design review R41); after a spurious `tlast` in block 74
 with the taps ahead, the next frame's block 0 reuses the previous set (design review R38); and the
 bench's 2b check ends 67 cycles inside its bound (run record "Mutation survivors"); 16QAM and 64QAM are told apart poorly by the fourth moment of 32 symbols (34.7% and 41.1%
