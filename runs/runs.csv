@@ -154,3 +154,4 @@ bench-idle2,Block rules at frame restarts,bench,,,,,,,,"signoff run --only desig
 r16,Block rules at frame restarts,synthesis,,,,,,,,"synthesis of make signoff on the RTL of commit 6dff05e (take-over and next-edge repairs): 51,472 cells, 50,066 without buffers and ties (51,613 and 50,188 in r15)"
 r16-place,Block rules at frame restarts,placement,-0.241,-0.241,,,,754391,53.1,"placement stage of make signoff (RTL of commit 6dff05e), 8 threads on eight cores beside r15's closure stage; the one failing endpoint is u_classifier.power[9]_reg, the classifier path of earlier runs (r15-place: +0.013)"
 r16-cts,Block rules at frame restarts,clock tree,-0.015,-0.020,0.150,,,,,"clock tree stage of make signoff (RTL of commit 6dff05e) (r15-cts: +0.002)"
+r16-route,Block rules at frame restarts,route stage,-0.228,-0.228,0.056,0,0,,,"route stage of make signoff (RTL of commit 6dff05e), 8 threads on eight cores beside r15's closure stage: global route 0 gcells over capacity, setup -0.228 ns after its repair (r15-route: -0.051); detailed route 0 markers in session 1, 66 min; 887 nets over the antenna rule after it"

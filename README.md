@@ -18,25 +18,11 @@ length).
 
 ## Targets and results
 
-Figures marked trim-h come from the whole `signoff run --record` on the current final design
-(build/signoff/full16, the same figures as full15): route-4 and eco-4 (flow of commit 18e0a1f), one round of the antenna stage as
-run ant-1 (commit 3f12a9a), and seven rounds of the closure stage, each run from flow/closure.tcl as it
-then stood: closure-1 to closure-3, closure-4b (the stage of commit ec7e6c5 without its last two
-additions), closure-5 (the stage of commit 8ecb678 before its antenna pass's fix), closure-6 (the stage
-of commit 4dbb787, whose antenna pass after the route was stopped by hand), and round 7, whose route
-(closure-7a, whole run build/signoff/full10) came from the stage as it stood at the start of that round
-and whose session after the route (closure-7) from the stage of commit d5ccaf3, and that session run
-once more (closure-7b) from the stage of commit 37b7e5b (run record "Closure stage"), followed by the
-trim stage of this commit (trim-h, run record "Trim stage"). The committed closure script has not been
-run in one piece, and it runs the session after the route once a round. closure-7b marks the whole run
-on closure-7b (build/signoff/full12, commit 37b7e5b), closure-7 the whole run on closure-7
-(build/signoff/full11, commit 1bdbd46), closure-6 the whole run on closure-6
-(build/signoff/full9, commit 4dbb787), closure-5 the one on closure-5
-(build/signoff/full8, commit 8ecb678), closure-4b the one on closure-4b (commit dcf340c), closure-3 the
-one on closure-3 (commit 4ea684a), ant-1 the one on ant-1 (commit 3f12a9a), eco-4 the one on eco-4,
-eco-2 the run on the same route before the straight guides (commit 40cb959, run record "Rail stacks and
-the met3 tracks"), and route-2 the first whole run on the first routed design (run record "First routed
-design"), all on the frozen RTL.
+Figures marked trim-h come from the whole `signoff run --record` on the final layout trim-h
+(build/signoff/full16), which was built from the frozen RTL through the route, post-route and antenna
+stages, seven closure rounds and the trim stage, each run from its stage's script as it then stood (run
+records "Closure stage" and "Trim stage"). Every other run name in the table marks the whole sign-off run
+on that run's database, and runs/runs.csv describes each run.
 
 | target | specification | result |
 |---|---|---|
@@ -82,142 +68,45 @@ and commit 6dff05e lets a block waiting idle take a next block cut just after it
 edge, because fourteen cases failed on the RTL before them (same run record, sections "Take-over by the
 specification's rules" and "Next edge of a block cut after its chip 15", design review R45 and R46).
 
-No layout of the current RTL is finished. Every layout figure below and in the table of targets is of
-trim-h, which was built from the RTL before commit 3ce4671 and so contains neither the repaired block
-rules nor the frame pairing repair. `make signoff` on the current tree rebuilds every stage from the
-current RTL. Its run on commit dd75f01 and later (r15) placed the design (setup +0.013 ns), built the tree
-(+0.002 ns, hold +0.150 ns), and routed it with no gcell over capacity, -0.051 ns after the global
-route's repair and 0 detailed-route markers in one session of 12 passes (57 min), with the stream
-registers held under their pins (commit 711d7d9, run record "Stream registers under their pins"). Its
-post-route stage stopped on pins without access in each of its three attempts, and in the same bounded,
-resumable sessions as the other stages (commit 82ae25d) it routed to 0 markers and read -0.457 ns at ss
-on its extraction (TNS -2.211 ns, hold +0.076 ns, 92 slew and 15 capacitance pins, run r15-eco). Its
-antenna stage routed 2,979 diodes to 0 markers in one session and left 172 nets over the antenna rule,
--0.316 ns (TNS -1.765 ns), hold +0.068 ns, 163 slew and 19 capacitance pins for the closure stage (run
-r15-ant). The closure, trim, finish and GDS stages and the sign-off run on r15 have not run. r15 is also
-not the final layout, since its RTL breaks the specification's frame pairing on six directed inputs
-(design review R45).
+No layout of the current RTL is finished, and the design is not signed off. `make signoff` on the
+current tree rebuilds every stage from the current RTL. Its run r16 placed the design (setup -0.241 ns on the classifier path of earlier runs), built the tree
+(-0.015 ns, hold +0.150 ns) and routed it with no gcell over capacity and 0 detailed-route markers
+(runs r16-place to r16-route). Its later stages had not run at this commit.
 
-The run before it (r14, on the RTL of commit 3ce4671 without the frame pairing repair) went through the
-route, post-route and antenna stages and the first closure round (runs r14-route2 to r14-close1b). Round
-1 reached +0.101 ns estimated and -0.360 ns on its routed extraction (TNS -0.533 ns, hold +0.052 ns, 35
-slew and 13 capacitance pins), and its route took four hours, most of it on one net whose incremental
-global route ran over IN2; the post-route, antenna, closure and trim stages now give such nets straight
-guides clear of the macros (commit 395dcfe, run record "Closure stage", section "Global routes over the
-macros"). r14 was stopped in the closure stage's second antenna pass, so it has no finished layout either.
+The final layout in the table of targets is trim-h, which was built from the RTL before commit 3ce4671
+and so holds none of the block-rule, pairing, take-over and next-edge repairs. The whole `signoff run
+--record` on it (build/signoff/full16, 4 cores, commit 814326b) gives SIGNOFF OPEN in 2,538 s: 28 checks
+pass, none fails, and the RTL check is open on its pending row. Setup and hold pass in every mode and
+corner (setup +0.066 ns at ss in func, hold +0.080 ns at ff). The RTL check cannot pair about 2,000
+registers that trim-h's synthesis merged or renamed. The flow's synthesis now keeps array words
+(`memory -nowiden`) and state encodings (no fsm pass), and the check passed on such a netlist and on its
+routed database (runs r13 and r13-route, run record "Synthesis for the RTL proof"). The runs of the
+current flow on earlier RTL (r13 to r15) stopped before a finished layout, and runs/runs.csv and the
+run records give their figures. The level is flat, so no timing across a hierarchy applies.
 
-The design is not signed off. The whole `signoff run --record` on the current final design (trim-h,
-build/signoff/full16, 4 cores, commit 814326b) gives SIGNOFF OPEN in 2,538 s: 28 checks pass, none
-fails, and the RTL check is open on its pending row. Its figures equal those of the run before it
-(full15, which failed only on a pending row with no miss left under it). Setup and
-hold pass in every mode and corner (setup +0.066 ns at ss in func, hold +0.080 ns at ff). The only
-open check is the RTL check, which cannot pair about 2,000 registers that the synthesis of trim-h merged
-or renamed (run record "Synthesis for the RTL proof"). The flow's synthesis now keeps array words
-(`memory -nowiden`) and state encodings (no fsm pass), and with the lane change above the check passes on
-its synthesized netlist (run r13, 369 s) and on the routed database of its route stage (401 s). That netlist is not yet laid out to the end, so every layout
-figure in this README is of trim-h, which was built from the earlier synthesis as described above.
-The new netlist's route stage (run r13-route) routed it with 0 detailed-route violations in 17
-passes (1 h 01 min on 14 threads, 4.42 m of wire, setup -0.180 ns at global route). Its post-route
-stage (r13-eco) routed with 0 markers once its route ran in a session of its own (run record "Straight
-guides for the post-route stage") and read -1.564 ns of setup at ss on its extraction, on a path that
-crosses the strip twice. Its antenna stage (r13-ant) left 151 of 870 antenna nets with 0 markers. In
-the closure stage's round 1, the register move took that path's register 1.77 mm towards its data and
-the repair reached +0.118 ns estimated, but the round's detailed route stopped on a pin without access
-point, and routed in sessions of its own it stood at 997 markers after 17 passes and 73 in its 30th,
-where the end of a session stopped it. Run again (r13-closure4), it repeated those counts through the 26 passes compared,
-and three fifths of its markers lie in the north band, worst where the band meets the channels beside
-the input banks, among the round's antenna buffers and diode clusters (run record "Closure stage",
-section "Route sessions and kept routes"). On the earlier netlist's databases, the trim stage ran whole
-in the flow with its route in a session of its own and gave trim-h's database bit for bit (trim-i), and
-the closure stage went on from a kept route with its two antenna passes (closure-resume). Holding the scrambler beside its
-strobes in placement instead raised the global route's overflow to 335 gcells or more (run record
-"Scrambler held beside its strobes"). The closure and trim stages have not yet run on the new netlist to
-the end. The level is flat, so no timing across a
-hierarchy applies.
+No release run has been made. r15 took 3 h 15 min from synthesis to the end of its antenna stage on 8
+threads, and each closure round took 1.5 to 3 h on earlier netlists. The closure stage keeps each
+finished round (build/closure/roundN.done holds the stage's stamp), so a `make` stopped inside the stage
+goes on from the next round, and the stage ends before a round whose input leaves no setup, hold,
+slew, load or antenna miss. The stages and the causes behind each of their measures are in the commands
+table below and in the run records "Rail stacks and the met3 tracks", "Stream registers under their
+pins", "Straight guides for the post-route stage", "Antenna repair after detailed routing", "Closure
+stage" and "Trim stage".
 
-No release run has been made. `make signoff` from a clean checkout runs the whole flow, which by the
-recorded stage times takes over 14 hours (route stage 3.5 h, antenna stage 2 h, each closure round 1.5
-to 3 h), and no figure here comes from such a run. The closure stage keeps each finished round
-(build/closure/roundN.done holds the stage's stamp), so a `make` stopped inside the stage goes on from
-the next round, and the stage ends before a round whose input leaves no setup, hold, slew, load or
-antenna miss.
+The SDC gives the scan ports the tester's 11 ns budget in shift only. In func their setup checks are cut
+by a written false path in signoff/func_scan.sdc, which sign-off reads after the functional constraints,
+and their hold checks stay. The flow's stages time the scan ports in func with 0 ns external delays, the
+stricter case. `make scan-shift` proves the cut for scan_in: with scan_en and test_mode tied low and the
+ties propagated through the cell models, scan_in drives no cell of the final netlist, and tied high it
+reaches the eight chain heads (eco-2 netlist, 3 min; it fails with scan_en tied high in func). For
+scan_out the cut rests on the specification, since the tester samples it only in shift. `signoff run
+--only sdc,constrained,exceptions` on eco-2 passes with it.
 
-The closure stage (run record "Closure stage") repairs on the parasitics of the sign-off corners, which
-the flow now extracts as sign-off does and which read ant-1 exactly as sign-off had. Its cause-level fix
-is for the half-cycle reads from the input banks, whose bank-select muxes the placer had put at the west
-end, up to 2.4 mm from their registers: the stage moves a select that feeds a failing read onto its
-register. Over three rounds on ant-1 it took setup from 29 failing endpoints (TNS -4.27 ns) to one, slew
-pins at ss from 321 to 44 and antenna nets from 214 to 17. A fourth round (closure-4b) first removes
-the cells that repair had left driving only diodes (51, with a clkbuf_16 on the failing classifier net),
-chains the classifier path's three nets along an L or through the channel, buffers the antenna pins that
-diodes did not mend and moves the two late pclk port registers to an earlier leaf: setup -0.549 ns on the
-same endpoint, the pclk port skew back within its limit, 40 slew and 1 capacitance pin at ss and 14
-antenna nets. Its detailed router took 3 h 02 min, two thirds of it in passes below 100 violations that
-ran one worker alone for up to 69 min. A fifth round (closure-5) moved the failing register
-u_classifier.power[2]_reg 1.96 mm along its repeater chain towards its data, where the data arrives
-1.6 ns earlier, onto a leaf of its own clock branch there (its output paths had 3.8 ns to spare): setup
-+0.021 ns, 23 slew and 1 capacitance pin at ss, but 28 antenna nets, since the nets that it rerouted
-brought new ones. Its router took 1 h 34 min. A sixth round (closure-6) mended most of those antennas with 92 diodes and
-14 buffers and chained the 2.7 mm net4807: setup +0.042 ns, 16 slew pins at ss, all SRAM address inputs,
-and 12 antenna nets; its router took 1 h 45 min, and the antenna repair after it was stopped in its
-route. The SRAM pins read slew between 10% and 90% of the swing, the cells between 20% and 80%, so a
-buf_16 must hand an address pin 0.11 ns, about 45 fF of load, while the address nets 135 to 200 um
-into the channels carried 55 to 70 fF of detoured wire, mostly coupling, and up to 11 diodes. A seventh
-round (closure-7a) cleared those nets of their diodes and routed them again on straight guides: 7 slew
-pins and 1 capacitance pin at ss, 9 antenna nets, router 39 min. A session after its route (closure-7)
-judged the SRAM pins again, routed 20 of them with a wider spacing and ran two antenna repairs: 1 slew
-pin, 2 antenna nets, but 3 capacitance pins at ss and 2 at tt, since the same treatment lengthened the
-data output nets (IN1 dout1[6] 100 to 126 um, 33.2 fF against 27.56). Run once more with the data
-outputs' buffers moved beside their pins (closure-7b), the session left no SRAM load over, 1 slew pin
-at the limit, 1 cell output 0.3 fF over and 1 antenna net. The trim stage (run record "Trim stage")
-then mended these cell by cell on the closure stage's extraction: the five SRAM address inputs within
-0.005 ns of their limit lost their diodes and were routed again with met2 on the half nearest the pin,
-which joins the gate only at met3, so that the met4 run's side area counts together with the driver's
-diffusion, and which carries less coupling beside the macro edge than met4 does (SYM0 addr0[3]: 0.150 to 0.135 ns, and within the
-antenna rule with no diode), and the two outputs over their load limit got a buf_8 on their old wire,
-each half guided along it. The timer's violator list and count in the flow's sessions leave out load
-pins that its worst-pin report shows violated, which is why the closure rounds never saw those two
-pins. Fixing the selects on their registers at
-placement instead (run b2) raised the placed read slack from +0.05 to +1.87 ns but also the route stage's
-global-route overflow from 3 to 193 gcells in the thin north band, so it is not kept.
-
-The post-route stage of eco-2 had rerouted its changed nets along the incremental global route, which
-sent them round the congested lanes (a 111 um net came out 607 um long), and setup fell from +0.001 ns
-estimated to -2.49 ns. The stage now gives a rerouted net that the global route took over one and a
-half times its spanning tree straight guides, where they cross no macro, and the detailed router makes
-the room (eco-4: 135 nets, 8,956 violations to 0 in 14 passes).
-
-The records "Horizontal demand along the strip" and "Lane stretches and the density of the bands"
-measured the traffic along the strip (446 nets on average across the 220 um south band) and tried five
-placements against it, none of which lowered the peak. The cause that they missed is in the power grid
-(run record "Rail stacks and the met3 tracks"): pdngen joined every rail to every met4 strap with a
-via stack whose met3 pad closes the two met3 tracks beside the rail, so a quarter of the bands' met3
-tracks were shut at each of the 366 straps, and wires that the global route put on met3 fell to met1 in
-the detailed route. The grid stage now keeps the stack of one strap in four on each rail, staggered
-(design review R23 to R26). On the current flow the route stage's global route then has 3 gcells over
-capacity (78 before), and the detailed router converges to 0 violations in 17 passes, 1 h 24 min on
-14 threads (run route-4, commit 0ad809c), where the first routed design's router did not converge.
-Antenna repair moved from before detailed routing, where its incremental global route did not end, to
-a stage of its own after the post-route stage (run record "Antenna repair after detailed routing").
-
-Since the first whole run the SDC gives the scan ports the tester's 11 ns budget in shift only, as the
-limits now ask. In func their setup checks are cut by a written false path and their hold checks stay
-(the scan_out[5] miss of 0.131 ns was against the old func budget). The false path is in
-signoff/func_scan.sdc, which sign-off reads after the functional constraints (it cuts nothing before the chains are stitched, where the ports reach no register); the flow's stages time
-the scan ports in func with 0 ns external delays, the stricter case, and were not rebuilt for it. `make scan-shift` proves the cut for
-scan_in: with scan_en and test_mode tied low and the ties propagated through the cell models, scan_in
-drives no cell of the final netlist, and tied high it reaches the eight chain heads (eco-2 netlist, 3 min;
-it fails with scan_en tied high in func). For scan_out the cut rests on the specification, since the
-tester samples it only in shift. `signoff run --only sdc,constrained,exceptions` on eco-2 passes with it. The placement stage buffers every switching port at its pin; no routed database has these
-changes yet.
-
-Own checks on the final layout of trim-h, run by hand in the order of the final-checks rule (the
-rule itself would first rebuild the stages whose scripts changed since): the scan shift simulation
-(237 s), the clock-slew readout at every corner and mode (477 s), the four-state reset simulation
-(17 s), the target check (30 s) and the withdrawn-macro check of the GDS pass. The views were rebuilt on
-trim-h by the recipes of the views and views-check rules (845 s), views-check passes at ss, tt and ff,
-and doc/integration.rst describes them. The floorplan check of `make check` reads the placed
-database and was not rerun.
+Own checks on the final layout of trim-h, run by hand in the order of the final-checks rule: the scan
+shift simulation (237 s), the clock-slew readout at every corner and mode (477 s), the four-state reset
+simulation (17 s), the target check (30 s) and the withdrawn-macro check of the GDS pass. The views were
+rebuilt on trim-h by the recipes of the views and views-check rules (845 s), views-check passes at ss,
+tt and ff, and doc/integration.rst describes them.
 
 Known weaknesses: the three mutation survivors change nothing at the ports, which tests/formal proves
 (`make formal`, 16 s), so the bench has no test for them. Survivor 99 (`u_despread.u_fht.out_valid`
