@@ -37,7 +37,7 @@ on that run's database, and runs/runs.csv describes each run.
 | outline | rectangle at least 4:1, die at most 3.47 mm2 | die 4,994.68 x 690.88 um (3.451 mm2), 7.2:1, frozen in the floorplan |
 | signal layers | met1 to met4 | met1 to met4, met5 supplies only (`scripts/check_targets.tcl`) |
 | static IR drop | at most 3% per rail | 0.96% (15.3 mV) with one rail stack in four (eco-2); 0.90% (14.4 mV) with every stack (route-2), fed at the met5 supply pins |
-| global-route overflow | none | none at the route stage's global route of the current RTL (r15, 0 detailed-route markers after it), and none on the RTL before the frame pairing repair with the stream registers held under their pins (r14-c2, run record "Stream registers under their pins"); 69 gcells before that change (r14), 70 gcells, 64 by one track and 6 by two, in the north band over IN0 to IN3 (r13-route, synthesis of run r13); 91 units, one listed gcell (route-2); 128 units in 3 gcells with the thinned rail stacks (route-4, earlier synthesis), 205 units in 78 gcells before (cts-3) |
+| global-route overflow | none | none at the route stage's global route of the current RTL (r16, 0 detailed-route markers after it), and none on the RTL before the take-over and next-edge repairs (r15) and before the frame pairing repair with the stream registers held under their pins (r14-c2, run record "Stream registers under their pins"); 69 gcells before that change (r14), 70 gcells, 64 by one track and 6 by two, in the north band over IN0 to IN3 (r13-route, synthesis of run r13); 91 units, one listed gcell (route-2); 128 units in 3 gcells with the thinned rail stacks (route-4, earlier synthesis), 205 units in 78 gcells before (cts-3) |
 | routing, DRC, LVS, antennas | clean | routing, DRC (density not checked by the command), LVS and antennas pass (trim-h): no antenna net after the trim stage; closure-7b had 1 antenna net after the antenna stage, seven closure rounds and a second session after the last round's route (2 on closure-7; 998 before the antenna stage, 214 after it, 17 on closure-3, 14 on closure-4b, 28 on closure-5, 12 on closure-6, 9 on closure-7a); route-2 had 35,700 router markers, 16,968 DRC results and 1,604 shorts |
 | bench, all twelve runs | at most 40 s | 30.7 s at commit 8a2a7ea (the current bench and RTL) with the machine's flow runs stopped for the measurement (run bench-idle2, `signoff run --only design,bench -j 4`); 42.8 s held to seven cores beside a router on the other eight, and 45.2 s under a load average of about 15, so a check beside a flow run can exceed the limit; 22.4 s at commit c166a52 on an idle machine (run bench-idle), before the seventeen cases of the frame pairing, take-over and next-edge repairs |
 | scan shift, every chain | flushes | eight chains, 13,049 flops, on the final netlist of trim-h (the scan-shift recipe run by hand, 237 s, scan isolation proof included); first routed design: 140 s |
@@ -70,8 +70,17 @@ specification's rules" and "Next edge of a block cut after its chip 15", design 
 
 No layout of the current RTL is finished, and the design is not signed off. `make signoff` on the
 current tree rebuilds every stage from the current RTL. Its run r16 placed the design (setup -0.241 ns on the classifier path of earlier runs), built the tree
-(-0.015 ns, hold +0.150 ns) and routed it with no gcell over capacity and 0 detailed-route markers
-(runs r16-place to r16-route). Its later stages had not run at this commit.
+(-0.015 ns, hold +0.150 ns) and routed it with no gcell over capacity and 0 detailed-route markers in one
+session of 66 min (runs r16-place to r16-route). Its post-route stage routed to 0 markers in its second
+session and read -1.473 ns at ss (TNS -10.323 ns, hold +0.058 ns, 96 slew and 32 capacitance pins), the
+worst endpoints being the classifier's power registers at the end of repeater chains of 2.5 mm, which
+the closure stage's register moves are for (run r16-eco). Its antenna stage routed 3,149 diodes to 0
+markers in its third session and left 173 antenna nets, -1.406 ns (TNS -6.536 ns), hold +0.045 ns, 244
+slew and 46 capacitance pins (run r16-ant). The closure stage was in its first round at this commit, and
+the trim, finish and GDS stages and the sign-off run on r16 have not run. Beside it, round 1 of the
+closure stage on r15 (the RTL before the take-over and next-edge repairs) took its input from -0.316 ns
+to +0.019 ns at ss, with hold +0.073 ns, 61 slew and 5 capacitance pins and no antenna net, in about
+2 h 20 min (run r15-close1).
 
 The final layout in the table of targets is trim-h, which was built from the RTL before commit 3ce4671
 and so holds none of the block-rule, pairing, take-over and next-edge repairs. The whole `signoff run
